@@ -1,0 +1,46 @@
+// Shared sizes and codes of the Basketry-LLC slice.
+package llc_stack_pkg;
+
+  // SIZING
+  parameter int MISS_ENTRIES = 16;  // planned 16, allowed 12 to 32
+  parameter int ENTRY_BITS = 5;
+  parameter int WAYS = 12;
+  parameter int SETS = 256;
+  parameter int BANKS = 4;
+  parameter int CHANNELS = 4;
+  parameter int TAG_BITS = 27;
+  parameter int ECC_BITS = 7;
+  parameter int ENTRY_WIDTH = 42;
+
+  // REQUEST OPCODES
+  typedef enum logic [2:0] {
+    OP_PROBE        = 3'd0,
+    OP_READ         = 3'd1,
+    OP_WRITE        = 3'd2,
+    OP_UPDATE       = 3'd3,
+    OP_CONFIG_WRITE = 3'd4,
+    OP_CONFIG_READ  = 3'd5
+  } opcode_t;
+
+  // BANK OPERATIONS
+  parameter logic [2:0] BANK_PROBE = 3'd0;
+  parameter logic [2:0] BANK_READ = 3'd1;
+  parameter logic [2:0] BANK_WRITE = 3'd2;
+  parameter logic [2:0] BANK_UPDATE = 3'd3;
+  parameter logic [2:0] BANK_FILL = 3'd4;
+
+  // RESPONSE CODES
+  parameter logic [2:0] RSP_HIT = 3'd0;
+  parameter logic [2:0] RSP_MISS = 3'd1;
+  parameter logic [2:0] RSP_GRANT = 3'd2;
+  parameter logic [2:0] RSP_DONE = 3'd3;
+  parameter logic [2:0] RSP_DATA = 3'd4;
+  parameter logic [2:0] RSP_ERROR = 3'd7;
+
+  // SECTOR STATES
+  parameter logic [1:0] STATE_I = 2'd0;
+  parameter logic [1:0] STATE_S = 2'd1;
+  parameter logic [1:0] STATE_E = 2'd2;
+  parameter logic [1:0] STATE_M = 2'd3;
+
+endpackage
