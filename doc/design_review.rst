@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone.
+Concrete cases were worked through it step by step, its budgets were
+recomputed, and only faults that could be shown with a failing case were
+kept. The plan in :doc:`plan` already carries every fix below. This table
+keeps the result. A change to the architecture later gets the same review
+and adds its rows here.
+
+Runs that cover the findings
+----------------------------
+
+Testbench runs are selected by plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - sustained PROBE/UPDATE and sequential READ-hit windows, prints
+       ``lookup_rate_pct`` and ``hit_sector_rate_pct``
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - random request mixes with fills and victims
+   * - ``+test=core_reset``, ``+test=fabric_reset``
+     - each reset alone in mid-traffic, with an access in the first cycle
+       after it ends
+   * - ``+test=ecc``
+     - single- and double-bit injection and counter reads
+   * - ``+test=sku8``
+     - 8-way mask under random traffic, and a mask write after traffic
+   * - ``+test=victim``
+     - ``victim_ready`` held low until the victim buffer is full, UPDATE to I
+       of an M sector against the full buffer, stuttering ``victim_ready``
+   * - ``+test=full_queue``
+     - every miss-queue entry outstanding, then the fills as one burst
+   * - ``+test=storm``
+     - same-set and same-line storms
+   * - ``+test=directed``
+     - the cases of DR-1, DR-2, DR-4, DR-5 and DR-8
+   * - ``make model``
+     - the Murphi models. Each counterexample has a testbench case, listed
+       in :doc:`model_check`.
+   * - placement timing run
+     - placed timing at SS in ``func_aged``, recorded in runs/
+   * - clock-tree run
+     - clock transition report, recorded in runs/
+   * - floorplan check
+     - ``scripts/check_floorplan`` on the placed design
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - READ of sector 0 of line X misses, and a READ of sector 1 of X follows
+       a cycle later. Holding the second at the head of the port stalls
+       every bank for a whole memory round trip.
+     - serious
+     - The conflicting request takes its own entry and waits chained behind
+       the older one, and requests to other lines go on (plan rule 1).
+     - ``+test=directed`` (sequential-sector misses among other-line hits),
+       ``+test=storm``, ``make model``
+   * - DR-2
+     - READ Y misses in bank 0 set 5 and will evict dirty line V. A READ of V
+       one cycle later passes the router before the victim is picked at
+       edge 5 and misses while V's M data still waits for the victim port,
+       so the LLC slice reads stale data. A WRITE of V can be filled into
+       the way that Y then takes.
+     - serious
+     - The router holds a request to a bank and set with an older request
+       that has not written its tag word, and the line check covers the
+       victim line until its last sector has left (rules 1 and 2).
+     - ``+test=directed`` (READ and WRITE of V one and two cycles behind
+       Y), ``+test=storm``, ``make model``
+   * - DR-3
+     - With a down register, a crossbar register and the output register,
+       the first hit beat leaves five cycles after the box drives it once
+       the two beats are made consecutive, against a bound of four.
+     - serious
+     - No crossbar register. Beats b0 to b2 wait in hold registers beside
+       the box, and the hit-data register loads {b1, b0} at t+4 and
+       {b3, b2} at t+5.
+     - bench check on every hit beat in all runs (consecutive beats, at
+       most four cycles after the box drove b0), placement timing run (hold
+       register to hit-data register)
+   * - DR-4
+     - READ hits to four banks on channels 0 to 3 in four cycles return 16
+       beats in 7 cycles into a port that drains one sector per two cycles.
+       Four dirty victims need two writes a cycle to the single-port victim
+       SRAM, and four fills two reads a cycle from the fill SRAM.
+     - serious
+     - Return slots in the channel scheduler: one hit read per two cycles,
+       one victim read and one fill write per four cycles, and queue credits
+       that hold the router.
+     - ``+test=directed`` (four-channel hit burst, four dirty victims with
+       ``victim_ready`` low, fill burst), ``make model``
+   * - DR-5
+     - Line L has an M sector in way 9, ways 8 to 11 are disabled and L is
+       written again into way 1. After re-enabling, a READ of L matches two
+       ways. Without re-enabling, way 9 is never written back.
+     - serious
+     - The mask is accepted only between the tag clear after reset and the
+       first allocating request. A later mask write gets ERROR.
+     - ``+test=sku8``, ``+test=directed`` (mask write after traffic)
+   * - DR-6
+     - ``victim_ready`` is low and the victim buffer holds 32 sectors. An
+       UPDATE to I of an M sector issues its victim read, and the returned
+       beats have nowhere to go.
+     - serious
+     - UPDATE to I reserves one victim sector at the router, READ and WRITE
+       reserve four, and reservations count requests in flight (rule 3).
+     - ``+test=victim``
+   * - DR-7
+     - A double-bit error in an allocated entry of set 7 flags every request
+       to set 7, which replays and is flagged again, and the port stops.
+     - serious
+     - The uncorrectable entry is rewritten as invalid with a valid code and
+       counted, and the request gets ERROR without a replay. A fill writes
+       the whole entry with the tag from the miss queue.
+     - ``+test=ecc`` (corrected replay, ERROR, counters, normal service of
+       set 7 afterwards)
+   * - DR-8
+     - An UPDATE to bank 0 set 0 reads its set at edge 4 and writes it at
+       edge 6. A PROBE to set 1 of the same bank two cycles later reads at
+       its own edge 4, which is the same edge. A fill's state write has no
+       slot at all.
+     - serious
+     - Every tag write takes the SRAM port for one cycle and stalls the bank
+       input, in the order fill state write, scrub, UPDATE, allocation.
+     - ``+test=directed`` (that spacing with a fill completing in the same
+       cycle), ``make model``
+   * - DR-9
+     - The single-port fill and victim buffers cannot sustain one sector
+       every two cycles.
+     - minor
+     - Stated as one sector every four cycles sustained, with bursts on the
+       fill port gated by ``fill_ready``.
+     - ``+test=full_queue`` (fill burst rate), ``+test=directed`` (fill
+       burst behind victims)
+   * - DR-10
+     - With all sectors of a line on one channel, and an invalid-first pick
+       that always takes way 0, a sequential hit stream reaches half the
+       peak rate.
+     - minor
+     - Sector s of way w uses channel (w + s) mod 4, and invalid ways are
+       picked by the LFSR as well.
+     - ``+test=workload``, ``hit_sector_rate_pct`` at least 95 with
+       sequential sectors
+   * - DR-11
+     - After a fabric reset the synchroniser holds ``mesh_out`` at zero for
+       two edges, so the first word passed on is the one sampled at the
+       third edge.
+     - minor
+     - Specified as such in :doc:`interface`.
+     - ``+test=fabric_reset``
+   * - DR-12
+     - The 54% bank utilisation excludes the SRAMs, while ``signoff``
+       reports about 78% with them.
+     - minor
+     - Both figures are reported.
+     - floorplan check
+   * - DR-13
+     - The locked cell ceilings (44,000 and 32,000) are twice the level
+       estimates.
+     - minor
+     - None. They are ceilings, because synthesis settings alone move the
+       count by half. Measured counts are tracked against the estimates.
+     - synthesis run record in runs/
+   * - DR-14
+     - An ``ICGx1`` meets the 60 ps clock transition at SS only up to about
+       ten flops.
+     - minor
+     - Larger gated groups get a buffer tree below the gate, inside the
+       insertion budget.
+     - clock-tree run
+   * - DR-15
+     - The compare budget left out about 25 ps of clock-path OCV.
+     - minor
+     - Budget restated in :doc:`plan` as about 600 ps of underated logic.
+     - placement timing run (compare path, SS, ``func_aged``)

@@ -1,0 +1,210 @@
+Integration notes
+=================
+
+``llc_stack_slice`` is placed 16 times on the base die, each copy beside its
+on-die LLC slice. Its south edge faces the LLC slice, its north edge the
+memory fabric, and the west and east edges the mesh link of the neighbouring
+core pair, which passes straight through. The four bond-field boxes in the
+middle of the block connect to the upper die. Port behaviour is specified in
+:doc:`interface`, and the port budgets in :doc:`constraints`.
+
+Pins and sides
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Interface
+     - Edge
+     - Layers
+     - Placement
+   * - request, response, hit data, fill
+     - south
+     - M5, M7
+     - within the width of the centre column, next to their port registers
+   * - ``core_clk``, ``fabric_clk``, resets, scan
+     - south
+     - M5, M7
+     - near the middle of the centre column
+   * - victim
+     - north
+     - M5, M7
+     - within the width of the centre column
+   * - ``mesh_in[575:0]``
+     - west
+     - M4, M6
+     - three groups of 192, at the heights of the north margin, the middle
+       channel and the south margin
+   * - ``mesh_out[575:0]``
+     - east
+     - M4, M6
+     - the same three heights as ``mesh_in``
+
+The exact positions are in the slice LEF. The mesh groups sit at the same
+heights on both edges, so neighbouring slices on one row line up without
+jogs. Every input goes straight into a flop and every output comes from a
+flop, and each port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF
+load. The block uses M1 to M7 for signals. M8 and M9 over it carry power
+only, and chip-level signal routing over the block is not planned.
+
+Clocks
+------
+
+Both clocks enter on the south edge. ``core_clk`` (1.000 ns) runs on M7 from
+its pin to the box cluster and branches to the banks and the top's registers.
+``fabric_clk`` (1.250 ns) is asynchronous to ``core_clk``. It runs on M7 up
+the centre column and clocks only the 576 pass-through flops and their reset
+synchroniser.
+
+Insertion from the ``core_clk`` pin is at most 595 ps with the aged derate,
+and skew is at most 100 ps across the block, measured flat. The chip clock
+tree balances the block's port registers against the LLC slice's with the
+latency in the slice's Liberty model. Both clocks must run during scan shift,
+at 100 MHz.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted
+asynchronously. Each is synchronised inside the block by two flops of its own
+clock, so each must stay low for at least two edges of its running clock. The
+two resets are independent, and either may be asserted alone or in any order.
+
+After ``core_rst_n`` is released the banks clear their tags for 256 cycles,
+and ``req_ready`` and ``fill_ready`` stay low until that is done. The LLC
+slice must treat every unanswered request as lost and the stacked data as
+gone. After ``fabric_rst_n`` is released, ``mesh_out`` stays at zero for two
+``fabric_clk`` edges, so the mesh link's owners must reset their side at the
+same time or discard those words. During scan shift every flop, the
+synchronisers included, takes its scan input, so neither reset has any effect
+there.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains (``scan_in``, ``scan_out`` bits)
+     - Clock
+     - Content
+   * - 0 to 15
+     - ``core_clk``
+     - four per bank, bank k on bits 4k to 4k+3
+   * - 16 to 21
+     - ``core_clk``
+     - top logic
+   * - 22 and 23
+     - ``fabric_clk``
+     - pass-through flops
+
+No chain is longer than 1,200 flops. The lengths of the built netlist are in
+the scan run record in runs/. ``scan_en`` drives the scan muxes and the test
+enable of every clock gate, and it must be low in functional operation. The
+scan ports are timed at 4.0 ns input and output delay in the shift modes.
+
+Bond-field boxes
+----------------
+
+``u_box0`` to ``u_box3`` are instances of the black box ``bond_box``, each
+32 x 32 um, in a 2 x 2 cluster with 12 um between boxes in the middle of the
+centre column. Box k serves upper-die channel k. The box pins are listed in
+:doc:`interface` (section "Upper-die channels").
+
+The project writes the box views from the upper die's interface sheet with
+``scripts/bond_box_views.tcl``: an abstract (``views/bond_box.lef``) and
+Liberty for three corners (``views/bond_box_slow.lib``, ``_typical``,
+``_fast``). They rest on these assumptions:
+
+- every input has 400 ps of setup and every output 400 ps of
+  clock-to-output at the box pins, for the slow corner
+- the typical and fast corners scale the 400 ps by the kit's flop ratios
+  (0.70 and 0.525), and hold at the inputs is 10 ps
+- read beat 0 leaves three cycles after the read command is sampled, four
+  beats follow without a stall, and a write's four beats start in the cycle
+  of its command
+- a channel takes at most one read and one write every four cycles
+- the box owns M1 to M7 inside its outline, inputs face west on M4 and
+  outputs south on M5 as drawn, and the four instances are placed R0, MY,
+  MX and R180 so that every box shows its pins away from the cluster centre
+- supply enters on M7 stripes across the box, fed from the M8 straps above,
+  and each box is taken as 5 mW for IR analysis
+
+A ``core_clk`` cycle leaves 1,000 - 400 - 30 = 570 ps, less the flop's own
+delay, for the wire between a box pin and its bond-channel register, and
+those registers line the box's pin edges. When the sheet changes, the views
+are written again and both levels are timed again.
+
+Mesh pass-through
+-----------------
+
+The 576-bit mesh link crosses from ``mesh_in`` on the west edge to
+``mesh_out`` on the east edge through one stage of ``fabric_clk`` flops. The
+stage belongs to the link's timing, and the block only places it. The flops
+stand near the vertical centre line in three groups of 192, in the north
+margin, the middle channel between the banks and the south margin, so each
+half of the path is about 190 um long.
+
+The link's owners assume 650 ps of the 1,250 ps cycle outside the block on
+each side. That leaves 1,250 - 650 - 38 = 562 ps inside for each half, which
+covers the buffered wire, the flop's setup or clock-to-output, and the
+``fabric_clk`` insertion on the output half.
+
+Power grid
+----------
+
+The block has one supply pair (VDD, VSS) and no power gating. The M8/M9 mesh
+covers the whole block and is fed at flip-chip bumps on M9, VDD and VSS each
+on a 40 um grid. The chip bump map must place bumps at those points, or the
+IR analysis must be run again with the chip's map.
+
+The static drop limit of 3% per rail is shared: 2.0% from the bumps to every
+cell and bank pin at the top, and 1.0% inside a bank from its pins. Drop in
+the package and the chip grid above the bumps is not part of this budget. IR
+analysis uses 2.5 mW per ``fakeram_256x128``, 3 mW per ``fakeram7_64x256``,
+5 mW per ``bond_box``, and cell power from the workload run's activity.
+
+Hand-off views
+--------------
+
+The Makefile builds the views below for ``tag_bank`` and for
+``llc_stack_slice`` from the routed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - layout, with the bank GDS merged into the slice. The fakeram and
+       ``bond_box`` cells are empty, because the kit and the sheet give only
+       abstracts for them.
+   * - LEF
+     - abstract with signal pins, obstructions on the signal layers (M1 to
+       M6 for the bank, M1 to M7 for the slice) and supply pins on M6 (bank)
+       or M9 (slice)
+   * - Liberty
+     - timing model from the routed database, at SS for setup and FF for
+       hold
+   * - netlist
+     - routed Verilog netlist, with scan
+   * - SPEF
+     - extracted parasitics per corner
+   * - SDC
+     - constraints for ``func_aged``, ``func_fresh``, ``shift_aged`` and
+       ``shift_fresh``
+
+The box views, the long-life derate and transition script, and the clock
+layer report are handed over with them.
+
+Open items
+----------
+
+- The box views rest on our reading of the interface sheet. The fast-corner
+  scaling and the 10 ps hold need confirmation from the upper die.
+- The bump grid is an assumption of this block. It has not been checked
+  against a chip bump map.
+- The README and the records in runs/ say which checks have closed.
