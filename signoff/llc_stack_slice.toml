@@ -1,0 +1,73 @@
+include = "signoff/llc_stack_slice.limits.toml"
+design = "designs/llc_stack_slice.json"
+
+[files]
+synth = "build/llc_stack_slice/1_synth.v"
+odb = "build/llc_stack_slice/final.odb"
+gds = "build/llc_stack_slice/final.gds"
+
+# MODES
+[[mode]]
+name = "func_aged"
+sdc = ["constraints/llc_stack_slice/func_aged.sdc"]
+
+[[mode]]
+name = "func_fresh"
+sdc = ["constraints/llc_stack_slice/func_fresh.sdc"]
+
+[[mode]]
+name = "shift_aged"
+sdc = ["constraints/llc_stack_slice/shift_aged.sdc"]
+
+[[mode]]
+name = "shift_fresh"
+sdc = ["constraints/llc_stack_slice/shift_fresh.sdc"]
+
+# MACROS
+[[macro]]
+name = "tag_bank"
+lef = "build/tag_bank/tag_bank.lef"
+gds = "build/tag_bank/final.gds"
+lib = { slow = "build/tag_bank/tag_bank_slow.lib", typical = "build/tag_bank/tag_bank_typical.lib", fast = "build/tag_bank/tag_bank_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.v"]
+
+[[macro]]
+name = "bond_box"
+lef = "views/bond_box.lef"
+lib = { slow = "views/bond_box_slow.lib", typical = "views/bond_box_typical.lib", fast = "views/bond_box_fast.lib" }
+model = ["views/bond_box_pkg.sv", "views/bond_box.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func_aged", "func_fresh"]
+reason = "asynchronous reset pins, each sampled by a two-flop reset_sync in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift_aged", "shift_fresh"]
+reason = "in scan shift every synchroniser flop takes its scan input, so the reset pins reach no register"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "mux-D scan flops and their chains are put in after the floorplan, and the RTL ties scan_out low"
+
+# GENERATED VIEWS
+[[rebuilt]]
+committed = "views/bond_box.lef"
+built = "build/views/bond_box.lef"
+
+[[rebuilt]]
+committed = "views/bond_box_*.lib"
+built = "build/views/bond_box_*.lib"
