@@ -315,6 +315,9 @@ buffer is empty and every bank pipeline is idle, and then reaches all four
 banks in the same cycle. CONFIG_READ returns the counter of one bank. Each
 counter is 16 bits and stops at 65535.
 
+The ordering rules were model-checked before the RTL was written
+(:doc:`model_check`).
+
 Rates and latency
 -----------------
 
@@ -353,8 +356,8 @@ The outcome of requests that meet on one resource is fixed as follows.
 
    * - Requests meet on
      - Outcome
-   * - one line, with an outstanding entry (READ or WRITE waiting for its fill)
-     - the younger request takes an entry of its own and waits; it is served after the older entry retires, in arrival order among the waiters of that line; requests to other lines go on
+   * - one line, with an outstanding entry (READ or WRITE waiting for its fill, UPDATE to I waiting for its write-back)
+     - the younger request takes an entry of its own and waits; it is reissued once no older entry holds its line and no entry of any age holds it as a victim line, in arrival order among the waiters of that line; requests to other lines go on
    * - a line that is the victim of an outstanding entry, until its last M sector has left on the victim port
      - as for one line
    * - one bank and set, before the older request has written its tag word
@@ -371,6 +374,8 @@ The outcome of requests that meet on one resource is fixed as follows.
      - order across requests is free; requests to one bank are answered in the order that bank served them
    * - the victim buffer
      - READ and WRITE hold four sectors of room at the router, UPDATE to I one; no write-back starts without room
+   * - an UPDATE to I
+     - it takes a miss-queue entry like READ and WRITE, so it waits at the router while no entry is free; where the sector was M the entry holds the line as a victim line until the write-back has left on the victim port, else it is freed when the bank answers
    * - a CONFIG_WRITE
      - it waits for the slice to drain; later requests wait behind it
 
@@ -390,7 +395,11 @@ correctable error in any entry of its set drops its result, writes the
 corrected words back, counts one corrected error and replays the request
 ahead of any younger request to that bank. An entry with an uncorrectable
 error is rewritten as invalid with a valid code and counts one uncorrectable
-error. The request that found it answers ERROR and is not replayed. The M
+error. The request that found it answers ERROR and is not replayed.
+
+A replay goes ahead of every younger request to that bank. Two operations one
+cycle apart can both meet correctable errors, so the bank keeps two replay
+slots, and its input waits while either is occupied. The M
 sectors of that entry are lost, since nothing records them elsewhere, and the
 LLC slice must treat them as lost data.
 

@@ -1,0 +1,271 @@
+Model checking of the ordering and replay rules
+================================================
+
+The slice's main job is to keep requests, fills and write-backs in a safe
+order around the miss queue and the tag banks. We checked those rules in two
+small Murphi models before the RTL, with rumur. Both live in
+``model/murphi/`` and ``make model`` runs them. Each must finish within five
+minutes with no error, no deadlock and every liveness property proved. A run
+that times out or cannot start fails.
+
+The models are written at the smallest size at which requests collide. Every
+size below the planned one is a choice made for run time, and the sections on
+what each model leaves out say what that costs.
+
+Message model
+-------------
+
+``slice_messages.m`` holds one set of one bank, one message at a time. It
+contains:
+
+- the tags of two ways with their sector states (I, S, M) and the way
+  reservation,
+- the upper-die data of each way and sector, as the line it belongs to and its
+  version,
+- two miss-queue entries with the line check over own lines and victim lines,
+  waiters chained in age order, and the per-set count,
+- one channel command queue (hit reads, victim reads, fill writes) and the
+  router's queue credits,
+- the victim buffer with its room reservation, drained by a victim port that
+  may be held off for any time,
+- the LLC slice with three request ids, issuing PROBE, READ, WRITE and UPDATE
+  (to I or M) to two lines, and sending the fill for every MISS of a READ and
+  every GRANT.
+
+The model starts once with both ways enabled and once with one way disabled.
+With both ways the two lines fit and the entries collide on the reservation,
+with one way every allocation evicts the other line.
+
+A bank operation is one atomic step. A data version is kept for each line and
+sector, and every copy in the slice (tag-side data, queued commands, victim
+buffer) falls one version behind when the LLC slice writes the sector again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Checked as
+   * - ownership
+     - a line is in at most one way, a reserved way belongs to the filling
+       entry of its line, a filling entry holds its way, only one entry fills
+       a line at a time
+   * - data
+     - a hit read returns the version current when the READ was served, a
+       victim read finds the data it was queued for, a write-back carries the
+       newest version, every M sector is still held by the tags, a queued
+       victim read or the victim buffer, and reaches the victim port exactly
+       once
+   * - coherence
+     - PROBE and READ never answer MISS while a dirty copy of the sector is
+       inside the slice
+   * - order
+     - requests to one line are served in arrival order
+   * - progress
+     - every request is answered and every write-back leaves, from every
+       reachable state
+
+The sizes are two lines, two ways, one sector, two entries, three ids, two
+channel queue slots and two victim sectors.
+
+Pipeline model
+--------------
+
+``bank_pipeline.m`` holds the request router and one tag bank clock edge by
+clock edge. The registers are the router (edge 2), the bank input (edge 3),
+the SRAM read stage (edge 4), the result register (edge 5) and two replay
+slots. The tag write and the channel command leave at edge 6. Its tables are:
+
+- the set hold at the router,
+- the reservation table and the per-set count,
+- entry pre-allocation at the router,
+- the victim room reservation, trimmed at edge 5,
+- the channel queue credits and the return-slot counters for hit reads,
+  victim reads and fill writes.
+
+The stalls and priorities are those of the plan and no others: the bank input
+stalls for one cycle when a tag write takes the SRAM port, a request stalls
+while an operation of its set is between its SRAM read and its tag write
+(there is no bypass), a corrected operation replays ahead of the bank input,
+and a fill state write has priority at the bank port.
+
+The model has no tags. At edge 5 the outcome (correctable error, line found,
+sector valid, dirty victim, picked way) is chosen freely, within what the
+reservation table allows. The checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Checked as
+   * - SRAM port
+     - never a read and a tag write at the same edge
+   * - set order
+     - no operation reads a set while another has read it and not yet passed
+       its tag write edge
+   * - replay order
+     - no other operation reads a set between a correctable error found there
+       and the replay's own read
+   * - victim
+     - an allocation always finds an enabled unreserved way, one entry per
+       reserved way, the entries of a set never exceed its ways
+   * - room and slots
+     - no victim read starts without reserved room, the channel queue never
+       overflows
+   * - progress
+     - from every reachable state the pipeline can drain and every entry can
+       retire
+
+The sizes are two sets, one way, two entries, two channel queue slots, two
+victim sectors and two replay slots. Request kinds are PROBE, READ and UPDATE
+to I.
+
+Results
+-------
+
+``make model`` with two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``slice_messages``
+     - 1,834,905
+     - 5,714,704
+     - 123 s
+     - no error, liveness proved
+   * - ``bank_pipeline``
+     - 562,808
+     - 2,320,910
+     - 42 s
+     - no error, liveness proved
+
+Each model has switches that break one rule. ``make model
+MODEL_BROKEN=NAME`` runs the models with ``BROKEN_NAME`` set. Every variant
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - What it breaks
+     - Reported
+     - States
+   * - ``VICTIM_CHECK``
+     - victim lines left out of the line check
+     - PROBE answered MISS while the slice held a dirty copy
+     - 3,388
+   * - ``UPDATE_ENTRY``
+     - UPDATE to I takes no entry
+     - PROBE answered MISS while the slice held a dirty copy
+     - 3,860
+   * - ``WAITER_CHECK``
+     - a waiter is reissued once no older entry holds its line
+     - PROBE answered MISS while the slice held a dirty copy
+     - 5,225
+   * - ``SET_HOLD``
+     - no set hold at the router and no set stall at the bank input
+     - same-set read before the older tag write landed
+     - 2,413
+   * - ``WRITE_SLOT``
+     - no bank input stall for a tag write
+     - read and tag write on the SRAM port in one cycle
+     - 2,096
+   * - ``REPLAY_ORDER``
+     - the bank input goes ahead of a waiting replay
+     - younger operation read its set ahead of a replay
+     - 4,173
+   * - ``REPLAY_SLOT``
+     - one replay register
+     - younger operation read its set ahead of a replay
+     - 153,965
+
+A failing run leaves the trace, reduced to the rules fired and the fields they
+changed, in ``build/model/NAME.trace``.
+
+Findings
+--------
+
+Three rules of the plan were not enough. Each has a directed case in
+``tests/cases/`` for the testbench.
+
+- A waiter must also respect the victim line of a younger entry
+  (``murphi_waiter_victim_line.txt``). The plan reissues a waiter when the
+  entry ahead of it retires. Between that retirement and the reissue a
+  younger READ to another line of the set can evict the waiter's line, dirty.
+  The waiter then found its line absent and answered MISS while the data was
+  still in the victim buffer. A waiter is now reissued only when no older
+  entry holds its line and no entry of any age holds it as a victim line.
+- UPDATE to I needs a miss-queue entry (``murphi_update_writeback.txt``). Its
+  write-back sat in the victim buffer with nothing in the line check, and a
+  PROBE or READ of the same line answered MISS at once. UPDATE to I now takes
+  an entry at the router, which holds the line as a victim line until the
+  write-back leaves, or is released at edge 5 when the sector was not M. Note
+  that UPDATE to I is then held while no entry is free.
+- The bank needs two replay slots (``murphi_replay_two_slots.txt``). An
+  operation flagged at edge 5 writes its corrected word at edge 6. The
+  operation behind it, in another set, can be flagged at edge 6 and write at
+  edge 7, so the first replay has no read slot before the second arrives. With
+  one register the first replay was lost. Two slots are enough, because both
+  of those edges carry a tag write and no third operation can read in between.
+
+The DR-2 sequence also has its case (``murphi_victim_line_probe.txt``), taken
+from the ``VICTIM_CHECK`` trace.
+
+Decisions
+---------
+
+The plan left these points open. We chose as follows, and the models check
+the choices.
+
+- An entry releases its own line at its fill state write and its victim line
+  when the last victim sector has been taken. It is free when both are done.
+- The per-set count covers READ and WRITE entries from pre-allocation at the
+  router until their fill state write, or until edge 5 when they hit. Waiting
+  entries and UPDATE entries are not counted, since they never hold a way.
+- The fill write is queued on its channel before the fill state write can
+  reach the bank, so every later read of that way and sector queues behind
+  it. The fill port is held off while the channel queue has no free credit.
+- Every operation holds its set until its edge 6, whether it writes or not,
+  because a correctable error found at edge 5 turns any operation into a tag
+  write.
+- The router holds a request while an operation of the same set is in the
+  bank input, the SRAM read stage or a replay slot. The bank input stall
+  covers the SRAM read stage and the result register. Together they keep
+  reads of one set behind every older tag write of that set.
+- At the bank port a fill state write goes ahead of the router. Inside the
+  bank a replay goes ahead of the bank input, and the bank input waits while
+  any replay slot is full, whatever its set.
+- READ, WRITE and UPDATE take one channel queue credit at the router. The
+  credit returns at edge 5 when no command follows, else when the command
+  leaves the queue. PROBE takes no credit, room or entry.
+- A replay does not find a new correctable error, since its set was scrubbed
+  one edge earlier.
+
+What the models leave out
+-------------------------
+
+The message model with two sectors per line did not finish within five
+minutes (more than 20 million states), so it has one sector. It therefore
+leaves out a READ or WRITE of a present line whose sector is invalid (which
+reuses the line's own way), victims with more than one dirty sector, and
+per-line order between sectors of one line. It also leaves out the E state,
+UPDATE to S or E, configuration requests, tag errors and all timing inside
+the bank, and it has one channel queue in place of four.
+
+The first pipeline model, with WRITE, uncorrectable errors, the request port
+register and the planned return-slot spacing, passed 27 million states
+without finishing. Without WRITE and uncorrectable errors it still passed 11
+million states in five minutes. The model therefore leaves out WRITE (which
+follows the READ miss path in the bank), UPDATE to a valid state,
+uncorrectable errors, and the request port register, which only delays
+requests by one edge. It spaces victim reads and fill writes two cycles apart
+in place of four, has one way and one channel queue, and has no line check or
+waiters (those are in the message model). Response and hit-data timing are
+not modelled.
+
+Neither model covers the reset behaviour, the way mask beyond one disabled
+way, or more than two miss-queue entries. The testbench covers those.

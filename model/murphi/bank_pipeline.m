@@ -1,0 +1,589 @@
+-- Request router and one tag bank, one clock edge at a time.
+
+const
+  SET_COUNT : 2;
+  WAY_COUNT : 1;
+  ENTRY_COUNT : 2;
+  CHANNEL_DEPTH : 2;
+  VICTIM_ROOM : 2;
+  HIT_SPACING : 2;
+  VICTIM_SPACING : 2;
+  FILL_SPACING : 2;
+  REPLAY_SLOTS : 2;
+
+  -- BROKEN VARIANTS
+  -- Set one to true to see the checks fail. BROKEN_SET_HOLD drops the set
+  -- hold at the router and the set hazard stall at the bank input.
+  -- BROKEN_WRITE_SLOT drops the stall for a tag write. BROKEN_REPLAY_ORDER
+  -- lets the bank input go ahead of a waiting replay. BROKEN_REPLAY_SLOT keeps
+  -- a single replay register.
+  BROKEN_SET_HOLD : false;
+  BROKEN_WRITE_SLOT : false;
+  BROKEN_REPLAY_ORDER : false;
+  BROKEN_REPLAY_SLOT : false;
+
+type
+  SetId : scalarset(SET_COUNT);
+  Entry : scalarset(ENTRY_COUNT);
+  Way : 0..WAY_COUNT-1;
+  Kind : enum { PROBE, READ, UPDATE, FILL };
+  CommandKind : enum { NONE, HIT_READ, VICTIM_READ, FILL_WRITE };
+  Spacing : 0..VICTIM_SPACING;
+
+  Op : record
+    valid : boolean;
+    kind : Kind;
+    set : SetId;
+    entry : Entry;           -- READ, FILL
+    replay : boolean;
+    scrub : boolean;         -- correctable error seen at edge 5
+    writes : boolean;        -- tag write at edge 6
+    command : CommandKind;   -- channel command at edge 6
+  end;
+
+  Phase : enum { FREE, INFLIGHT, OUTSTANDING, FILL_WAIT, FILL_BANK };
+  MissEntry : record
+    phase : Phase;
+    set : SetId;
+    way : Way;               -- reservation table row, OUTSTANDING onwards
+  end;
+
+  Step : enum { INPUTS, EDGE };
+
+  Outcome : record
+    ecc : boolean;           -- correctable error in the set
+    found : boolean;         -- line present
+    hit : boolean;           -- sector valid
+    dirty : boolean;         -- write-back on this channel
+    pick : Way;
+  end;
+
+var
+  step : Step;
+  router : Op;               -- edge 2
+  input : Op;                -- edge 3, bank input register
+  read : Op;                 -- edge 4, SRAM read sampled
+  result : Op;               -- edge 5, result register
+  replay : array[0..REPLAY_SLOTS-1] of Op;   -- corrected ops, oldest first
+  entries : array[Entry] of MissEntry;
+  channel : record
+    count : 0..CHANNEL_DEPTH;
+    item : array[0..CHANNEL_DEPTH-1] of CommandKind;
+  end;
+  promised : 0..CHANNEL_DEPTH;     -- queue credits held by ops in flight
+  hit_wait : Spacing;
+  victim_wait : Spacing;
+  fill_wait : Spacing;
+  victims : record
+    count : 0..VICTIM_ROOM;
+    reserved : 0..VICTIM_ROOM;
+  end;
+
+  -- input of the coming edge
+  request : Op;
+
+  -- checks only
+  unwritten : array[SetId] of 0..2;
+  replay_owed : array[SetId] of boolean;
+
+-- HELPERS
+
+procedure Empty(var op : Op);
+begin
+  undefine op;
+  op.valid := false;
+end;
+
+function Reserved(s : SetId; w : Way) : boolean;
+begin
+  for e : Entry do
+    if entries[e].phase = OUTSTANDING | entries[e].phase = FILL_WAIT | entries[e].phase = FILL_BANK then
+      if entries[e].set = s & entries[e].way = w then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function AnyUnreserved(s : SetId) : boolean;
+begin
+  for w : Way do
+    if !Reserved(s, w) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function SetEntries(s : SetId) : 0..ENTRY_COUNT;
+var count : 0..ENTRY_COUNT;
+begin
+  count := 0;
+  for e : Entry do
+    if entries[e].phase != FREE then
+      if entries[e].set = s then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+function FreeEntry() : boolean;
+begin
+  return exists e : Entry do entries[e].phase = FREE endexists;
+end;
+
+function FillWaiting() : boolean;
+begin
+  return exists e : Entry do entries[e].phase = FILL_WAIT endexists;
+end;
+
+function Same(op : Op; s : SetId) : boolean;
+begin
+  if op.valid then
+    return op.set = s;
+  endif;
+  return false;
+end;
+
+function TakesCredit(op : Op) : boolean;
+begin
+  return op.kind = READ | op.kind = UPDATE;
+end;
+
+function TakesRoom(op : Op) : boolean;
+begin
+  return op.kind = READ | op.kind = UPDATE;
+end;
+
+function ReplaySet(s : SetId) : boolean;
+begin
+  return exists k : 0..REPLAY_SLOTS-1 do Same(replay[k], s) endexists;
+end;
+
+-- ROUTER
+
+function RouterGo() : boolean;
+begin
+  if !router.valid then
+    return false;
+  endif;
+  if !BROKEN_SET_HOLD then
+    if Same(input, router.set) | Same(read, router.set) | ReplaySet(router.set) then
+      return false;
+    endif;
+  endif;
+  if router.kind = READ then
+    if !FreeEntry() | SetEntries(router.set) >= WAY_COUNT then
+      return false;
+    endif;
+  endif;
+  if TakesRoom(router) & victims.count + victims.reserved >= VICTIM_ROOM then
+    return false;
+  endif;
+  if TakesCredit(router) & channel.count + promised >= CHANNEL_DEPTH then
+    return false;
+  endif;
+  return true;
+end;
+
+-- BANK
+
+function Hazard(s : SetId) : boolean;
+begin
+  if BROKEN_SET_HOLD then
+    return false;
+  endif;
+  return Same(read, s) | Same(result, s);
+end;
+
+function ResultWrites() : boolean;
+begin
+  if result.valid then
+    return result.scrub | result.writes;
+  endif;
+  return false;
+end;
+
+procedure SramRead(var op : Op; write_now : boolean);
+begin
+  assert !write_now "read and tag write on the SRAM port in one cycle";
+  assert unwritten[op.set] = 0 "same-set read before the older tag write landed";
+  if op.replay then
+    replay_owed[op.set] := false;
+  else
+    assert !replay_owed[op.set] "younger operation read its set ahead of a replay";
+  endif;
+  unwritten[op.set] := unwritten[op.set] + 1;
+end;
+
+procedure Push(kind : CommandKind);
+begin
+  assert channel.count < CHANNEL_DEPTH "channel queue overflow";
+  channel.item[channel.count] := kind;
+  channel.count := channel.count + 1;
+end;
+
+-- An allocation with no way left to pick is reported at edge 5 rather than
+-- being kept out of the rule guards.
+procedure Settle(var op : Op; o : Outcome);
+var e : Entry;
+begin
+  op.writes := false;
+  op.command := NONE;
+  op.scrub := false;
+  if op.kind = READ | op.kind = FILL then
+    e := op.entry;
+  endif;
+
+  if o.ecc then
+    op.scrub := true;
+    return;
+  endif;
+
+  switch op.kind
+  case PROBE:
+
+  case READ:
+    if o.found & o.hit then
+      op.command := HIT_READ;
+      undefine entries[e];
+      entries[e].phase := FREE;
+    elsif o.found then
+      assert !Reserved(op.set, o.pick) "line found in a reserved way";
+      entries[e].phase := OUTSTANDING;
+      entries[e].way := o.pick;
+    else
+      assert AnyUnreserved(op.set) "bank found no victim";
+      assert !Reserved(op.set, o.pick) "victim pick took a reserved way";
+      entries[e].phase := OUTSTANDING;
+      entries[e].way := o.pick;
+      op.writes := true;
+      if o.dirty then
+        op.command := VICTIM_READ;
+      endif;
+    endif;
+
+  case UPDATE:
+    op.writes := o.found;
+    if o.found & o.dirty then
+      op.command := VICTIM_READ;
+    endif;
+
+  case FILL:
+    assert entries[e].phase = FILL_BANK "fill state write for an entry not filling";
+    op.writes := true;
+    undefine entries[e];
+    entries[e].phase := FREE;
+  endswitch;
+
+  if TakesRoom(op) & op.command != VICTIM_READ then
+    victims.reserved := victims.reserved - 1;
+  endif;
+  if TakesCredit(op) & op.command = NONE then
+    promised := promised - 1;
+  endif;
+end;
+
+function OutcomeFits(op : Op; ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : Way) : boolean;
+begin
+  if !op.valid then
+    return !ecc & !found & !hit & !dirty & pick = 0;
+  endif;
+  if ecc then
+    return !op.replay & !found & !hit & !dirty & pick = 0;
+  endif;
+  switch op.kind
+  case PROBE, FILL:
+    return !found & !hit & !dirty & pick = 0;
+  case READ:
+    if hit & !found then
+      return false;
+    endif;
+    if found & hit then
+      return !dirty & pick = 0;
+    endif;
+    if found then
+      return !dirty & !Reserved(op.set, pick);
+    endif;
+    if !AnyUnreserved(op.set) then
+      return !dirty & pick = 0;
+    endif;
+    return !Reserved(op.set, pick);
+  case UPDATE:
+    return !hit & pick = 0 & (found | !dirty);
+  endswitch;
+  return false;
+end;
+
+-- START
+
+startstate
+begin
+  step := INPUTS;
+  Empty(router);
+  Empty(input);
+  Empty(read);
+  Empty(result);
+  for k := 0 to REPLAY_SLOTS - 1 do
+    Empty(replay[k]);
+  endfor;
+  Empty(request);
+  for e : Entry do
+    undefine entries[e];
+    entries[e].phase := FREE;
+  endfor;
+  undefine channel;
+  channel.count := 0;
+  promised := 0;
+  hit_wait := 0;
+  victim_wait := 0;
+  fill_wait := 0;
+  victims.count := 0;
+  victims.reserved := 0;
+  for s : SetId do
+    unwritten[s] := 0;
+    replay_owed[s] := false;
+  endfor;
+end;
+
+-- INPUTS
+
+-- The fill write is queued as the fill arrives, before its state write can
+-- reach the bank.
+procedure Fill(arrive : boolean; e : Entry);
+begin
+  if arrive then
+    Push(FILL_WRITE);
+    entries[e].phase := FILL_WAIT;
+  endif;
+end;
+
+function FillFits(arrive : boolean; e : Entry) : boolean;
+begin
+  if arrive then
+    return entries[e].phase = OUTSTANDING & channel.count + promised < CHANNEL_DEPTH;
+  endif;
+  return true;
+end;
+
+ruleset arrive : boolean; e : Entry do
+  rule "no request"
+    step = INPUTS & FillFits(arrive, e)
+  ==>
+  begin
+    Fill(arrive, e);
+    step := EDGE;
+  end;
+end;
+
+ruleset kind : Kind; s : SetId; arrive : boolean; e : Entry do
+  rule "request"
+    step = INPUTS & kind != FILL & FillFits(arrive, e)
+  ==>
+  begin
+    request.valid := true;
+    request.kind := kind;
+    request.set := s;
+    request.replay := false;
+    Fill(arrive, e);
+    step := EDGE;
+  end;
+end;
+
+-- CLOCK EDGE
+
+ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : Way; victim_ready : boolean do
+  rule "edge"
+    step = EDGE & OutcomeFits(read, ecc, found, hit, dirty, pick)
+  ==>
+  var write_now : boolean;
+  var router_go : boolean;
+  var read_from_replay : boolean;
+  var read_from_input : boolean;
+  var input_free : boolean;
+  var router_free : boolean;
+  var port_free : boolean;
+  var next : Op;
+  var head : CommandKind;
+  var outcome : Outcome;
+  begin
+    outcome.ecc := ecc;
+    outcome.found := found;
+    outcome.hit := hit;
+    outcome.dirty := dirty;
+    outcome.pick := pick;
+
+    -- Decisions on the registers before the edge
+    router_go := RouterGo();
+    write_now := ResultWrites();
+
+    read_from_replay := false;
+    read_from_input := false;
+    if replay[0].valid & !Hazard(replay[0].set) & (!write_now | BROKEN_WRITE_SLOT) then
+      read_from_replay := true;
+    endif;
+    if input.valid & !Hazard(input.set) & (!write_now | BROKEN_WRITE_SLOT) then
+      if BROKEN_REPLAY_ORDER then
+        read_from_input := true;
+        read_from_replay := false;
+      elsif !replay[0].valid then
+        read_from_input := true;
+      endif;
+    endif;
+
+    -- Edge 6: tag write and channel command
+    if result.valid then
+      unwritten[result.set] := unwritten[result.set] - 1;
+      if result.scrub then
+        next := result;
+        next.replay := true;
+        undefine next.scrub;
+        undefine next.writes;
+        undefine next.command;
+        if replay[0].valid & !BROKEN_REPLAY_SLOT then
+          assert !replay[REPLAY_SLOTS - 1].valid "replay slots overflow";
+          replay[REPLAY_SLOTS - 1] := next;
+        else
+          replay[0] := next;
+        endif;
+        replay_owed[result.set] := true;
+      elsif result.command != NONE then
+        Push(result.command);
+        promised := promised - 1;
+      endif;
+      Empty(result);
+    endif;
+
+    -- Edge 5: compare and settle
+    if read.valid then
+      next := read;
+      Settle(next, outcome);
+      result := next;
+      Empty(read);
+    endif;
+
+    -- Edge 4: SRAM read
+    if read_from_replay then
+      next := replay[0];
+      SramRead(next, write_now);
+      read := next;
+      for k := 0 to REPLAY_SLOTS - 2 do
+        replay[k] := replay[k + 1];
+      endfor;
+      Empty(replay[REPLAY_SLOTS - 1]);
+    elsif read_from_input then
+      next := input;
+      SramRead(next, write_now);
+      read := next;
+      Empty(input);
+    endif;
+
+    -- Edge 3: bank port, fill state writes first
+    input_free := !input.valid;
+    if input_free & FillWaiting() then
+      for f : Entry do
+        if entries[f].phase = FILL_WAIT & !input.valid then
+          entries[f].phase := FILL_BANK;
+          undefine next;
+          next.valid := true;
+          next.kind := FILL;
+          next.set := entries[f].set;
+          next.entry := f;
+          next.replay := false;
+          input := next;
+        endif;
+      endfor;
+    elsif input_free & router_go then
+      next := router;
+      if router.kind = READ then
+        for f : Entry do
+          if entries[f].phase = FREE & isundefined(next.entry) then
+            entries[f].phase := INFLIGHT;
+            entries[f].set := router.set;
+            next.entry := f;
+          endif;
+        endfor;
+      endif;
+      if TakesRoom(router) then
+        victims.reserved := victims.reserved + 1;
+      endif;
+      if TakesCredit(router) then
+        promised := promised + 1;
+      endif;
+      input := next;
+      Empty(router);
+    endif;
+
+    -- Edge 2: router register
+    if !router.valid & request.valid then
+      router := request;
+    endif;
+    Empty(request);
+
+    -- Channel scheduler with its return slots
+    if channel.count > 0 then
+      head := channel.item[0];
+      if (head = HIT_READ & hit_wait = 0) | (head = VICTIM_READ & victim_wait = 0)
+         | (head = FILL_WRITE & fill_wait = 0) then
+        for k := 0 to CHANNEL_DEPTH - 2 do
+          if k + 1 < channel.count then
+            channel.item[k] := channel.item[k + 1];
+          endif;
+        endfor;
+        channel.count := channel.count - 1;
+        undefine channel.item[channel.count];
+        if head = HIT_READ then
+          hit_wait := HIT_SPACING;
+        elsif head = VICTIM_READ then
+          assert victims.reserved > 0 "victim read without reserved room";
+          victims.reserved := victims.reserved - 1;
+          victims.count := victims.count + 1;
+          victim_wait := VICTIM_SPACING;
+        else
+          fill_wait := FILL_SPACING;
+        endif;
+      endif;
+    endif;
+    if hit_wait > 0 then
+      hit_wait := hit_wait - 1;
+    endif;
+    if victim_wait > 0 then
+      victim_wait := victim_wait - 1;
+    endif;
+    if fill_wait > 0 then
+      fill_wait := fill_wait - 1;
+    endif;
+
+    -- Victim port
+    if victim_ready & victims.count > 0 then
+      victims.count := victims.count - 1;
+    endif;
+
+    step := INPUTS;
+  end;
+end;
+
+-- CHECKS
+
+invariant "one entry per reserved way"
+  forall a : Entry do
+    forall b : Entry do
+      a = b
+      | !(entries[a].phase = OUTSTANDING | entries[a].phase = FILL_WAIT | entries[a].phase = FILL_BANK)
+      | !(entries[b].phase = OUTSTANDING | entries[b].phase = FILL_WAIT | entries[b].phase = FILL_BANK)
+      | entries[a].set != entries[b].set | entries[a].way != entries[b].way
+    endforall
+  endforall;
+
+invariant "entries of a set never exceed its ways"
+  forall s : SetId do
+    SetEntries(s) <= WAY_COUNT
+  endforall;
+
+liveness "every operation leaves the bank"
+  !router.valid & !input.valid & !read.valid & !result.valid & !replay[0].valid
+  & forall e : Entry do entries[e].phase = FREE endforall
+  & channel.count = 0 & victims.count = 0;
