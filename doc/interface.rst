@@ -234,10 +234,11 @@ Configuration payload (``req_data[79:52]``, bit 0 is ``req_data[52]``):
      - ``[2]``
      - 0 corrected-error counter, 1 uncorrectable-error counter
 
-The injection is one-shot: it inverts the chosen bits in the data of the next
+The injection is one-shot. It inverts the chosen bits in the data of the next
 tag write to that SRAM of that bank, whatever the write is (allocation, state
-update, fill state write or scrub), and is then cleared. The tag clear after
-reset does not take it.
+update, fill state write or scrub), and is then cleared. The bits are inverted
+in turn, so naming one bit twice with both enables set leaves it unchanged.
+The tag clear after reset does not take the injection.
 
 Response codes
 --------------
@@ -390,16 +391,25 @@ Each tag entry carries a 7-bit SEC-DED code (Hsiao) over its 35 data bits.
 Way w is stored in tag SRAM w/3 at slot w mod 3, and slot i occupies bits
 ``[42i+41:42i]`` of the 128-bit word: tag in ``[26:0]``, sector states in
 ``[34:27]`` (sector s at ``[28+2s:27+2s]``) and check bits in ``[41:35]``.
-Bits 126 and 127 are spare and unchecked. A lookup that finds a
+Bits 126 and 127 are spare and unchecked, and every tag write leaves them 0.
+Data bit i of an entry (tag bits first, then the states) takes the i-th 7-bit
+column of weight three in ascending order, and check bit j the column with
+bit j alone set.
+
+A lookup adds at most one to each counter, however many entries of the set
+are in error. Where a set holds an uncorrectable entry, the request answers
+ERROR, and correctable entries found by the same lookup are corrected in the
+same write. A lookup that finds a
 correctable error in any entry of its set drops its result, writes the
 corrected words back, counts one corrected error and replays the request
 ahead of any younger request to that bank. An entry with an uncorrectable
 error is rewritten as invalid with a valid code and counts one uncorrectable
 error. The request that found it answers ERROR and is not replayed.
 
-A replay goes ahead of every younger request to that bank. Two operations one
-cycle apart can both meet correctable errors, so the bank keeps two replay
-slots, and its input waits while either is occupied. The M
+A replay goes ahead of every request waiting at that bank's input. An
+operation to another set that is already reading the tag SRAMs finishes
+first, and can be replayed itself, so the bank keeps two replay slots and its
+input waits while either is occupied. The M
 sectors of that entry are lost, since nothing records them elsewhere, and the
 LLC slice must treat them as lost data.
 
