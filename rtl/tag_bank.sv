@@ -96,7 +96,9 @@ module tag_bank
   logic     in_valid;
   logic     input_issue;
 
-  assign op_ready = !core_reset && clear_done && (!in_valid || input_issue);
+  // op_ready leaves out core_reset to keep the reset port off this output.
+  // An op taken in the first reset cycle is dropped, since in_valid clears.
+  assign op_ready = clear_done && (!in_valid || input_issue);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
