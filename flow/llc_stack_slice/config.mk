@@ -1,0 +1,52 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# DESIGN
+export DESIGN_NAME = llc_stack_slice
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/llc_stack_pkg.sv $(PROJECT_ROOT)/rtl/tag_ecc_pkg.sv \
+                        $(filter-out %_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/llc_stack_slice/func_aged.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# LIBRARIES
+# The bank is a hardened macro here, read from the bank's own run.
+export BANK_VIEWS = $(PROJECT_ROOT)/build/tag_bank/views
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PROJECT_ROOT)/views/bond_box.lef \
+                         $(wildcard $(BANK_VIEWS)/tag_bank.lef)
+# The black-boxed bank is still elaborated, so its SRAM must be known too.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PROJECT_ROOT)/views/bond_box_slow.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SYNTH_BLACKBOXES = tag_bank
+export CORNERS = slow fast
+longlife = $(addprefix $(LONGLIFE_DIR)/,$(notdir $(patsubst %.gz,%,$(1))))
+export SLOW_LIB_FILES = $(call longlife,$(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib) \
+                        $(PROJECT_ROOT)/views/bond_box_slow.lib $(wildcard $(BANK_VIEWS)/tag_bank_slow.lib)
+export FAST_LIB_FILES = $(call longlife,$(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib) \
+                        $(PROJECT_ROOT)/views/bond_box_fast.lib $(wildcard $(BANK_VIEWS)/tag_bank_fast.lib)
+
+# SYNTHESIS
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+# Empty, so that every module is kept: a size threshold needs an area for the
+# black-boxed bank, which it does not have.
+export SYNTH_MINIMUM_KEEP_SIZE =
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 1.0
+export PIN_SCRIPT = top_pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export SETUP_MARGIN = 20
+
+# SCAN
+export SCAN_CHAINS = core_clk:16:21 fabric_clk:22:23
+export SCAN_MAX_LENGTH = 1200

@@ -1,0 +1,142 @@
+# SCAN CHAIN STITCHING
+# SCAN_CHAINS lists clock:first:last, the scan_in and scan_out bits that the
+# flops of one clock share. Those flops are cut into that many chains of
+# equal length by vertical slices of the placement, and each chain runs up
+# and down columns of the slice, so that SI wires stay short.
+set block [ord::get_db_block]
+set column_width [ord::microns_to_dbu 10.0]
+
+proc scan_port { block name } {
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    error "no scan port $name"
+  }
+  return $bterm
+}
+
+proc output_net { block inst pin } {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# FLOPS BY CLOCK
+set flops_by_clock [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if { [llength $clocks] != 1 } {
+    error "scan flop [$inst getName] has [llength $clocks] clocks"
+  }
+  dict lappend flops_by_clock [get_name $clocks] $inst
+}
+
+set sync_pattern [expr {[info exists ::env(SCAN_SYNC_FIRST)] ? $::env(SCAN_SYNC_FIRST) : ""}]
+set stitched 0
+foreach spec $::env(SCAN_CHAINS) {
+  lassign [split $spec :] clock first last
+  if { ![dict exists $flops_by_clock $clock] } {
+    error "no scan flops on clock $clock"
+  }
+  set flops [dict get $flops_by_clock $clock]
+  dict unset flops_by_clock $clock
+  set chains [expr {$last - $first + 1}]
+  set length [expr {([llength $flops] + $chains - 1) / $chains}]
+  if { $length > $::env(SCAN_MAX_LENGTH) } {
+    error "clock $clock needs chains of $length flops"
+  }
+
+  # VERTICAL SLICES
+  set by_x {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend by_x [list $x $y $inst]
+  }
+  set by_x [lsort -integer -index 0 $by_x]
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set slice [lrange $by_x [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set bit [expr {$first + $chain}]
+
+    # SNAKE ORDER
+    set keyed {}
+    foreach item $slice {
+      lassign $item x y inst
+      set column [expr {$x / $column_width}]
+      set key [expr {$column % 2 ? -$y : $y}]
+      lappend keyed [list $column $key $inst]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $item 2]
+    }
+
+    # A chain must not end on the first stage of a synchroniser.
+    if { $sync_pattern != "" && [string match $sync_pattern [[lindex $order end] getName]] } {
+      for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+        if { ![string match $sync_pattern [[lindex $order $index] getName]] } {
+          break
+        }
+      }
+      if { $index < 0 } {
+        error "chain $bit holds only synchroniser stages"
+      }
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
+
+    # CONNECTIONS
+    set scan_in [scan_port $block "scan_in\[$bit\]"]
+    set net [$scan_in getNet]
+    if { $net == "NULL" } {
+      set net [odb::dbNet_create $block "scan_in\[$bit\]"]
+      $scan_in connect $net
+    }
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      if { [$si getNet] != "NULL" } {
+        $si disconnect
+      }
+      $si connect $net
+      set net [output_net $block $inst QN]
+    }
+
+    # The scan output leaves its tie cell for the last flop's output.
+    set scan_out [scan_port $block "scan_out\[$bit\]"]
+    set old [$scan_out getNet]
+    if { $old != "NULL" } {
+      $scan_out disconnect
+      set loads 0
+      set drivers {}
+      foreach iterm [$old getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lappend drivers $iterm
+        } else {
+          incr loads
+        }
+      }
+      if { $loads == 0 && [llength [$old getBTerms]] == 0 } {
+        foreach driver $drivers {
+          set tie [$driver getInst]
+          if { [string match TIE* [[$tie getMaster] getName]] } {
+            odb::dbInst_destroy $tie
+          }
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+    $scan_out connect $net
+    puts "scan chain $bit on $clock: [llength $order] flops"
+    incr stitched [llength $order]
+  }
+}
+
+if { [dict size $flops_by_clock] } {
+  error "scan flops on clocks without chains: [dict keys $flops_by_clock]"
+}
+puts "scan stitch: $stitched flops"

@@ -1,0 +1,49 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# DESIGN
+export DESIGN_NAME = tag_bank
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/llc_stack_pkg.sv \
+                        $(filter-out $(PROJECT_ROOT)/rtl/tag_bank.sv,$(wildcard $(PROJECT_ROOT)/rtl/tag_*.sv)) \
+                        $(PROJECT_ROOT)/rtl/sram_256x128.sv \
+                        $(wildcard $(PROJECT_ROOT)/rtl/clock_gate.sv) \
+                        $(PROJECT_ROOT)/rtl/tag_bank.sv
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/tag_bank/func_aged.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS = slow fast
+longlife = $(addprefix $(LONGLIFE_DIR)/,$(notdir $(patsubst %.gz,%,$(1))))
+export SLOW_LIB_FILES = $(call longlife,$(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS))
+export FAST_LIB_FILES = $(call longlife,$(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS))
+
+# SYNTHESIS
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+export CORE_WIDTH = 107.784
+export CORE_ROWS = 312
+export CORE_MARGIN = 1.08
+export SRAM_MASTER = fakeram_256x128
+export COMPARE_WIDTH = 12.96
+export MACRO_HALO = 1.0
+export PIN_LAYERS = M4 M6
+export PIN_SCRIPT = bank_pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export SETUP_MARGIN = 20
+
+# SCAN
+export SCAN_CHAINS = core_clk:0:3
+export SCAN_MAX_LENGTH = 1200

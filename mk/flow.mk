@@ -1,0 +1,141 @@
+# PHYSICAL FLOW
+# Each level is built stage by stage into build/LEVEL/, one database a stage.
+# A stage reruns when the content of its own inputs changes, or when the
+# stage before it wrote a new database.
+
+FLOW_THREADS ?= 8
+FLOW_BUILD ?= build
+B := $(FLOW_BUILD)
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile LONGLIFE_DIR=$(abspath $(B))/longlife \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  RESULTS_DIR=$(B)/$(1) LOG_DIR=$(B)/$(1)/logs REPORTS_DIR=$(B)/$(1)/reports OBJECTS_DIR=$(B)/$(1)/objects \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_SCRIPTS=$(CURDIR)/flow/scripts
+
+# One stage: run its script in the flow's environment, then fail on any
+# constraint that matched nothing.
+run_stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $@)) \
+  && ! grep -E "\[WARNING STA-[0-9]+\] .*(port|pin|cell|net|clock|instance)s? '.*' not found" $(B)/$(1)/logs/$(basename $(notdir $@)).log
+
+# Write the hash of a stage's inputs, touching the file only when it changes.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Lines of a config.mk section, so that synthesis ignores the later stages' settings.
+config_section = sed -n '/^\# $(2)$$/,/^$$/p' flow/$(1)/config.mk
+
+.PHONY: FORCE
+FORCE:
+
+# LONG-LIFE LIBERTY
+# The stages time against the long-life copy of the kit's slow and fast views.
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_VIEWS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF, \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib)) \
+  $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_64x256.lib
+
+$(B)/longlife/.done: scripts/longlife_liberty.tcl
+	tclsh scripts/longlife_liberty.tcl $(B)/longlife $(KIT_VIEWS)
+	touch $@
+
+# INPUTS
+BANK_RTL = rtl/llc_stack_pkg.sv $(wildcard rtl/tag_*.sv) rtl/sram_256x128.sv $(wildcard rtl/clock_gate.sv)
+TOP_RTL = $(wildcard rtl/*.sv)
+BANK_SDC = $(wildcard constraints/tag_bank/*.sdc)
+TOP_SDC = $(wildcard constraints/llc_stack_slice/*.sdc)
+COMMON_TCL = flow/scripts/libraries.tcl flow/scripts/check_macros.tcl flow/scripts/check_supplies.tcl
+
+$(B)/%/.synth.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(if $(filter tag_bank,$*),$(BANK_RTL) $(BANK_SDC),$(TOP_RTL) $(TOP_SDC)); \
+	   $(call config_section,$*,DESIGN); $(call config_section,$*,LIBRARIES); $(call config_section,$*,SYNTHESIS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+
+$(B)/tag_bank/.floorplan.inputs: FORCE
+	$(call hash_inputs,flow/tag_bank/config.mk flow/scripts/bank_floorplan.tcl flow/scripts/bank_pins.tcl $(COMMON_TCL) $(BANK_SDC))
+$(B)/llc_stack_slice/.floorplan.inputs: FORCE
+	$(call hash_inputs,flow/llc_stack_slice/config.mk flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl $(COMMON_TCL) $(TOP_SDC))
+$(B)/%/.scan.inputs: FORCE
+	$(call hash_inputs,flow/scripts/scan_swap.tcl)
+$(B)/tag_bank/.pdn.inputs: FORCE
+	$(call hash_inputs,flow/scripts/bank_pdn.tcl flow/scripts/check_supplies.tcl)
+$(B)/llc_stack_slice/.pdn.inputs: FORCE
+	$(call hash_inputs,flow/scripts/top_pdn.tcl flow/scripts/check_supplies.tcl)
+$(B)/%/.place.inputs: FORCE
+	$(call hash_inputs,flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/$(if $(findstring tag_bank,$@),bank,top)_pins.tcl)
+$(B)/%/.repair.inputs: FORCE
+	$(call hash_inputs,flow/scripts/repair.tcl)
+
+# SYNTHESIS
+# ORFS keeps its own time stamps, so its results are cleared whenever the
+# inputs' hash changes. Only its netlist is used: the stages below read the
+# committed SDC in place, since it sources its neighbours by relative path.
+$(B)/%/1_synth.v: $(B)/%/.synth.inputs
+	$(call orfs,$*) clean_synth
+	$(call orfs,$*) $(B)/$*/1_2_yosys.v
+	cp $(B)/$*/1_2_yosys.v $@
+
+# FLOORPLAN, SCAN SWAP, POWER GRID
+$(B)/tag_bank/2_floorplan.odb: $(B)/tag_bank/1_synth.v $(B)/tag_bank/.floorplan.inputs $(B)/longlife/.done
+	$(call run_stage,tag_bank,bank_floorplan.tcl)
+$(B)/llc_stack_slice/2_floorplan.odb: $(B)/llc_stack_slice/1_synth.v $(B)/llc_stack_slice/.floorplan.inputs $(B)/longlife/.done $(B)/tag_bank/views/.done
+	$(call run_stage,llc_stack_slice,top_floorplan.tcl)
+$(B)/%/2_scan.odb: $(B)/%/2_floorplan.odb $(B)/%/.scan.inputs
+	$(call run_stage,$*,scan_swap.tcl)
+$(B)/tag_bank/2_pdn.odb: $(B)/tag_bank/2_scan.odb $(B)/tag_bank/.pdn.inputs
+	$(call run_stage,tag_bank,bank_pdn.tcl)
+$(B)/llc_stack_slice/2_pdn.odb: $(B)/llc_stack_slice/2_scan.odb $(B)/llc_stack_slice/.pdn.inputs
+	$(call run_stage,llc_stack_slice,top_pdn.tcl)
+
+# GLOBAL PLACEMENT AND REPAIR
+$(B)/%/3_place.odb: $(B)/%/2_pdn.odb $(B)/%/.place.inputs
+	$(call run_stage,$*,global_place.tcl)
+$(B)/%/3_repair.odb: $(B)/%/3_place.odb $(B)/%/.repair.inputs
+	$(call run_stage,$*,repair.tcl)
+
+# BANK VIEWS
+# The top reads the bank as a macro. Until the bank is routed, its views come
+# from the repaired placement with ideal clocks and estimated wires.
+BANK_VIEW_SOURCE ?= 3_repair.odb
+$(B)/tag_bank/views/.done: $(B)/tag_bank/$(BANK_VIEW_SOURCE) flow/scripts/bank_views.tcl
+	$(call orfs,tag_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_views.tcl RUN_LOG_NAME_STEM=4_views_slow VIEW_CORNER=slow VIEW_SOURCE=$(BANK_VIEW_SOURCE)
+	$(call orfs,tag_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_views.tcl RUN_LOG_NAME_STEM=4_views_fast VIEW_CORNER=fast VIEW_SOURCE=$(BANK_VIEW_SOURCE)
+	touch $@
+
+# FLOORPLAN CHECK
+# The placed design and the flow settings against the floorplan and scan
+# targets. The check must also fail on a damaged copy of the bank.
+check_floorplan = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_LEVEL=$(1) CHECK_DB=$(2)
+
+.PHONY: check-floorplan check-floorplan-faults
+check-floorplan: $(B)/tag_bank/3_place.odb
+	$(call check_floorplan,tag_bank,$(B)/tag_bank/3_place.odb) RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan-faults: $(B)/tag_bank/3_place.odb
+	$(call orfs,tag_bank) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults \
+	  CHECK_SOURCE=$(B)/tag_bank/3_place.odb CHECK_DB=$(B)/tag_bank/floorplan_faults.odb
+	! $(call check_floorplan,tag_bank,$(B)/tag_bank/floorplan_faults.odb) RUN_LOG_NAME_STEM=check_floorplan_faults MAX_ROUTING_LAYER=M7
+	for fault in "placed R0, not MY" "op_valid is on the north edge" "chain 2 breaks after 0 flops" "signal layers end at M7"; do \
+	  grep -q "FAIL .*$$fault" $(B)/tag_bank/logs/check_floorplan_faults.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+
+# TARGETS BY LEVEL
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-repair)
+$(foreach level,$(LEVELS),$(eval $(level)-synth: $(B)/$(level)/1_synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(B)/$(level)/2_pdn.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(B)/$(level)/3_place.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-repair: $(B)/$(level)/3_repair.odb))
+
+# Stage databases and input hashes are kept, though pattern rules make them.
+.PRECIOUS: $(B)/%/.synth.inputs $(B)/%/.floorplan.inputs $(B)/%/.scan.inputs $(B)/%/.pdn.inputs \
+  $(B)/%/.place.inputs $(B)/%/.repair.inputs $(B)/%/1_synth.v $(B)/%/2_floorplan.odb $(B)/%/2_scan.odb \
+  $(B)/%/2_pdn.odb $(B)/%/3_place.odb $(B)/%/3_repair.odb

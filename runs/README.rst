@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is setup in
+``func_aged`` at SS with ideal clocks and placement parasitics, hold is at FF
+with ideal clocks, and area is the standard-cell area. Overflow and DRC wait
+for global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+   * - :doc:`bank_01_first_floorplan`
+     - repair
+     - -190
+     - -190
+     - -7
+     - not run
+     - not run
+     - 1,876
+   * - :doc:`bank_02_sized_floorplan`, with pin-edge blockages
+     - global placement (legalisation failed)
+     - -247
+     - -1,375
+     - not run
+     - not run
+     - not run
+     - 1,993
+   * - :doc:`bank_02_sized_floorplan`, blockages removed
+     - repair
+     - -182
+     - -182
+     - -9
+     - not run
+     - not run
+     - 1,932

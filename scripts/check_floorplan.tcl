@@ -1,0 +1,337 @@
+# FLOORPLAN AND SCAN TARGETS
+# Reads a placed database (CHECK_DB) of one level (CHECK_LEVEL) and the flow
+# settings in the environment, and fails on any miss.
+set level $::env(CHECK_LEVEL)
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set faults 0
+
+proc fault { message } {
+  global faults
+  puts "FAIL $message"
+  incr faults
+}
+
+proc um { value } {
+  return [ord::dbu_to_microns $value]
+}
+
+proc overlaps { a b } {
+  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+proc edge_of { box die } {
+  set edges {}
+  if { [$box xMin] <= [$die xMin] } { lappend edges west }
+  if { [$box xMax] >= [$die xMax] } { lappend edges east }
+  if { [$box yMin] <= [$die yMin] } { lappend edges south }
+  if { [$box yMax] >= [$die yMax] } { lappend edges north }
+  return $edges
+}
+
+# Buffers, inverters and clock gates pass a signal through; anything else ends a trace.
+proc pass_through { inst } {
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
+    return [list A Y]
+  }
+  if { [string match ICG* $master] } {
+    return [list CLK GCLK]
+  }
+  return {}
+}
+
+# Sinks of a net, looked for through buffers and inverters.
+proc sinks { net } {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [lsearch -exact $seen $net] >= 0 } {
+      continue
+    }
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "OUTPUT" } {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pins [pass_through $inst]
+      if { [llength $pins] && [[$iterm getMTerm] getName] == [lindex $pins 0] && ![string match ICG* [[$inst getMaster] getName]] } {
+        set out [[$inst findITerm [lindex $pins 1]] getNet]
+        if { $out != "NULL" } {
+          lappend queue $out
+        }
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Source of a net, traced back through buffers, inverters and clock gates.
+proc source_of { net } {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      return [list none ""]
+    }
+    set inst [$driver getInst]
+    set pins [pass_through $inst]
+    if { ![llength $pins] } {
+      return [list inst $inst]
+    }
+    set net [[$inst findITerm [lindex $pins 0]] getNet]
+    if { $net == "NULL" } {
+      return [list none ""]
+    }
+  }
+  return [list none ""]
+}
+
+proc clock_of { inst } {
+  lassign [source_of [[$inst findITerm CLK] getNet]] kind name
+  return [expr {$kind == "port" ? $name : "?"}]
+}
+
+# MACROS AND STANDARD CELLS
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if { [$master isBlock] } {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set free_area [expr {$core_area - $macro_area}]
+
+# ROUTING LAYERS
+set layer_limit [dict get {tag_bank M6 llc_stack_slice M7} $level]
+if { $::env(MAX_ROUTING_LAYER) != $layer_limit } {
+  fault "signal layers end at $::env(MAX_ROUTING_LAYER), not $layer_limit"
+}
+if { $::env(MIN_ROUTING_LAYER) ni {M1 M2} } {
+  fault "signal layers start at $::env(MIN_ROUTING_LAYER)"
+}
+set tech [ord::get_db_tech]
+set limit_number [[$tech findLayer $layer_limit] getRoutingLevel]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    foreach shape [$wire getShapes] {
+      if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit_number } {
+        fault "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+# KEEP-OUTS
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+if { $::env(MACRO_HALO) < 1.0 } {
+  fault "macro keep-out of $::env(MACRO_HALO) um is under 1 um"
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set keepout [odb::Rect]
+  $keepout init [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  set intruders 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master getType] == "CORE_WELLTAP" || ![$inst isPlaced] } {
+      continue
+    }
+    if { [overlaps [$inst getBBox] $keepout] } {
+      incr intruders
+    }
+  }
+  if { $intruders } {
+    fault "$intruders cells inside the keep-out of [$macro getName]"
+  }
+}
+
+# PINS
+proc check_pin { bterm allowed_edges allowed_layers } {
+  global die
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set edges [edge_of $box $die]
+      set layer [[$box getTechLayer] getName]
+      if { ![llength $edges] } {
+        fault "pin [$bterm getName] is inside the die"
+      }
+      foreach edge $edges {
+        if { $edge ni $allowed_edges } {
+          fault "pin [$bterm getName] is on the $edge edge, not [join $allowed_edges /]"
+        }
+      }
+      if { [llength $allowed_layers] && $layer ni $allowed_layers } {
+        fault "pin [$bterm getName] is on $layer"
+      }
+    }
+  }
+}
+
+if { $level == "tag_bank" } {
+
+  # BANK UTILISATION
+  set utilisation [expr {100.0 * $cell_area / $free_area}]
+  set with_macros [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  puts [format "utilisation %.1f%% of the core less macros, %.1f%% with macros" $utilisation $with_macros]
+  if { abs($utilisation - 54.0) > 3.0 } {
+    fault [format "utilisation %.1f%% is off the 54%% target by more than 3 points" $utilisation]
+  }
+
+  # TAG SRAMS
+  set named {}
+  foreach macro $macros {
+    lappend named [list [$macro getName] $macro]
+  }
+  set srams {}
+  foreach item [lsort -dictionary -index 0 $named] {
+    lappend srams [lindex $item 1]
+  }
+  if { [llength $srams] != 4 } {
+    fault "[llength $srams] macros, not four tag SRAMs"
+  } else {
+    set previous ""
+    foreach sram $srams orientation {MY R0 MY R0} {
+      set box [$sram getBBox]
+      if { [[$sram getMaster] getName] != "fakeram_256x128" } {
+        fault "[$sram getName] is a [[$sram getMaster] getName]"
+      }
+      if { [$sram getOrient] != $orientation } {
+        fault "[$sram getName] is placed [$sram getOrient], not $orientation"
+      }
+      set row [ord::microns_to_dbu 0.27]
+      if { [$box yMin] - [$core yMin] >= $row || [$core yMax] - [$box yMax] >= $row } {
+        fault "[$sram getName] is not flush with the core's south and north edges"
+      }
+      if { $previous != "" && [$box xMin] <= [[$previous getBBox] xMin] } {
+        fault "[$sram getName] is not east of [$previous getName]"
+      }
+      set previous $sram
+    }
+    if { [[[lindex $srams 1] getBBox] xMax] != [[[lindex $srams 2] getBBox] xMin] } {
+      fault "[[lindex $srams 1] getName] and [[lindex $srams 2] getName] are not back to back"
+    }
+  }
+
+  # BANK PINS
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    check_pin $bterm east {M4 M6}
+  }
+}
+
+# SCAN CHAINS
+# Every chain runs from scan_in[k] to scan_out[k] through SI and QN, on one
+# clock, within the length limit, and never ends on the first stage of a
+# synchroniser (a flop fed from another clock's flop).
+set chain_bits [dict get {tag_bank {0 1 2 3} llc_stack_slice {16 17 18 19 20 21 22 23}} $level]
+set chain_clocks [dict get {tag_bank {core_clk core_clk core_clk core_clk} llc_stack_slice {core_clk core_clk core_clk core_clk core_clk core_clk fabric_clk fabric_clk}} $level]
+set on_chain [dict create]
+foreach bit $chain_bits clock $chain_clocks {
+  set port [$block findBTerm "scan_in\[$bit\]"]
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    fault "scan_in\[$bit\] is missing or open"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  set ended 0
+  while { !$ended } {
+    set scan_inputs {}
+    set outputs {}
+    if { $net != "NULL" } {
+      foreach sink [sinks $net] {
+        if { [string match *dbBTerm* $sink] } {
+          lappend outputs $sink
+        } elseif { [[$sink getMTerm] getName] == "SI" } {
+          lappend scan_inputs $sink
+        }
+      }
+    }
+    if { [llength $scan_inputs] == 1 } {
+      set flop [[lindex $scan_inputs 0] getInst]
+      if { [dict exists $on_chain [$flop getName]] } {
+        fault "chain $bit loops at [$flop getName]"
+        break
+      }
+      dict set on_chain [$flop getName] $bit
+      if { [clock_of $flop] != $clock } {
+        fault "chain $bit on $clock holds [$flop getName] on [clock_of $flop]"
+      }
+      incr length
+      set last $flop
+      set net [[$flop findITerm QN] getNet]
+    } elseif { "scan_out\[$bit\]" in [lmap output $outputs {$output getName}] } {
+      set ended 1
+    } else {
+      fault "chain $bit breaks after $length flops"
+      break
+    }
+  }
+  if { !$ended } {
+    continue
+  }
+  puts "scan chain $bit: $length flops on $clock"
+  if { $length == 0 || $length > 1200 } {
+    fault "chain $bit has $length flops"
+  }
+  lassign [source_of [[$last findITerm D] getNet]] kind source
+  if { $kind == "inst" && [string match SDFH* [[$source getMaster] getName]] && [clock_of $source] != $clock } {
+    fault "chain $bit ends on [$last getName], the first stage of a synchroniser"
+  }
+  if { [info exists ::env(SCAN_SYNC_FIRST)] && [string match $::env(SCAN_SYNC_FIRST) [$last getName]] } {
+    fault "chain $bit ends on [$last getName], the first stage of a synchroniser"
+  }
+}
+set unchained 0
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]] } {
+    incr unchained
+  }
+}
+if { $unchained } {
+  fault "$unchained scan flops are on no chain"
+}
+
+if { $faults } {
+  puts "check_floorplan: $faults faults in $level"
+  exit 1
+}
+puts "check_floorplan: $level passes"
