@@ -1,4 +1,5 @@
 // Shared sizes and codes of the Basketry-LLC slice.
+/* verilator lint_off UNUSEDPARAM */
 package llc_stack_pkg;
 
   // SIZING
@@ -43,4 +44,51 @@ package llc_stack_pkg;
   parameter logic [1:0] STATE_E = 2'd2;
   parameter logic [1:0] STATE_M = 2'd3;
 
+  // TOP QUEUES
+  parameter int RESULT_DEPTH = 6;   // bank results in flight, the router's result credits
+  parameter int QUEUE_DEPTH = 12;   // commands per channel queue
+  parameter int VICTIM_SLOTS = 32;  // sectors in the victim buffer
+
+  // BANK OPERATION
+  typedef struct packed {
+    logic [2:0]            kind;
+    logic [7:0]            id;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [TAG_BITS-1:0]   tag;
+    logic [7:0]            set;
+    logic [1:0]            sector;
+    logic [1:0]            state;
+    logic [3:0]            way;
+  } bank_op_t;
+
+  // BANK RESULT
+  typedef struct packed {
+    logic [2:0]            kind;
+    logic [7:0]            id;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [7:0]            set;
+    logic [1:0]            sector;
+    logic                  error;
+    logic                  line_hit;
+    logic                  sector_hit;
+    logic [3:0]            way;
+    logic [3:0]            channel;
+    logic [7:0]            states;
+    logic                  victim_valid;
+    logic [TAG_BITS-1:0]   victim_tag;
+    logic [3:0]            victim_dirty;
+  } bank_result_t;
+
+  // CHANNEL COMMAND
+  typedef struct packed {
+    logic                  write;
+    logic                  victim;   // read into the victim buffer, else a hit read
+    logic [1:0]            bank;
+    logic [7:0]            set;
+    logic [3:0]            way;
+    logic [1:0]            sector;
+    logic [7:0]            owner;    // request id of a hit read, else the entry
+  } channel_command_t;
+
 endpackage
+/* verilator lint_on UNUSEDPARAM */

@@ -1,0 +1,423 @@
+// Miss-queue entries with the line and victim-line check and the chains of waiting requests.
+module miss_queue
+  import llc_stack_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  core_reset,
+  input  logic                  scan_en,
+  input  logic [3:0]            enabled_ways,
+
+  // LINE CHECK
+  input  logic                  query_reissue,    // a woken request, checked against victim lines only
+  input  logic [1:0]            query_bank,
+  input  logic [7:0]            query_set,
+  input  logic [TAG_BITS-1:0]   query_tag,
+  output logic                  set_hold,
+  output logic                  conflict,
+  output logic                  tail_valid,
+  output logic [ENTRY_BITS-1:0] tail_entry,
+  output logic                  tail_victim,      // the tail matched on its victim line
+  output logic                  set_full,
+  output logic                  free_valid,
+  output logic [ENTRY_BITS-1:0] free_entry,
+  output logic                  free_next,        // an entry is free after this cycle
+  output logic                  empty,
+
+  // ALLOCATION AND CHAINING
+  input  logic                  allocate,
+  input  logic                  allocate_waiting,
+  input  logic [2:0]            allocate_kind,
+  input  logic [7:0]            allocate_id,
+  input  logic [1:0]            allocate_bank,
+  input  logic [7:0]            allocate_set,
+  input  logic [TAG_BITS-1:0]   allocate_tag,
+  input  logic [1:0]            allocate_sector,
+  input  logic [1:0]            allocate_state,
+  input  logic [ENTRY_BITS-1:0] chain_entry,
+  input  logic                  chain_victim,
+
+  // BANK OPERATIONS FROM ENTRIES
+  // A fill state write goes first, then a woken request.
+  output logic                  entry_op_valid,
+  output logic                  entry_op_fill,
+  output bank_op_t              entry_op,
+  output logic [1:0]            entry_op_bank,
+  input  logic                  reissue_issue,
+  input  logic                  reissue_rechain,
+  input  logic                  fill_op_issue,
+
+  // FILL WRITES TO THE CHANNELS
+  output logic                  fill_write_valid,
+  output logic [ENTRY_BITS-1:0] fill_write_entry,
+  output logic [1:0]            fill_write_bank,
+  output logic [7:0]            fill_write_set,
+  output logic [3:0]            fill_write_way,
+  output logic [1:0]            fill_write_sector,
+  input  logic                  fill_write_accept,
+  input  logic                  slot_read,          // the write crossbar has read the entry's sector
+  input  logic [4:0]            slot_read_entry,
+
+  // FILL PORT BEATS
+  input  logic [4:0]            beat_entry,
+  output logic                  beat_expected,
+  input  logic                  first_beat,
+  input  logic                  last_beat,
+  input  logic [1:0]            beat_state,
+
+  // RESULTS
+  input  logic                  result_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  bank_result_t          result,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  result_fill_wait,
+  input  logic                  result_done,
+  input  logic [3:0]            result_victim_sectors,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [ENTRY_BITS-1:0] lookup_entry,       // below MISS_ENTRIES
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]            lookup_state,
+
+  // VICTIM SECTORS
+  input  logic                  sector_sent,
+  input  logic [ENTRY_BITS-1:0] sector_entry,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [ENTRY_BITS-1:0] address_entry,      // below MISS_ENTRIES
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [TAG_BITS-1:0]   address_tag,
+  output logic [7:0]            address_set,
+  output logic [1:0]            address_bank
+);
+
+  // ENTRY STATES
+  localparam logic [2:0] FREE        = 3'd0;
+  localparam logic [2:0] WAITING     = 3'd1;   // chained behind an older entry of its line
+  localparam logic [2:0] ISSUED      = 3'd2;   // in a router register or a bank
+  localparam logic [2:0] FILL_WAIT   = 3'd3;   // waiting for the fill port
+  localparam logic [2:0] FILLED      = 3'd4;   // sector in the fill buffer
+  localparam logic [2:0] FILL_QUEUED = 3'd5;   // write command queued on its channel
+  localparam logic [2:0] FILL_ISSUED = 3'd6;   // fill state write in a router register or a bank
+  localparam logic [2:0] DRAINING    = 3'd7;   // victim sectors still to leave
+
+  localparam int ENTRIES = MISS_ENTRIES;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
+  logic [2:0]            state [ENTRIES];
+  logic [2:0]            kind [ENTRIES];
+  logic [7:0]            id [ENTRIES];
+  logic [1:0]            bank [ENTRIES];
+  logic [7:0]            set [ENTRIES];
+  logic [TAG_BITS-1:0]   tag [ENTRIES];
+  logic [1:0]            sector [ENTRIES];
+  logic [1:0]            new_state [ENTRIES];        // UPDATE state
+  logic [1:0]            fill_state [ENTRIES];
+  logic [3:0]            way [ENTRIES];
+  logic [TAG_BITS-1:0]   victim_tag [ENTRIES];
+  logic [2:0]            victim_count [ENTRIES];
+  logic [ENTRY_BITS-1:0] predecessor [ENTRIES];
+  logic [ENTRIES-1:0]          woken;
+  logic [ENTRIES-1:0]          line_successor;
+  logic [ENTRIES-1:0]          victim_successor;
+  logic [ENTRIES-1:0]          write_pending;       // fill sector not yet read for its channel write
+
+  logic [ENTRIES-1:0]          is_free;
+  logic [ENTRIES-1:0]          free_select;
+  logic [ENTRIES-1:0]          same_set;
+  logic [ENTRIES-1:0]          line_match;
+  logic [ENTRIES-1:0]          victim_match;
+  logic [ENTRIES-1:0]          line_tail;
+  logic [ENTRIES-1:0]          victim_tail;
+  logic [ENTRIES-1:0]          tail_choice;
+  logic [ENTRIES-1:0]          in_flight;
+  logic [ENTRIES-1:0]          allocating;
+  logic [4:0]            set_count;
+  logic [ENTRIES-1:0]          draining_done;
+  logic [ENTRIES-1:0]          fill_queued;
+  logic [ENTRIES-1:0]          wake_ready;
+  logic [ENTRIES-1:0]          filled;
+  logic [ENTRIES-1:0]          op_select;
+  logic [ENTRIES-1:0]          write_select;
+  logic [ENTRIES-1:0]          retire_select;
+  logic [ENTRIES-1:0]          result_select;
+  logic                  result_is_fill;
+  logic                  result_retire;
+  logic                  retire_valid;
+  logic [ENTRY_BITS-1:0] retire_entry;
+  logic [2:0]            victim_total;
+
+  function automatic logic [ENTRIES-1:0] lowest(logic [ENTRIES-1:0] request);
+    logic [ENTRIES-1:0] grant;
+    grant = '0;
+    for (int index = ENTRIES - 1; index >= 0; index--)
+      if (request[index]) begin
+        grant = '0;
+        grant[index] = 1'b1;
+      end
+    return grant;
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] encode(logic [ENTRIES-1:0] onehot);
+    logic [ENTRY_BITS-1:0] number;
+    number = '0;
+    for (int index = 0; index < ENTRIES; index++)
+      if (onehot[index])
+        number = number | ENTRY_BITS'(index);
+    return number;
+  endfunction
+
+  // FREE ENTRY
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++)
+      is_free[entry] = state[entry] == FREE;
+  end
+
+  assign free_select = lowest(is_free);
+  assign free_entry = encode(free_select);
+  assign free_valid = |is_free;
+  assign empty = &is_free;
+  assign free_next = retire_valid || (free_valid && !allocate) || |(is_free & ~free_select);
+
+  // LINE CHECK
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      same_set[entry] = !is_free[entry] && bank[entry] == query_bank && set[entry] == query_set;
+      line_match[entry] = same_set[entry] && !query_reissue && tag[entry] == query_tag;
+      victim_match[entry] = same_set[entry] && victim_count[entry] != '0 && victim_tag[entry] == query_tag;
+      in_flight[entry] = same_set[entry] && (state[entry] == ISSUED || state[entry] == FILL_ISSUED);
+      allocating[entry] = same_set[entry] && (kind[entry] == BANK_READ || kind[entry] == BANK_WRITE);
+      line_tail[entry] = line_match[entry] && !line_successor[entry];
+      victim_tail[entry] = victim_match[entry] && !victim_successor[entry];
+    end
+  end
+
+  // One chain per line: a waiting request of the line is preferred over the
+  // entry that evicts it.
+  assign tail_victim = !(|line_tail);
+  assign tail_choice = lowest(tail_victim ? victim_tail : line_tail);
+  assign tail_entry = encode(tail_choice);
+  assign tail_valid = |tail_choice;
+  assign set_hold = |in_flight;
+  assign conflict = |line_match || |victim_match;
+
+  always_comb begin
+    set_count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++)
+      set_count = set_count + 5'(allocating[entry]);
+  end
+
+  assign set_full = set_count >= 5'(enabled_ways);
+
+  // RETIREMENT
+  // One entry retires per cycle. A result that finishes its entry goes first,
+  // an entry whose last victim sector has left waits for a free cycle.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++)
+      result_select[entry] = result_valid && result.entry == ENTRY_BITS'(entry);
+  end
+
+  assign result_is_fill = result.kind == BANK_FILL;
+  // The fill buffer slot is the entry number, so an entry is kept until its
+  // sector has been read for the channel write, which can come after the
+  // fill state write.
+  assign result_retire = result_valid && (result_done || (result_is_fill && victim_count[INDEX_BITS'(result.entry)] == '0
+                                                          && !write_pending[INDEX_BITS'(result.entry)]));
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++)
+      draining_done[entry] = state[entry] == DRAINING && victim_count[entry] == '0 && !write_pending[entry];
+  end
+
+  assign retire_select = result_retire ? result_select : lowest(draining_done);
+  assign retire_valid = |retire_select;
+  assign retire_entry = encode(retire_select);
+
+  always_comb begin
+    victim_total = '0;
+    for (int index = 0; index < 4; index++)
+      victim_total = victim_total + 3'(result_victim_sectors[index]);
+  end
+
+  // CANDIDATES
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      fill_queued[entry] = state[entry] == FILL_QUEUED;
+      wake_ready[entry] = state[entry] == WAITING && woken[entry];
+      filled[entry] = state[entry] == FILLED;
+    end
+  end
+
+  assign entry_op_fill = |fill_queued;
+  assign entry_op_valid = |fill_queued || |wake_ready;
+  assign op_select = lowest(entry_op_fill ? fill_queued : wake_ready);
+  assign write_select = lowest(filled);
+  assign fill_write_valid = |filled;
+  assign fill_write_entry = encode(write_select);
+
+  // ENTRY CONTROL
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic                allocate_here;
+    logic                result_here;
+    logic                request_write;
+    logic                result_write;
+    logic                request_clk;
+    logic                result_clk;
+    logic [2:0]          entry_kind;
+    logic [7:0]          entry_id;
+    logic [1:0]          entry_bank;
+    logic [7:0]          entry_set;
+    logic [TAG_BITS-1:0] entry_tag;
+    logic [1:0]          entry_sector;
+    logic [1:0]          entry_new_state;
+    logic [3:0]          entry_way;
+    logic [TAG_BITS-1:0] entry_victim_tag;
+
+    assign allocate_here = allocate && free_select[entry];
+    assign result_here = result_select[entry];
+    assign request_write = allocate_here;
+    assign result_write = result_here && !result_done && !result_is_fill;
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        state[entry] <= FREE;
+        woken[entry] <= 1'b0;
+        line_successor[entry] <= 1'b0;
+        victim_successor[entry] <= 1'b0;
+        victim_count[entry] <= '0;
+        write_pending[entry] <= 1'b0;
+      end else begin
+        if (fill_write_accept && write_select[entry])
+          write_pending[entry] <= 1'b1;
+        else if (slot_read && slot_read_entry == 5'(entry))
+          write_pending[entry] <= 1'b0;
+
+        if (retire_select[entry]) begin
+          state[entry] <= FREE;
+        end else if (allocate_here) begin
+          state[entry] <= allocate_waiting ? WAITING : ISSUED;
+          predecessor[entry] <= chain_entry;
+          woken[entry] <= allocate_waiting && retire_valid && retire_entry == chain_entry;
+          line_successor[entry] <= 1'b0;
+          victim_successor[entry] <= 1'b0;
+          victim_count[entry] <= '0;
+        end else if (reissue_issue && op_select[entry]) begin
+          state[entry] <= ISSUED;
+          woken[entry] <= 1'b0;
+        end else if (reissue_rechain && op_select[entry]) begin
+          predecessor[entry] <= chain_entry;
+          woken[entry] <= retire_valid && retire_entry == chain_entry;
+        end else if (result_here) begin
+          if (result_fill_wait)
+            state[entry] <= FILL_WAIT;
+          else if (!result_done)
+            state[entry] <= DRAINING;
+        end else if (last_beat && beat_entry == 5'(entry) && state[entry] == FILL_WAIT) begin
+          state[entry] <= FILLED;
+        end else if (fill_write_accept && write_select[entry]) begin
+          state[entry] <= FILL_QUEUED;
+        end else if (fill_op_issue && op_select[entry]) begin
+          state[entry] <= FILL_ISSUED;
+        end
+
+        if (state[entry] == WAITING && retire_valid && predecessor[entry] == retire_entry
+            && !(reissue_rechain && op_select[entry]))
+          woken[entry] <= 1'b1;
+
+        if ((allocate && allocate_waiting || reissue_rechain) && chain_entry == ENTRY_BITS'(entry)) begin
+          if (chain_victim)
+            victim_successor[entry] <= 1'b1;
+          else
+            line_successor[entry] <= 1'b1;
+        end
+
+        if (result_write)
+          victim_count[entry] <= victim_total;
+        else if (sector_sent && sector_entry == ENTRY_BITS'(entry))
+          victim_count[entry] <= victim_count[entry] - 3'd1;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (first_beat && beat_entry == 5'(entry))
+        fill_state[entry] <= beat_state;
+    end
+
+    // REQUEST FIELDS
+    clock_gate u_request_gate (
+      .clk         (core_clk),
+      .enable      (request_write),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      entry_kind <= allocate_kind;
+      entry_id <= allocate_id;
+      entry_bank <= allocate_bank;
+      entry_set <= allocate_set;
+      entry_tag <= allocate_tag;
+      entry_sector <= allocate_sector;
+      entry_new_state <= allocate_state;
+    end
+
+    assign kind[entry] = entry_kind;
+    assign id[entry] = entry_id;
+    assign bank[entry] = entry_bank;
+    assign set[entry] = entry_set;
+    assign tag[entry] = entry_tag;
+    assign sector[entry] = entry_sector;
+    assign new_state[entry] = entry_new_state;
+
+    // RESULT FIELDS
+    // An UPDATE that writes back keeps its own line as the victim line.
+    clock_gate u_result_gate (
+      .clk         (core_clk),
+      .enable      (result_write),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      entry_way <= result.way;
+      entry_victim_tag <= result_fill_wait ? result.victim_tag : entry_tag;
+    end
+
+    assign way[entry] = entry_way;
+    assign victim_tag[entry] = entry_victim_tag;
+  end
+
+  // CANDIDATE FIELDS
+  always_comb begin
+    entry_op = '0;
+    entry_op_bank = '0;
+    fill_write_bank = '0;
+    fill_write_set = '0;
+    fill_write_way = '0;
+    fill_write_sector = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (op_select[entry]) begin
+        entry_op.kind = entry_op.kind | (entry_op_fill ? BANK_FILL : kind[entry]);
+        entry_op.id = entry_op.id | id[entry];
+        entry_op.entry = entry_op.entry | ENTRY_BITS'(entry);
+        entry_op.tag = entry_op.tag | tag[entry];
+        entry_op.set = entry_op.set | set[entry];
+        entry_op.sector = entry_op.sector | sector[entry];
+        entry_op.state = entry_op.state | (entry_op_fill ? fill_state[entry] : new_state[entry]);
+        entry_op.way = entry_op.way | (entry_op_fill ? way[entry] : 4'd0);
+        entry_op_bank = entry_op_bank | bank[entry];
+      end
+      if (write_select[entry]) begin
+        fill_write_bank = fill_write_bank | bank[entry];
+        fill_write_set = fill_write_set | set[entry];
+        fill_write_way = fill_write_way | way[entry];
+        fill_write_sector = fill_write_sector | sector[entry];
+      end
+    end
+  end
+
+  // LOOKUPS
+  assign beat_expected = 6'(beat_entry) < 6'(ENTRIES) && state[INDEX_BITS'(beat_entry)] == FILL_WAIT;
+  assign lookup_state = new_state[INDEX_BITS'(lookup_entry)];
+  assign address_tag = victim_tag[INDEX_BITS'(address_entry)];
+  assign address_set = set[INDEX_BITS'(address_entry)];
+  assign address_bank = bank[INDEX_BITS'(address_entry)];
+
+endmodule

@@ -1,0 +1,388 @@
+// Request port, conflict checks, entry allocation and bank issue.
+module request_router
+  import llc_stack_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  core_reset,
+  input  logic                  scan_en,
+
+  // REQUEST PORT
+  input  logic                  req_valid,
+  output logic                  req_ready,
+  input  logic [79:0]           req_data,
+
+  // BANKS
+  input  logic [3:0]            clear_done,
+  output logic [3:0]            op_valid,
+  input  logic [3:0]            op_ready,
+  output bank_op_t [3:0]        op,
+  output logic [11:0]           way_disable,
+  output logic [3:0]            inject_valid,
+  output logic [1:0]            inject_sram,
+  output logic [15:0]           inject_bits,
+  input  logic [15:0]           corrected_count [4],
+  input  logic [15:0]           uncorrectable_count [4],
+
+  // MISS QUEUE CHECK
+  output logic [3:0]            enabled_ways,
+  output logic                  query_reissue,
+  output logic [1:0]            query_bank,
+  output logic [7:0]            query_set,
+  output logic [TAG_BITS-1:0]   query_tag,
+  input  logic                  set_hold,
+  input  logic                  conflict,
+  input  logic                  tail_valid,
+  input  logic [ENTRY_BITS-1:0] tail_entry,
+  input  logic                  tail_victim,
+  input  logic                  set_full,
+  input  logic                  free_valid,
+  input  logic [ENTRY_BITS-1:0] free_entry,
+  input  logic                  free_next,
+  input  logic                  queue_empty,
+
+  // MISS QUEUE UPDATE
+  output logic                  allocate,
+  output logic                  allocate_waiting,
+  output logic [2:0]            allocate_kind,
+  output logic [7:0]            allocate_id,
+  output logic [1:0]            allocate_bank,
+  output logic [7:0]            allocate_set,
+  output logic [TAG_BITS-1:0]   allocate_tag,
+  output logic [1:0]            allocate_sector,
+  output logic [1:0]            allocate_state,
+  output logic [ENTRY_BITS-1:0] chain_entry,
+  output logic                  chain_victim,
+  input  logic                  entry_op_valid,
+  input  logic                  entry_op_fill,
+  input  bank_op_t              entry_op,
+  input  logic [1:0]            entry_op_bank,
+  output logic                  reissue_issue,
+  output logic                  reissue_rechain,
+  output logic                  fill_op_issue,
+
+  // CREDITS
+  input  logic                  result_valid,
+  input  logic                  result_request,
+  input  logic [2:0]            result_release,
+  input  logic                  sector_sent,
+  input  logic                  request_room,
+  output logic [3:0]            requests_in_flight,
+
+  // CONFIGURATION RESPONSES
+  output logic                  router_valid,
+  output logic [2:0]            router_status,
+  output logic [7:0]            router_id,
+  output logic [15:0]           router_data,
+  input  logic                  router_taken
+);
+
+  logic                  accept;
+  logic                  port_valid;
+  logic [79:0]           port_data;
+  logic                  skid_valid;
+  logic [79:0]           skid_data;
+  logic                  port_taken;
+  logic                  port_advance;
+  logic                  port_valid_next;
+  logic                  skid_valid_next;
+  logic                  port_load;
+  logic                  skid_load;
+  logic                  port_clk;
+  logic                  skid_clk;
+
+  logic [2:0]            port_opcode;
+  logic [7:0]            port_id;
+  logic [27:0]           port_payload;
+  logic                  port_lookup;
+  logic                  port_config_write;
+  logic                  port_config_read;
+  logic                  port_reserved;
+
+  logic                  reissue_turn;
+  logic                  reissue_try;
+  bank_op_t              candidate;
+  logic [1:0]            candidate_bank;
+  logic                  candidate_valid;
+  logic                  candidate_allocates;
+  logic                  candidate_request;
+  logic                  candidate_invalidates;
+  logic                  bank_free_candidate;
+  logic [3:0]            bank_free;
+  logic                  credit_ok;
+  logic                  victim_room_ok;
+  logic                  channel_room_ok;
+  logic                  set_room_ok;
+  logic                  issue_ok;
+  logic                  chain_ok;
+  logic                  rechain_ok;
+  logic                  fill_go;
+  logic                  load_valid;
+  logic [1:0]            load_bank;
+  bank_op_t              load_op;
+
+  logic [3:0]            ops_in_flight;
+  logic [5:0]            victim_reserved;
+  logic [2:0]            victim_reserve;
+  logic                  allocation_seen;
+  logic [3:0]            mask_enabled;
+  logic                  drained;
+  logic                  config_write_go;
+  logic                  config_read_go;
+  logic                  reserved_go;
+
+  // PORT REGISTERS
+  // A skid register behind the port register lets req_ready come from a flop.
+  // The port also closes while no miss-queue entry is free.
+  assign accept = req_valid && req_ready;
+  assign port_advance = port_taken || !port_valid;
+  assign port_valid_next = port_advance ? skid_valid || accept : 1'b1;
+  assign skid_valid_next = port_advance ? skid_valid && accept : skid_valid || accept;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      req_ready <= 1'b0;
+    end else begin
+      port_valid <= port_valid_next;
+      skid_valid <= skid_valid_next;
+      req_ready <= &clear_done && free_next && !(port_valid_next && skid_valid_next);
+    end
+  end
+
+  assign port_load = port_advance && (skid_valid || accept);
+  assign skid_load = port_advance ? skid_valid && accept : accept;
+
+  clock_gate u_port_gate (
+    .clk         (core_clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= skid_valid ? skid_data : req_data;
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (core_clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= req_data;
+  end
+
+  // DECODE
+  assign port_opcode = port_data[2:0];
+  assign port_id = port_data[10:3];
+  assign port_payload = port_data[79:52];
+  assign port_lookup = port_valid && port_opcode <= OP_UPDATE;
+  assign port_config_write = port_valid && port_opcode == OP_CONFIG_WRITE;
+  assign port_config_read = port_valid && port_opcode == OP_CONFIG_READ;
+  assign port_reserved = port_valid && port_opcode > OP_CONFIG_READ;
+
+  // CANDIDATE
+  // A woken request goes ahead of the port. After a failed attempt it skips
+  // one cycle so that a held reissue cannot lock out the port.
+  assign reissue_try = entry_op_valid && !entry_op_fill && reissue_turn;
+
+  always_comb begin
+    if (reissue_try) begin
+      candidate = entry_op;
+      candidate_bank = entry_op_bank;
+    end else begin
+      candidate.kind = port_opcode;
+      candidate.id = port_id;
+      candidate.entry = free_entry;
+      candidate.tag = port_data[49:23];
+      candidate.set = port_data[22:15];
+      candidate.sector = port_data[12:11];
+      candidate.state = port_data[51:50];
+      candidate.way = '0;
+      candidate_bank = port_data[14:13];
+    end
+  end
+
+  assign candidate_valid = reissue_try || port_lookup;
+  assign candidate_allocates = candidate.kind == BANK_READ || candidate.kind == BANK_WRITE;
+  assign candidate_invalidates = candidate.kind == BANK_UPDATE && candidate.state == STATE_I;
+  assign candidate_request = candidate_allocates || candidate_invalidates;
+
+  assign query_reissue = reissue_try;
+  assign query_bank = candidate_bank;
+  assign query_set = candidate.set;
+  assign query_tag = candidate.tag;
+
+  // ISSUE CONDITIONS
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++)
+      bank_free[bank] = !op_valid[bank] || op_ready[bank];
+  end
+
+  assign bank_free_candidate = bank_free[candidate_bank];
+  assign credit_ok = ops_in_flight < 4'(RESULT_DEPTH);
+  assign victim_room_ok = candidate_allocates ? victim_reserved <= 6'(VICTIM_SLOTS - 4)
+                        : candidate_invalidates ? victim_reserved <= 6'(VICTIM_SLOTS - 1)
+                        : 1'b1;
+  assign channel_room_ok = !candidate_request || request_room;
+  assign set_room_ok = reissue_try || !candidate_allocates || !set_full;
+
+  // A fill state write has the bank input first, then the candidate.
+  assign fill_go = entry_op_valid && entry_op_fill && bank_free[entry_op_bank] && credit_ok;
+
+  assign issue_ok = candidate_valid && !set_hold && !conflict && bank_free_candidate && credit_ok
+                 && victim_room_ok && channel_room_ok && set_room_ok && !fill_go
+                 && (reissue_try || free_valid);
+  assign chain_ok = port_lookup && !reissue_try && !set_hold && conflict && tail_valid
+                 && free_valid && set_room_ok;
+  assign rechain_ok = reissue_try && !set_hold && conflict && tail_valid;
+
+  // CONFIGURATION
+  assign drained = queue_empty && victim_reserved == '0 && ops_in_flight == '0;
+  assign config_write_go = port_config_write && !reissue_try && drained && !router_valid;
+  assign config_read_go = port_config_read && !reissue_try && !router_valid;
+  assign reserved_go = port_reserved && !reissue_try && !router_valid;
+
+  assign port_taken = (issue_ok && !reissue_try) || chain_ok || config_write_go || config_read_go || reserved_go;
+
+  // MISS QUEUE UPDATE
+  assign allocate = (issue_ok && !reissue_try) || chain_ok;
+  assign allocate_waiting = chain_ok;
+  assign allocate_kind = candidate.kind;
+  assign allocate_id = candidate.id;
+  assign allocate_bank = candidate_bank;
+  assign allocate_set = candidate.set;
+  assign allocate_tag = candidate.tag;
+  assign allocate_sector = candidate.sector;
+  assign allocate_state = candidate.state;
+  assign chain_entry = tail_entry;
+  assign chain_victim = tail_victim;
+  assign reissue_issue = issue_ok && reissue_try;
+  assign reissue_rechain = rechain_ok;
+  assign fill_op_issue = fill_go;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      reissue_turn <= 1'b1;
+    else
+      reissue_turn <= !(reissue_try && !issue_ok && !rechain_ok);
+  end
+
+  // BANK OPERATION REGISTERS
+  assign load_valid = fill_go || issue_ok;
+  assign load_bank = fill_go ? entry_op_bank : candidate_bank;
+  assign load_op = fill_go ? entry_op : candidate;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic     op_load;
+    logic     op_clk;
+    bank_op_t held_op;
+
+    assign op_load = load_valid && load_bank == 2'(bank);
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset)
+        op_valid[bank] <= 1'b0;
+      else if (op_load)
+        op_valid[bank] <= 1'b1;
+      else if (op_ready[bank])
+        op_valid[bank] <= 1'b0;
+    end
+
+    clock_gate u_op_gate (
+      .clk         (core_clk),
+      .enable      (op_load),
+      .test_enable (scan_en),
+      .gated_clk   (op_clk)
+    );
+
+    always_ff @(posedge op_clk) begin
+      held_op <= load_op;
+    end
+
+    assign op[bank] = held_op;
+  end
+
+  // CREDITS AND VICTIM ROOM
+  // READ and WRITE hold four victim sectors and UPDATE to I one, from issue
+  // until the result shows how many are used.
+  assign victim_reserve = !issue_ok ? 3'd0 : candidate_allocates ? 3'd4 : candidate_invalidates ? 3'd1 : 3'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      ops_in_flight <= '0;
+      requests_in_flight <= '0;
+      victim_reserved <= '0;
+      allocation_seen <= 1'b0;
+    end else begin
+      ops_in_flight <= ops_in_flight + 4'(load_valid) - 4'(result_valid);
+      requests_in_flight <= requests_in_flight + 4'(issue_ok && candidate_request)
+                                               - 4'(result_valid && result_request);
+      victim_reserved <= victim_reserved + 6'(victim_reserve)
+                                         - (result_valid ? 6'(result_release) : 6'd0)
+                                         - 6'(sector_sent);
+      if (issue_ok && candidate_allocates)
+        allocation_seen <= 1'b1;
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  always_comb begin
+    mask_enabled = '0;
+    for (int way = 0; way < WAYS; way++)
+      mask_enabled = mask_enabled + 4'(!port_payload[way]);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      way_disable <= '0;
+      enabled_ways <= 4'(WAYS);
+      inject_valid <= '0;
+    end else begin
+      inject_valid <= '0;
+      if (config_write_go && !port_payload[27] && !allocation_seen) begin
+        way_disable <= port_payload[11:0];
+        enabled_ways <= mask_enabled;
+      end
+      if (config_write_go && port_payload[27])
+        inject_valid[port_payload[1:0]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (config_write_go && port_payload[27]) begin
+      inject_sram <= port_payload[3:2];
+      inject_bits <= {port_payload[19], port_payload[18], port_payload[17:11], port_payload[10:4]};
+    end
+  end
+
+  // CONFIGURATION RESPONSES
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      router_valid <= 1'b0;
+    else if (config_write_go || config_read_go || reserved_go)
+      router_valid <= 1'b1;
+    else if (router_taken)
+      router_valid <= 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (config_write_go || config_read_go || reserved_go) begin
+      router_id <= port_id;
+      router_data <= '0;
+      if (reserved_go || (config_write_go && !port_payload[27] && allocation_seen)) begin
+        router_status <= RSP_ERROR;
+      end else if (config_write_go) begin
+        router_status <= RSP_DONE;
+      end else begin
+        router_status <= RSP_DATA;
+        router_data <= port_payload[2] ? uncorrectable_count[port_payload[1:0]]
+                                       : corrected_count[port_payload[1:0]];
+      end
+    end
+  end
+
+endmodule
