@@ -39,7 +39,7 @@ Testbench runs are selected by plusarg.
    * - ``+test=storm``
      - same-set and same-line storms
    * - ``+test=directed``
-     - the cases of DR-1, DR-2, DR-4, DR-5 and DR-8
+     - the cases of DR-1, DR-2, DR-4, DR-5, DR-8 and DR-16
    * - ``make model``
      - the Murphi models. Each counterexample has a testbench case, listed
        in :doc:`model_check`.
@@ -189,3 +189,17 @@ Findings
      - minor
      - Budget restated in :doc:`plan` as about 600 ps of underated logic.
      - placement timing run (compare path, SS, ``func_aged``)
+   * - DR-16
+     - READ hits of sectors 0 to 3 of one line, then of the next line in
+       another bank. Each READ is held by the set hold until the READ before
+       it has its result, so one is accepted every four to five cycles and
+       the hit-data port runs at half its peak.
+     - serious
+     - A READ whose only older requests in its set are READs of its own line
+       still in the bank is issued at once and does not stall at the bank
+       input. It takes its own entry behind them. A passing READ that finds
+       no clean sector hit returns ``res_conflict`` and changes nothing, and
+       a passing hit whose line still has an older entry is voided at the
+       top. Both wait as line conflicts and are reissued in line order.
+     - ``+test=directed`` (``directed_line_stream``, at least 95 sectors per
+       100 cycles doubled), ``+test=random``, ``+test=storm``

@@ -363,6 +363,8 @@ The outcome of requests that meet on one resource is fixed as follows.
      - as for one line
    * - one bank and set, before the older request has written its tag word
      - the younger request is held at the router for up to four cycles, so requests to one set reach the tag array in arrival order
+   * - one line, a READ whose only older requests in its set are READs of that line still in the bank
+     - the READ is issued at once, without the set hold, and takes its own entry. It is answered only after every older entry of the line has retired. A READ that meets an older READ's miss, or finds no clean sector hit itself, waits as a line conflict and is reissued as for one line
    * - one set whose outstanding entries equal its enabled ways
      - READ and WRITE to that set are held at the router until an entry of the set retires
    * - a way with an outstanding entry
@@ -562,6 +564,10 @@ Bank k serves requests whose bank field is k.
      - in
      - 4
      - way to write (FILL)
+   * - ``op_pass``
+     - in
+     - 1
+     - READ issued behind older READs of its line still in the bank; it does not wait for them at the bank input
    * - ``inject_valid``
      - in
      - 1
@@ -586,6 +592,10 @@ Bank k serves requests whose bank field is k.
      - out
      - 1
      - correctable error found; the result is void and the operation replays
+   * - ``res_conflict``
+     - out
+     - 1
+     - READ with ``op_pass`` that found no clean sector hit; the result is void, nothing is written, reserved or counted, and the top reissues the request
    * - ``res_error``
      - out
      - 1

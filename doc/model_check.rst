@@ -269,3 +269,6 @@ not modelled.
 
 Neither model covers the reset behaviour, the way mask beyond one disabled
 way, or more than two miss-queue entries. The testbench covers those.
+The pass of a READ behind older READs of its own line (DR-16 in
+:doc:`design_review`) came after the models, which still hold every request
+behind the set hold, so only the testbench covers it.

@@ -310,6 +310,17 @@ mask"). They were chosen so that no hazard needs a bypass.
    all banks in the same cycle. The way mask is accepted only before the
    first allocating request after reset.
 
+READs of one line are the exception to rules 2 and 4, so that a sequential
+READ stream over a line reaches the hit-data peak (DR-16 in
+:doc:`design_review`). A READ whose only older requests in its set are READs
+of its own line still in the bank is issued at once with ``op_pass`` set. It
+takes an entry chained behind those READs and does not stall behind an older
+READ at the bank input. Where it finds anything but a clean sector hit, the
+bank returns ``res_conflict`` and writes, reserves and counts nothing. A
+passing hit whose line still has an older entry is voided at the top. Either
+way the entry waits as a line conflict under rule 1, so one line is still
+answered in arrival order and filled by one entry at a time.
+
 Protocol model check
 --------------------
 

@@ -3,7 +3,7 @@
 package llc_stack_pkg;
 
   // SIZING
-  parameter int MISS_ENTRIES = 16;  // planned 16, allowed 12 to 32
+  parameter int MISS_ENTRIES = 20;  // planned 16, allowed 12 to 32; set from the first synthesis
   parameter int ENTRY_BITS = 5;
   parameter int WAYS = 12;
   parameter int SETS = 256;
@@ -59,6 +59,7 @@ package llc_stack_pkg;
     logic [1:0]            sector;
     logic [1:0]            state;
     logic [3:0]            way;
+    logic                  pass;     // READ issued behind older READs of its line
   } bank_op_t;
 
   // BANK RESULT
@@ -68,6 +69,7 @@ package llc_stack_pkg;
     logic [ENTRY_BITS-1:0] entry;
     logic [7:0]            set;
     logic [1:0]            sector;
+    logic                  conflict;
     logic                  error;
     logic                  line_hit;
     logic                  sector_hit;

@@ -112,8 +112,10 @@ module llc_stack_slice
   logic [1:0]            query_bank;
   logic [7:0]            query_set;
   logic [TAG_BITS-1:0]   query_tag;
+  logic                  query_read;
   logic                  set_hold;
   logic                  conflict;
+  logic                  line_pending;
   logic                  tail_valid;
   logic [ENTRY_BITS-1:0] tail_entry;
   logic                  tail_victim;
@@ -124,6 +126,7 @@ module llc_stack_slice
   logic                  queue_empty;
   logic                  allocate;
   logic                  allocate_waiting;
+  logic                  allocate_pass;
   logic [2:0]            allocate_kind;
   logic [7:0]            allocate_id;
   logic [1:0]            allocate_bank;
@@ -154,6 +157,8 @@ module llc_stack_slice
   logic [1:0]            result_bank;
   logic [ENTRY_BITS-1:0] state_entry;
   logic [1:0]            update_state;
+  logic                  lookup_blocked;
+  logic                  result_conflict;
   logic                  result_hit_read;
   logic [3:0]            result_victim_sectors;
   logic                  result_fill_wait;
@@ -237,8 +242,10 @@ module llc_stack_slice
     .query_bank          (query_bank),
     .query_set           (query_set),
     .query_tag           (query_tag),
+    .query_read          (query_read),
     .set_hold            (set_hold),
     .conflict            (conflict),
+    .line_pending        (line_pending),
     .tail_valid          (tail_valid),
     .tail_entry          (tail_entry),
     .tail_victim         (tail_victim),
@@ -249,6 +256,7 @@ module llc_stack_slice
     .queue_empty         (queue_empty),
     .allocate            (allocate),
     .allocate_waiting    (allocate_waiting),
+    .allocate_pass       (allocate_pass),
     .allocate_kind       (allocate_kind),
     .allocate_id         (allocate_id),
     .allocate_bank       (allocate_bank),
@@ -288,8 +296,10 @@ module llc_stack_slice
     .query_bank            (query_bank),
     .query_set             (query_set),
     .query_tag             (query_tag),
+    .query_read            (query_read),
     .set_hold              (set_hold),
     .conflict              (conflict),
+    .line_pending          (line_pending),
     .tail_valid            (tail_valid),
     .tail_entry            (tail_entry),
     .tail_victim           (tail_victim),
@@ -300,6 +310,7 @@ module llc_stack_slice
     .empty                 (queue_empty),
     .allocate              (allocate),
     .allocate_waiting      (allocate_waiting),
+    .allocate_pass         (allocate_pass),
     .allocate_kind         (allocate_kind),
     .allocate_id           (allocate_id),
     .allocate_bank         (allocate_bank),
@@ -334,9 +345,11 @@ module llc_stack_slice
     .result                (result),
     .result_fill_wait      (result_fill_wait),
     .result_done           (result_done),
+    .result_conflict       (result_conflict),
     .result_victim_sectors (result_victim_sectors),
     .lookup_entry          (state_entry),
     .lookup_state          (update_state),
+    .lookup_blocked        (lookup_blocked),
     .sector_sent           (sector_sent),
     .sector_entry          (sector_entry),
     .address_entry         (address_entry),
@@ -364,6 +377,7 @@ module llc_stack_slice
     .op_sector           (op[0].sector),
     .op_state            (op[0].state),
     .op_way              (op[0].way),
+    .op_pass             (op[0].pass),
     .inject_valid        (inject_valid[0]),
     .inject_sram         (inject_sram),
     .inject_bits         (inject_bits),
@@ -374,6 +388,7 @@ module llc_stack_slice
     .res_set             (bank_result[0].set),
     .res_sector          (bank_result[0].sector),
     .res_replay          (res_replay[0]),
+    .res_conflict        (bank_result[0].conflict),
     .res_error           (bank_result[0].error),
     .res_line_hit        (bank_result[0].line_hit),
     .res_sector_hit      (bank_result[0].sector_hit),
@@ -405,6 +420,7 @@ module llc_stack_slice
     .op_sector           (op[1].sector),
     .op_state            (op[1].state),
     .op_way              (op[1].way),
+    .op_pass             (op[1].pass),
     .inject_valid        (inject_valid[1]),
     .inject_sram         (inject_sram),
     .inject_bits         (inject_bits),
@@ -415,6 +431,7 @@ module llc_stack_slice
     .res_set             (bank_result[1].set),
     .res_sector          (bank_result[1].sector),
     .res_replay          (res_replay[1]),
+    .res_conflict        (bank_result[1].conflict),
     .res_error           (bank_result[1].error),
     .res_line_hit        (bank_result[1].line_hit),
     .res_sector_hit      (bank_result[1].sector_hit),
@@ -446,6 +463,7 @@ module llc_stack_slice
     .op_sector           (op[2].sector),
     .op_state            (op[2].state),
     .op_way              (op[2].way),
+    .op_pass             (op[2].pass),
     .inject_valid        (inject_valid[2]),
     .inject_sram         (inject_sram),
     .inject_bits         (inject_bits),
@@ -456,6 +474,7 @@ module llc_stack_slice
     .res_set             (bank_result[2].set),
     .res_sector          (bank_result[2].sector),
     .res_replay          (res_replay[2]),
+    .res_conflict        (bank_result[2].conflict),
     .res_error           (bank_result[2].error),
     .res_line_hit        (bank_result[2].line_hit),
     .res_sector_hit      (bank_result[2].sector_hit),
@@ -487,6 +506,7 @@ module llc_stack_slice
     .op_sector           (op[3].sector),
     .op_state            (op[3].state),
     .op_way              (op[3].way),
+    .op_pass             (op[3].pass),
     .inject_valid        (inject_valid[3]),
     .inject_sram         (inject_sram),
     .inject_bits         (inject_bits),
@@ -497,6 +517,7 @@ module llc_stack_slice
     .res_set             (bank_result[3].set),
     .res_sector          (bank_result[3].sector),
     .res_replay          (res_replay[3]),
+    .res_conflict        (bank_result[3].conflict),
     .res_error           (bank_result[3].error),
     .res_line_hit        (bank_result[3].line_hit),
     .res_sector_hit      (bank_result[3].sector_hit),
@@ -525,6 +546,8 @@ module llc_stack_slice
     .result_bank           (result_bank),
     .lookup_entry          (state_entry),
     .lookup_state          (update_state),
+    .lookup_blocked        (lookup_blocked),
+    .result_conflict       (result_conflict),
     .result_hit_read       (result_hit_read),
     .result_victim_sectors (result_victim_sectors),
     .result_fill_wait      (result_fill_wait),

@@ -12,8 +12,10 @@ module miss_queue
   input  logic [1:0]            query_bank,
   input  logic [7:0]            query_set,
   input  logic [TAG_BITS-1:0]   query_tag,
+  input  logic                  query_read,       // a READ from the port, which may pass older READs of its line
   output logic                  set_hold,
   output logic                  conflict,
+  output logic                  line_pending,     // older READs of the line are still in the banks
   output logic                  tail_valid,
   output logic [ENTRY_BITS-1:0] tail_entry,
   output logic                  tail_victim,      // the tail matched on its victim line
@@ -26,6 +28,7 @@ module miss_queue
   // ALLOCATION AND CHAINING
   input  logic                  allocate,
   input  logic                  allocate_waiting,
+  input  logic                  allocate_pass,
   input  logic [2:0]            allocate_kind,
   input  logic [7:0]            allocate_id,
   input  logic [1:0]            allocate_bank,
@@ -71,11 +74,13 @@ module miss_queue
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  result_fill_wait,
   input  logic                  result_done,
+  input  logic                  result_conflict,
   input  logic [3:0]            result_victim_sectors,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [ENTRY_BITS-1:0] lookup_entry,       // below MISS_ENTRIES
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]            lookup_state,
+  output logic                  lookup_blocked,     // an older entry of the line is still outstanding
 
   // VICTIM SECTORS
   input  logic                  sector_sent,
@@ -114,7 +119,7 @@ module miss_queue
   logic [TAG_BITS-1:0]   victim_tag [ENTRIES];
   logic [2:0]            victim_count [ENTRIES];
   logic [ENTRY_BITS-1:0] predecessor [ENTRIES];
-  logic [ENTRIES-1:0]          woken;
+  logic [ENTRIES-1:0]          woken;               // the predecessor has retired, or there is none
   logic [ENTRIES-1:0]          line_successor;
   logic [ENTRIES-1:0]          victim_successor;
   logic [ENTRIES-1:0]          write_pending;       // fill sector not yet read for its channel write
@@ -124,6 +129,7 @@ module miss_queue
   logic [ENTRIES-1:0]          same_set;
   logic [ENTRIES-1:0]          line_match;
   logic [ENTRIES-1:0]          victim_match;
+  logic [ENTRIES-1:0]          read_pending;
   logic [ENTRIES-1:0]          line_tail;
   logic [ENTRIES-1:0]          victim_tail;
   logic [ENTRIES-1:0]          tail_choice;
@@ -183,6 +189,7 @@ module miss_queue
       line_match[entry] = same_set[entry] && !query_reissue && tag[entry] == query_tag;
       victim_match[entry] = same_set[entry] && victim_count[entry] != '0 && victim_tag[entry] == query_tag;
       in_flight[entry] = same_set[entry] && (state[entry] == ISSUED || state[entry] == FILL_ISSUED);
+      read_pending[entry] = line_match[entry] && query_read && state[entry] == ISSUED && kind[entry] == BANK_READ;
       allocating[entry] = same_set[entry] && (kind[entry] == BANK_READ || kind[entry] == BANK_WRITE);
       line_tail[entry] = line_match[entry] && !line_successor[entry];
       victim_tail[entry] = victim_match[entry] && !victim_successor[entry];
@@ -195,8 +202,13 @@ module miss_queue
   assign tail_choice = lowest(tail_victim ? victim_tail : line_tail);
   assign tail_entry = encode(tail_choice);
   assign tail_valid = |tail_choice;
-  assign set_hold = |in_flight;
-  assign conflict = |line_match || |victim_match;
+
+  // A READ is neither held nor chained by older READs of its own line that
+  // are still in the banks. It issues at once and joins the chain behind
+  // them.
+  assign set_hold = |(in_flight & ~read_pending);
+  assign conflict = |(line_match & ~read_pending) || |victim_match;
+  assign line_pending = |read_pending;
 
   always_comb begin
     set_count = '0;
@@ -273,7 +285,7 @@ module miss_queue
     assign allocate_here = allocate && free_select[entry];
     assign result_here = result_select[entry];
     assign request_write = allocate_here;
-    assign result_write = result_here && !result_done && !result_is_fill;
+    assign result_write = result_here && !result_done && !result_is_fill && !result_conflict;
 
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
@@ -294,18 +306,19 @@ module miss_queue
         end else if (allocate_here) begin
           state[entry] <= allocate_waiting ? WAITING : ISSUED;
           predecessor[entry] <= chain_entry;
-          woken[entry] <= allocate_waiting && retire_valid && retire_entry == chain_entry;
+          woken[entry] <= !(allocate_waiting || allocate_pass) || (retire_valid && retire_entry == chain_entry);
           line_successor[entry] <= 1'b0;
           victim_successor[entry] <= 1'b0;
           victim_count[entry] <= '0;
         end else if (reissue_issue && op_select[entry]) begin
           state[entry] <= ISSUED;
-          woken[entry] <= 1'b0;
         end else if (reissue_rechain && op_select[entry]) begin
           predecessor[entry] <= chain_entry;
           woken[entry] <= retire_valid && retire_entry == chain_entry;
         end else if (result_here) begin
-          if (result_fill_wait)
+          if (result_conflict)
+            state[entry] <= WAITING;
+          else if (result_fill_wait)
             state[entry] <= FILL_WAIT;
           else if (!result_done)
             state[entry] <= DRAINING;
@@ -317,11 +330,13 @@ module miss_queue
           state[entry] <= FILL_ISSUED;
         end
 
-        if (state[entry] == WAITING && retire_valid && predecessor[entry] == retire_entry
+        // A passing READ is woken while it is still in a bank, so that its
+        // result shows whether every older entry of its line has retired.
+        if (state[entry] != FREE && retire_valid && predecessor[entry] == retire_entry
             && !(reissue_rechain && op_select[entry]))
           woken[entry] <= 1'b1;
 
-        if ((allocate && allocate_waiting || reissue_rechain) && chain_entry == ENTRY_BITS'(entry)) begin
+        if ((allocate && (allocate_waiting || allocate_pass) || reissue_rechain) && chain_entry == ENTRY_BITS'(entry)) begin
           if (chain_victim)
             victim_successor[entry] <= 1'b1;
           else
@@ -416,6 +431,7 @@ module miss_queue
   // LOOKUPS
   assign beat_expected = 6'(beat_entry) < 6'(ENTRIES) && state[INDEX_BITS'(beat_entry)] == FILL_WAIT;
   assign lookup_state = new_state[INDEX_BITS'(lookup_entry)];
+  assign lookup_blocked = !woken[INDEX_BITS'(lookup_entry)];
   assign address_tag = victim_tag[INDEX_BITS'(address_entry)];
   assign address_set = set[INDEX_BITS'(address_entry)];
   assign address_bank = bank[INDEX_BITS'(address_entry)];

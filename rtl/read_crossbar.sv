@@ -23,6 +23,7 @@ module read_crossbar (
 );
 
   logic [1:0]   beat [4];                // index of the beat in the down register
+  logic [3:0]   beat_valid;
   logic [127:0] hold [4][3];
   logic [2:0]   hold_load [4];
   logic         hold_clk [4][3];
@@ -36,16 +37,21 @@ module read_crossbar (
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
 
     // BEAT COUNT
+    // The upper die is not reset with the core, so beats of a read issued
+    // just before a core reset can arrive after it. Beats are taken only
+    // while a read is outstanding, which keeps the count in step.
+    assign beat_valid[channel] = down_valid[channel] && return_write[channel] != return_read[channel];
+
     always_ff @(posedge core_clk) begin
       if (core_reset)
         beat[channel] <= '0;
-      else if (down_valid[channel])
+      else if (beat_valid[channel])
         beat[channel] <= beat[channel] + 2'd1;
     end
 
     // HOLD REGISTERS
     for (genvar index = 0; index < 3; index++) begin : g_hold
-      assign hold_load[channel][index] = down_valid[channel] && beat[channel] == 2'(index);
+      assign hold_load[channel][index] = beat_valid[channel] && beat[channel] == 2'(index);
 
       clock_gate u_hold_gate (
         .clk         (core_clk),
@@ -73,7 +79,7 @@ module read_crossbar (
       end else begin
         if (issue_hit[channel] || issue_victim[channel])
           return_write[channel] <= return_write[channel] + 2'd1;
-        if (down_valid[channel] && beat[channel] == 2'd3)
+        if (beat_valid[channel] && beat[channel] == 2'd3)
           return_read[channel] <= return_read[channel] + 2'd1;
       end
     end
@@ -87,8 +93,8 @@ module read_crossbar (
 
     // BEAT PAIRS
     // Beats 0 and 1 leave while beat 2 is in the down register, beats 2 and 3 in the next cycle.
-    assign first_pair[channel] = down_valid[channel] && beat[channel] == 2'd2;
-    assign second_pair[channel] = down_valid[channel] && beat[channel] == 2'd3;
+    assign first_pair[channel] = beat_valid[channel] && beat[channel] == 2'd2;
+    assign second_pair[channel] = beat_valid[channel] && beat[channel] == 2'd3;
   end
 
   // CHANNEL SELECT

@@ -29,8 +29,10 @@ module request_router
   output logic [1:0]            query_bank,
   output logic [7:0]            query_set,
   output logic [TAG_BITS-1:0]   query_tag,
+  output logic                  query_read,
   input  logic                  set_hold,
   input  logic                  conflict,
+  input  logic                  line_pending,
   input  logic                  tail_valid,
   input  logic [ENTRY_BITS-1:0] tail_entry,
   input  logic                  tail_victim,
@@ -43,6 +45,7 @@ module request_router
   // MISS QUEUE UPDATE
   output logic                  allocate,
   output logic                  allocate_waiting,
+  output logic                  allocate_pass,
   output logic [2:0]            allocate_kind,
   output logic [7:0]            allocate_id,
   output logic [1:0]            allocate_bank,
@@ -202,6 +205,7 @@ module request_router
       candidate.sector = port_data[12:11];
       candidate.state = port_data[51:50];
       candidate.way = '0;
+      candidate.pass = 1'b0;
       candidate_bank = port_data[14:13];
     end
   end
@@ -212,6 +216,7 @@ module request_router
   assign candidate_request = candidate_allocates || candidate_invalidates;
 
   assign query_reissue = reissue_try;
+  assign query_read = !reissue_try && port_opcode == OP_READ;
   assign query_bank = candidate_bank;
   assign query_set = candidate.set;
   assign query_tag = candidate.tag;
@@ -251,6 +256,7 @@ module request_router
   // MISS QUEUE UPDATE
   assign allocate = (issue_ok && !reissue_try) || chain_ok;
   assign allocate_waiting = chain_ok;
+  assign allocate_pass = issue_ok && !reissue_try && line_pending;
   assign allocate_kind = candidate.kind;
   assign allocate_id = candidate.id;
   assign allocate_bank = candidate_bank;
@@ -274,7 +280,13 @@ module request_router
   // BANK OPERATION REGISTERS
   assign load_valid = fill_go || issue_ok;
   assign load_bank = fill_go ? entry_op_bank : candidate_bank;
-  assign load_op = fill_go ? entry_op : candidate;
+
+  // The pass bit is set here rather than in the candidate, whose tag feeds
+  // the line check.
+  always_comb begin
+    load_op = fill_go ? entry_op : candidate;
+    load_op.pass = !fill_go && !reissue_try && line_pending;
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic     op_load;

@@ -17,6 +17,8 @@ module response_unit
   output logic [1:0]            result_bank,
   output logic [ENTRY_BITS-1:0] lookup_entry,
   input  logic [1:0]            lookup_state,    // requested state of an UPDATE
+  input  logic                  lookup_blocked,  // an older entry of the line is still outstanding
+  output logic                  result_conflict,  // a passing READ that must wait for its line
   output logic                  result_hit_read,
   output logic [3:0]            result_victim_sectors,
   output logic                  result_fill_wait,
@@ -70,6 +72,7 @@ module response_unit
   logic [3:0]              entry_select [RESULT_DEPTH];
 
   logic                    is_read;
+  logic                    is_answer;
   logic                    is_write;
   logic                    is_update;
   logic                    is_fill;
@@ -186,12 +189,18 @@ module response_unit
   end
   assign lookup_entry = result.entry;
 
-  assign result_hit_read = is_read && result.sector_hit && !result.error;
-  assign result_fill_wait = (is_write || (is_read && !result.sector_hit)) && !result.error;
+  // A passing READ that hit while an older entry of its line is still
+  // outstanding is turned into a conflict here, because the bank cannot see
+  // the miss queue.
+  assign result_conflict = is_read && (result.conflict || lookup_blocked);
+  assign is_answer = !result.error && !result_conflict;
+
+  assign result_hit_read = is_read && result.sector_hit && is_answer;
+  assign result_fill_wait = (is_write || (is_read && !result.sector_hit)) && is_answer;
   assign update_writeback = is_update && !result.error && result.sector_hit
                          && old_state == STATE_M && lookup_state == STATE_I;
   assign result_request = is_read || is_write || (is_update && lookup_state == STATE_I);
-  assign result_done = !is_fill && !result_fill_wait && !update_writeback;
+  assign result_done = !is_fill && !result_fill_wait && !update_writeback && !result_conflict;
 
   always_comb begin
     result_victim_sectors = '0;
@@ -215,7 +224,7 @@ module response_unit
   assign result_release = reserved - kept;
 
   // RESPONSE PORT
-  assign result_responds = result_valid && !is_fill;
+  assign result_responds = result_valid && !is_fill && !result_conflict;
   assign router_taken = router_valid && !result_responds;
 
   always_ff @(posedge core_clk) begin

@@ -20,6 +20,7 @@ module tag_bank
   input  logic [1:0]            op_sector,
   input  logic [1:0]            op_state,
   input  logic [3:0]            op_way,
+  input  logic                  op_pass,
   input  logic                  inject_valid,
   input  logic [1:0]            inject_sram,
   input  logic [15:0]           inject_bits,
@@ -30,6 +31,7 @@ module tag_bank
   output logic [7:0]            res_set,
   output logic [1:0]            res_sector,
   output logic                  res_replay,
+  output logic                  res_conflict,
   output logic                  res_error,
   output logic                  res_line_hit,
   output logic                  res_sector_hit,
@@ -91,33 +93,56 @@ module tag_bank
   // keeps the reset input off the SRAM data pins.
   assign clearing = !clear_done;
 
-  // INPUT REGISTER
+  // INPUT REGISTER AND SKID
+  // op_ready comes straight from registers: an op that arrives while the
+  // input register is held waits in the skid register, and op_ready falls
+  // only once the skid is taken.
   bank_op_t in_op;
   logic     in_valid;
   logic     input_issue;
+  logic     in_free;
+  logic     op_take;
+  bank_op_t skid_op;
+  logic     skid_valid;
+  bank_op_t arriving_op;
 
-  // op_ready leaves out core_reset to keep the reset port off this output.
-  // An op taken in the first reset cycle is dropped, since in_valid clears.
-  assign op_ready = clear_done && (!in_valid || input_issue);
+  assign op_ready = clear_done && !skid_valid;
+  assign op_take = op_valid && op_ready;
+  assign in_free = !in_valid || input_issue;
+
+  assign arriving_op.kind = op_kind;
+  assign arriving_op.id = op_id;
+  assign arriving_op.entry = op_entry;
+  assign arriving_op.tag = op_tag;
+  assign arriving_op.set = op_set;
+  assign arriving_op.sector = op_sector;
+  assign arriving_op.state = op_state;
+  assign arriving_op.way = op_way;
+  assign arriving_op.pass = op_pass;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       in_valid <= 1'b0;
-    end else if (op_ready) begin
-      in_valid <= op_valid;
+      skid_valid <= 1'b0;
+    end else if (in_free) begin
+      in_valid <= skid_valid || op_take;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid || op_take;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (op_ready && op_valid) begin
-      in_op.kind <= op_kind;
-      in_op.id <= op_id;
-      in_op.entry <= op_entry;
-      in_op.tag <= op_tag;
-      in_op.set <= op_set;
-      in_op.sector <= op_sector;
-      in_op.state <= op_state;
-      in_op.way <= op_way;
+    if (in_free && skid_valid) begin
+      in_op <= skid_op;
+    end else if (in_free && op_take) begin
+      in_op <= arriving_op;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!in_free && op_take) begin
+      skid_op <= arriving_op;
     end
   end
 
@@ -159,8 +184,11 @@ module tag_bank
   // ISSUE
   // A tag write from the result stage takes the SRAM port. An op whose set
   // is still being read may be written next cycle, so it waits one cycle.
+  // A passing READ behind a READ does not wait. If the older one writes, the
+  // passing READ has seen the same line miss or error and ends as a conflict.
   bank_op_t issue_op;
   logic     port_write;
+  logic     read_after_read;
   logic     set_hazard;
   logic     issue;
   logic     s1_valid;
@@ -168,7 +196,8 @@ module tag_bank
 
   assign port_write = res_valid && r_write;
   assign issue_op = replay_valid[0] ? replay_op[0] : in_op;
-  assign set_hazard = s1_valid && (s1_op.set == issue_op.set);
+  assign read_after_read = issue_op.pass && (issue_op.kind == BANK_READ) && (s1_op.kind == BANK_READ);
+  assign set_hazard = s1_valid && (s1_op.set == issue_op.set) && !read_after_read;
   assign issue = clear_done && !port_write && (replay_valid[0] || in_valid) && !set_hazard;
   assign replay_issue = issue && replay_valid[0];
   assign input_issue = issue && !replay_valid[0];
@@ -401,6 +430,15 @@ module tag_bank
   assign uncorrectable_any = s1_valid && (uncorrectable_way != '0);
   assign replay = correctable_any && (!uncorrectable_any || s1_fill);
 
+  // PASSING READ
+  // A passing READ that finds anything but a clean sector hit is a conflict.
+  // It writes, replays, reserves and counts nothing, and the top reissues it
+  // in line order. The pass bit comes from a register, so gating with it adds
+  // no depth to the compare path.
+  logic s1_pass;
+
+  assign s1_pass = s1_read && s1_op.pass;
+
   logic [ECC_BITS-1:0] tag_check;
 
   tag_ecc_encode u_tag_check (
@@ -428,8 +466,9 @@ module tag_bank
 
   always_ff @(posedge core_clk) begin
     r_op <= s1_op;
-    res_replay <= replay;
-    res_error <= uncorrectable_any && !replay;
+    res_replay <= replay && !s1_pass;
+    res_conflict <= s1_pass && !(sector_hit && !correctable_any && !uncorrectable_any);
+    res_error <= uncorrectable_any && !replay && !s1_pass;
     res_line_hit <= line_hit;
     res_sector_hit <= sector_hit;
     res_way <= way_number(target);
@@ -438,7 +477,7 @@ module tag_bank
     res_victim_valid <= victim_out;
     res_victim_tag <= victim_out ? victim_tag : '0;
     res_victim_dirty <= victim_out ? victim_dirty : '0;
-    r_write <= correctable_any || uncorrectable_any || s1_fill || (s1_update && sector_hit) || allocate;
+    r_write <= (correctable_any || uncorrectable_any || s1_fill || (s1_update && sector_hit) || allocate) && !s1_pass;
     r_allocate <= allocate;
     r_any_error <= correctable_any || uncorrectable_any;
     r_correctable <= correctable_any;
@@ -471,7 +510,8 @@ module tag_bank
   assign res_entry = r_op.entry;
   assign res_set = r_op.set;
   assign res_sector = r_op.sector;
-  assign reserve = res_valid && !r_any_error && ((r_op.kind == BANK_WRITE) || ((r_op.kind == BANK_READ) && !res_sector_hit));
+  assign reserve = res_valid && !r_any_error && !res_conflict
+                 && ((r_op.kind == BANK_WRITE) || ((r_op.kind == BANK_READ) && !res_sector_hit));
   assign release_entry = res_valid && r_fill && !res_replay;
 
   // TAG WRITE
@@ -502,8 +542,12 @@ module tag_bank
 
   always_comb begin
     new_states = (r_update || keep_states) ? res_states : '0;
-    if (r_update || r_fill) begin
-      new_states[2 * r_op.sector +: 2] = r_op.state;
+    // Constant part-select bases only: a variable base here comes out of
+    // Yosys as a negative-base select that Verilator simulates wrongly.
+    for (int sector = 0; sector < 4; sector++) begin
+      if ((r_update || r_fill) && (r_op.sector == 2'(sector))) begin
+        new_states[2 * sector +: 2] = r_op.state;
+      end
     end
   end
 
@@ -565,7 +609,7 @@ module tag_bank
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       corrected_count <= '0;
-    end else if (res_valid && r_correctable && corrected_count != 16'hffff) begin
+    end else if (res_valid && r_correctable && !res_conflict && corrected_count != 16'hffff) begin
       corrected_count <= corrected_count + 16'd1;
     end
   end
@@ -573,7 +617,7 @@ module tag_bank
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       uncorrectable_count <= '0;
-    end else if (res_valid && r_uncorrectable != '0 && uncorrectable_count != 16'hffff) begin
+    end else if (res_valid && r_uncorrectable != '0 && !res_conflict && uncorrectable_count != 16'hffff) begin
       uncorrectable_count <= uncorrectable_count + 16'd1;
     end
   end

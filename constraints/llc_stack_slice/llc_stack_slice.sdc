@@ -23,7 +23,7 @@ source [file join [file dirname [info script]] .. longlife.sdc]
 # BOUNDARY
 set driven [all_inputs]
 if {[info exists ::writing_timing_model] && $::writing_timing_model} {
-    set driven [remove_from_collection $driven [get_ports {core_clk fabric_clk}]]
+    set driven [all_inputs -no_clocks]
 }
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven
 set_load 5 [all_outputs]

@@ -21,7 +21,7 @@ source [file join [file dirname [info script]] .. longlife.sdc]
 # written, because write_timing_model would add that cell to every arc.
 set driven [all_inputs]
 if {[info exists ::writing_timing_model] && $::writing_timing_model} {
-    set driven [remove_from_collection $driven [get_ports core_clk]]
+    set driven [all_inputs -no_clocks]
 }
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven
 set_load 10 [all_outputs]
@@ -30,7 +30,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # ROUTER TO BANK
-set from_router [get_ports {op_valid op_kind* op_id* op_entry* op_tag* op_set* op_sector* op_state* op_way* core_reset}]
+set from_router [get_ports {op_valid op_kind* op_id* op_entry* op_tag* op_set* op_sector* op_state* op_way* op_pass core_reset}]
 set_input_delay {*}$core -min 0 $from_router
 set_input_delay {*}$core -max [expr {$shift ? 4000 : 400}] $from_router
 
