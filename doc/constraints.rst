@@ -97,7 +97,7 @@ mean clock arrival. Minimum delays are 0.
      - ``core_clk``
      - 500
      - 4,000
-   * - ``scan_in[21:0]``, ``scan_out[21:0]``
+   * - ``scan_in[25:0]``, ``scan_out[25:0]``
      - ``core_clk``
      - 400
      - 4,000
@@ -105,7 +105,7 @@ mean clock arrival. Minimum delays are 0.
      - ``fabric_clk``
      - 650
      - 4,000
-   * - ``scan_in[23:22]``, ``scan_out[23:22]``
+   * - ``scan_in[27:26]``, ``scan_out[27:26]``
      - ``fabric_clk``
      - 400
      - 4,000

@@ -93,10 +93,10 @@ Scan
    * - 0 to 15
      - ``core_clk``
      - four per bank, bank k on bits 4k to 4k+3
-   * - 16 to 21
+   * - 16 to 25
      - ``core_clk``
      - top logic
-   * - 22 and 23
+   * - 26 and 27
      - ``fabric_clk``
      - pass-through flops
 

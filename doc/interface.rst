@@ -149,15 +149,15 @@ Ports
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``
      - in
-     - 24
+     - 28
      - chain inputs
    * - ``scan_out``
      - out
-     - 24
+     - 28
      - chain outputs
 
 Scan chains by bit: 0 to 15 are the banks' chains (bank k owns bits 4k to
-4k+3), 16 to 21 are the top's ``core_clk`` chains and 22 to 23 the
+4k+3), 16 to 25 are the top's ``core_clk`` chains and 26 to 27 the
 ``fabric_clk`` chains. ``scan_en`` must be low in functional operation.
 
 Request word

@@ -420,10 +420,10 @@ of a synchroniser.
      - 4
      - on the bank's own scan ports
    * - top, ``core_clk``
-     - 6
-     - about 5,800 flops (estimate): 950 port register bits, 4 x 660 in the
-       bond channels, about 100 per miss-queue entry, and the router and
-       scheduler, so about 970 per chain
+     - 10
+     - 8,367 flops in the first top placement (runs/top_01), so at most
+       about 840 per chain, with room for pipelining that the timing
+       closure adds
    * - top, ``fabric_clk``
      - 2
      - 576 pass-through flops and the synchroniser, about 290 per chain

@@ -48,9 +48,9 @@ module llc_stack_slice
   // TEST
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [23:0]  scan_in,     // chains 16 to 23 are stitched after synthesis
+  input  logic [27:0]  scan_in,     // chains 16 to 27 are stitched after layout
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [23:0]  scan_out
+  output logic [27:0]  scan_out
 );
 
   // RESETS
@@ -531,7 +531,7 @@ module llc_stack_slice
     .uncorrectable_count (uncorrectable_count[3])
   );
 
-  assign scan_out[23:16] = '0;
+  assign scan_out[27:16] = '0;
 
   // RESPONSE UNIT
   response_unit u_response (

@@ -34,12 +34,12 @@ set fabric [at_mean_arrival fabric_clk]
 
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 22} {incr bit} {
+for {set bit 0} {$bit < 26} {incr bit} {
     lappend core_scan_in "scan_in\[$bit\]"
     lappend core_scan_out "scan_out\[$bit\]"
 }
-set fabric_scan_in {scan_in[22] scan_in[23]}
-set fabric_scan_out {scan_out[22] scan_out[23]}
+set fabric_scan_in {scan_in[26] scan_in[27]}
+set fabric_scan_out {scan_out[26] scan_out[27]}
 
 # CORE_CLK: REQUEST PORT
 set_input_delay {*}$core -min 0 [get_ports {req_valid req_data*}]
