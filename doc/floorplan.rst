@@ -49,31 +49,35 @@ Sizing
 
 The core is 312 rows high (84.24 um), one macro height rounded up to whole
 rows. Its width follows from the utilisation target of 54%, counted as
-standard-cell area over the core area less the macro area:
+standard-cell area over the core area less the macro area, after global
+placement and electrical repair. That count includes the port buffers and
+the ``scan_en`` buffer tree, which the scan-swapped netlist does not have.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - standard cells after the scan swap (12,725 cells, 1,308 flops)
-     - 1,868 um\ :sup:`2`
-   * - area needed at 54%
-     - 3,459 um\ :sup:`2`
+   * - standard cells after repair (15,011 cells, 1,313 flops, taps included)
+     - 1,986 um\ :sup:`2`
    * - macros (4 x 16.72 x 84.0)
      - 5,618 um\ :sup:`2`
-   * - core area
-     - 9,077 um\ :sup:`2`
-   * - core width (1,996 sites of 0.054 um)
-     - 107.784 um
-   * - die, with a 1.08 um margin all round
-     - 109.944 x 86.400 um
+   * - core width (2,039 sites of 0.054 um)
+     - 110.106 um
+   * - core area less macros
+     - 3,657 um\ :sup:`2`
+   * - utilisation, standard cells over core less macros
+     - 54.3%
    * - utilisation with the macros included
-     - 82%
+     - 82.0%
+   * - die, with a 1.08 um margin all round
+     - 112.266 x 86.400 um
 
-The 40.9 um left beside the macros is split into two compare regions of
-12.96 um and an interface strip of 14.98 um. Every macro has a 1 um keep-out,
-where rows are cut.
+The 43.2 um left beside the macros is split into two compare regions of
+12.96 um and an interface strip of 17.3 um. Every macro has a 1 um keep-out,
+where rows are cut. The SRAM row starts 1.104 um above the die's lower edge,
+the first multiple of 0.048 um in the core, so that the SRAMs' M4 pins lie on
+the M4 tracks.
 
 Pins
 ~~~~
@@ -81,23 +85,178 @@ Pins
 The bank has 215 signal pins, all on the 84 um east edge. M4 offers 1,750
 tracks there and M6 1,312. With pins at least two tracks apart and 2 um kept
 clear at each corner, the pin placer finds 1,501 slots, so the pins take 14%
-of them.
+of them. Every input and output has its own buffer next to the pin.
 
 Power
 ~~~~~
 
 M1 and M2 carry the rails (0.54 um pitch). M5 straps (0.12 um wide) run north
 to south over the whole bank on a 5.4 um pitch and meet the macros' M4
-supply bars. M6 straps (0.288 um wide, 5.4 um pitch) run east to west and are
-the bank's supply pins. The bank's share of the static drop is 1.0%.
+supply bars. Their offset of 1.6 um keeps every strap at least 0.5 um from the
+end of a supply bar, because a strap that overlaps a bar end by a few tens of
+nm gets no via. M6 straps (0.288 um wide, 5.4 um pitch) run east to west and
+are the bank's supply pins. The bank's share of the static drop is 1.0%.
 
 Top level
 ---------
 
-The top's first synthesis has 32,310 cells of its own (8,411 flops) and
-4,650 um\ :sup:`2` of standard cells before the scan swap. Its floorplan
-follows the plan: banks in the four quadrants, west banks as placed and east
-banks mirrored, north and south banks 12 um apart, and the centre column
-(victim output registers, victim SRAM, the 2 x 2 bond-box cluster, fill SRAM
-and the router, response and hit-data registers from north to south). The
-outline is derived once the bank outline above is settled.
+The top places the four banks, the two ``fakeram7_64x256`` sector SRAMs and
+the four ``bond_box`` black boxes, and fills the channels between them with
+its own logic (about 36,000 cells, 8,900 flops after the scan swap). The
+outline is set by the banks, the three channels that the mesh crossing needs
+and the aspect ratio, not by the top's cell area.
+
+Outline
+~~~~~~~
+
+Each mesh group of 192 bits enters and leaves in a channel of its own: the
+south margin, the channel between the bank rows, and the north margin. On the
+west and east edges such a channel needs 10.5 um for 192 pins at one pin
+every two tracks on M4 and M6 (192 / (1 / 0.096 + 1 / 0.128)). All three
+channels are therefore 11.904 um high, the largest multiple of 0.192 um not
+above the 12 um limit. The M4 and M6 tracks repeat together every 0.192 um, so
+with the bank rows on that step the bank pins stay on track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - die height, 2 x 86.4 + 3 x 11.904
+     - 208.512 um
+   * - die width, 1.6 x the height on the 0.192 um step
+     - 333.504 um
+   * - core, with a 2.16 um margin all round
+     - 329.184 x 204.192 um
+   * - two banks side by side (2 x 112.266)
+     - 224.532 um
+   * - centre column between the bank pin edges
+     - 104.652 um
+   * - macro area (4 banks, 4 boxes, 2 SRAMs)
+     - 46,007 um\ :sup:`2`
+   * - core area less macros
+     - 21,210 um\ :sup:`2`
+
+The top's 5,500 um\ :sup:`2` of standard cells after placement fill about a
+quarter of the free core, so the top has room for the clock tree and the
+hold buffers. The bank outline moves the column width, and a bank that grows
+by more than about 14 um leaves the box cluster no room.
+
+Placement
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Orientation
+   * - ``u_bank0``, ``u_bank1``
+     - south row, west and east, lower edge at 11.904 um
+     - R0, MY
+   * - ``u_bank2``, ``u_bank3``
+     - north row, west and east, lower edge at 110.208 um
+     - R0, MY
+   * - ``u_box0``, ``u_box1``
+     - south row of the cluster, top edge at most at the channel's lower edge
+     - R0, MY
+   * - ``u_box2``, ``u_box3``
+     - north row, 11.968 um above the south row
+     - MX, R180
+   * - fill SRAM
+     - centre column, 6 um below the cluster
+     - R0
+   * - victim SRAM
+     - centre column, 6 um above the cluster
+     - R0
+   * - ``u_mesh0``, ``u_mesh1``, ``u_mesh2``
+     - region of 40 um on the vertical centre line in the south margin, the
+       middle channel and the north margin
+     - none
+
+Bank k goes east when bit 0 of k is set and north when bit 1 is set, and the
+boxes follow the same rule. The west banks keep their interface strip on the
+east edge, and the mirrored east banks have it on the west edge, so every bank
+faces the centre column. The boxes are turned so that their input edge (M4)
+and output edge (M5) face out of the cluster, towards the bond-channel
+registers. Each box has its lower-left corner 0.044 um above a multiple of
+0.096 um (:doc:`constraints`, "Bond box abstract"). A box is 32 um wide, which
+is not a whole number of 0.096 um steps, so the boxes of a row or column stand
+11.968 um apart, the largest such gap within 12 um. The box rows enclose the
+11.904 um channel, so that channel runs straight across the die. The boxes are placed in the database directly, because
+``place_macro`` moves mirrored instances by 16 nm to its own grid. The SRAMs
+have their lower edge on a multiple of 0.048 um, so their M4 pins are on
+track, and their pins face west.
+
+The mesh groups are inclusive regions: their flops must stay inside, other
+cells may use the room. The router, response and hit-data registers and the
+victim output registers are not fenced, because timing-driven placement puts
+them next to their pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span
+     - Layers
+   * - request, response, hit data, fill, clocks, resets, scan
+     - south
+     - centre column
+     - M5, M7
+   * - victim
+     - north
+     - centre column
+     - M5, M7
+   * - ``mesh_in[191:0]``, ``[383:192]``, ``[575:384]``
+     - west
+     - south margin, middle channel, north margin
+     - M4, M6
+   * - ``mesh_out``, in the same groups
+     - east
+     - as ``mesh_in``
+     - M4, M6
+
+The spans are found from the placed banks. Pins are at least two tracks
+apart, with 0.5 um kept clear at each end of a span.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails of the top's rows
+   * - M5
+     - 0.12
+     - 5.4
+     - over the top's logic and the sector SRAMs
+   * - M6
+     - 0.288
+     - 5.4
+     - over the top's logic
+   * - M7
+     - 0.544
+     - 10.8
+     - whole die except the boxes
+   * - M8, M9
+     - 1.6
+     - 20.0
+     - whole die, the grid's pins on M9
+
+pdngen drops the M1 to M6 shapes over the banks and boxes, which block those
+layers. The M7 straps cross the banks' M6 supply pins, the M8 straps cross the
+boxes' M7 supply stripes, and the M5 straps cross the sector SRAMs' M4 bars,
+each joined in a grid of its own. The vias between M6 and M7 use a cut pitch
+of 0.078 um and those between M8 and M9 one of 0.114 um, because the default
+arrays break the kit's cut spacing.

@@ -33,9 +33,9 @@ config_section = sed -n '/^\# $(2)$$/,/^$$/p' flow/$(1)/config.mk
 FORCE:
 
 # LONG-LIFE LIBERTY
-# The stages time against the long-life copy of the kit's slow and fast views.
+# The stages time against the long-life copy of the kit's views.
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-KIT_VIEWS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF, \
+KIT_VIEWS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT, \
   $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib.gz \
@@ -43,7 +43,12 @@ KIT_VIEWS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF, \
   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib)) \
   $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_64x256.lib
 
-$(B)/longlife/.done: scripts/longlife_liberty.tcl
+$(B)/longlife/.inputs: FORCE
+	@mkdir -p $(@D)
+	@echo $(KIT_VIEWS) | tr ' ' '\n' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B)/longlife/.done: scripts/longlife_liberty.tcl $(B)/longlife/.inputs
 	tclsh scripts/longlife_liberty.tcl $(B)/longlife $(KIT_VIEWS)
 	touch $@
 
@@ -52,7 +57,7 @@ BANK_RTL = rtl/llc_stack_pkg.sv $(wildcard rtl/tag_*.sv) rtl/sram_256x128.sv $(w
 TOP_RTL = $(wildcard rtl/*.sv)
 BANK_SDC = $(wildcard constraints/tag_bank/*.sdc)
 TOP_SDC = $(wildcard constraints/llc_stack_slice/*.sdc)
-COMMON_TCL = flow/scripts/libraries.tcl flow/scripts/check_macros.tcl flow/scripts/check_supplies.tcl
+COMMON_TCL = flow/scripts/libraries.tcl flow/scripts/check_macros.tcl flow/scripts/check_supplies.tcl flow/scripts/check_timing_setup.tcl
 
 $(B)/%/.synth.inputs: FORCE
 	@mkdir -p $(@D)
@@ -79,15 +84,17 @@ $(B)/%/.repair.inputs: FORCE
 # ORFS keeps its own time stamps, so its results are cleared whenever the
 # inputs' hash changes. Only its netlist is used: the stages below read the
 # committed SDC in place, since it sources its neighbours by relative path.
+# Synthesis leaves the parameters of a black-boxed module on its instances,
+# which OpenSTA's netlist reader rejects, so they are dropped from the copy.
 $(B)/%/1_synth.v: $(B)/%/.synth.inputs
 	$(call orfs,$*) clean_synth
 	$(call orfs,$*) $(B)/$*/1_2_yosys.v
-	cp $(B)/$*/1_2_yosys.v $@
+	perl -0pe 's/^(\s*tag_bank) #\(\n.*?\n\s*\) (\S+ \()/$$1 $$2/gms' $(B)/$*/1_2_yosys.v > $@
 
 # FLOORPLAN, SCAN SWAP, POWER GRID
 $(B)/tag_bank/2_floorplan.odb: $(B)/tag_bank/1_synth.v $(B)/tag_bank/.floorplan.inputs $(B)/longlife/.done
 	$(call run_stage,tag_bank,bank_floorplan.tcl)
-$(B)/llc_stack_slice/2_floorplan.odb: $(B)/llc_stack_slice/1_synth.v $(B)/llc_stack_slice/.floorplan.inputs $(B)/longlife/.done $(B)/tag_bank/views/.done
+$(B)/llc_stack_slice/2_floorplan.odb: $(B)/llc_stack_slice/1_synth.v $(B)/llc_stack_slice/.floorplan.inputs $(B)/longlife/.done $(B)/tag_bank/.views.done
 	$(call run_stage,llc_stack_slice,top_floorplan.tcl)
 $(B)/%/2_scan.odb: $(B)/%/2_floorplan.odb $(B)/%/.scan.inputs
 	$(call run_stage,$*,scan_swap.tcl)
@@ -104,29 +111,56 @@ $(B)/%/3_repair.odb: $(B)/%/3_place.odb $(B)/%/.repair.inputs
 
 # BANK VIEWS
 # The top reads the bank as a macro. Until the bank is routed, its views come
-# from the repaired placement with ideal clocks and estimated wires.
+# from the repaired placement with ideal clocks and estimated wires. Each
+# corner is written in a session of its own.
 BANK_VIEW_SOURCE ?= 3_repair.odb
-$(B)/tag_bank/views/.done: $(B)/tag_bank/$(BANK_VIEW_SOURCE) flow/scripts/bank_views.tcl
-	$(call orfs,tag_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_views.tcl RUN_LOG_NAME_STEM=4_views_slow VIEW_CORNER=slow VIEW_SOURCE=$(BANK_VIEW_SOURCE)
-	$(call orfs,tag_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_views.tcl RUN_LOG_NAME_STEM=4_views_fast VIEW_CORNER=fast VIEW_SOURCE=$(BANK_VIEW_SOURCE)
+$(B)/tag_bank/.views.done: $(B)/tag_bank/$(BANK_VIEW_SOURCE) flow/scripts/bank_views.tcl $(B)/longlife/.done
+	for corner in slow typical fast; do \
+	  $(call orfs,tag_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_views.tcl RUN_LOG_NAME_STEM=4_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(BANK_VIEW_SOURCE) || exit 1; \
+	done
 	touch $@
+
+.PHONY: tag_bank-views
+tag_bank-views: $(B)/tag_bank/.views.done
 
 # FLOORPLAN CHECK
 # The placed design and the flow settings against the floorplan and scan
-# targets. The check must also fail on a damaged copy of the bank.
+# targets. The check must also fail on a damaged copy of each level, with the
+# signal layers set one too high.
 check_floorplan = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_LEVEL=$(1) CHECK_DB=$(2)
 
-.PHONY: check-floorplan check-floorplan-faults
-check-floorplan: $(B)/tag_bank/3_place.odb
-	$(call check_floorplan,tag_bank,$(B)/tag_bank/3_place.odb) RUN_LOG_NAME_STEM=check_floorplan
+FAULT_LAYER_tag_bank := M7
+FAULT_LAYER_llc_stack_slice := M8
+FAULTS_tag_bank := "u_sram0/u_macro is placed R0, not MY" "pin op_valid is on the north edge" \
+  "chain 2 breaks after 0 flops" "signal layers end at M7"
+FAULTS_llc_stack_slice := "u_bank1 is placed R0, not MY" "channel between the bank rows is 12.864 um" \
+  "pin mesh_in\[0\] is on the north edge" "chain 16 breaks after 0 flops" "signal layers end at M8"
 
-check-floorplan-faults: $(B)/tag_bank/3_place.odb
-	$(call orfs,tag_bank) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults \
-	  CHECK_SOURCE=$(B)/tag_bank/3_place.odb CHECK_DB=$(B)/tag_bank/floorplan_faults.odb
-	! $(call check_floorplan,tag_bank,$(B)/tag_bank/floorplan_faults.odb) RUN_LOG_NAME_STEM=check_floorplan_faults MAX_ROUTING_LAYER=M7
-	for fault in "placed R0, not MY" "op_valid is on the north edge" "chain 2 breaks after 0 flops" "signal layers end at M7"; do \
-	  grep -q "FAIL .*$$fault" $(B)/tag_bank/logs/check_floorplan_faults.log || { echo "missed: $$fault"; exit 1; }; \
+define floorplan_checks
+.PHONY: $(1)-check-floorplan $(1)-check-floorplan-faults
+$(1)-check-floorplan: $(B)/$(1)/3_place.odb
+	$$(call check_floorplan,$(1),$(B)/$(1)/3_place.odb) RUN_LOG_NAME_STEM=check_floorplan
+
+$(1)-check-floorplan-faults: $(B)/$(1)/3_place.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults \
+	  CHECK_SOURCE=$(B)/$(1)/3_place.odb CHECK_DB=$(B)/$(1)/floorplan_faults.odb
+	! $$(call check_floorplan,$(1),$(B)/$(1)/floorplan_faults.odb) RUN_LOG_NAME_STEM=check_floorplan_faults \
+	  MAX_ROUTING_LAYER=$(FAULT_LAYER_$(1))
+	for fault in $(FAULTS_$(1)); do \
+	  grep -q "FAIL $$$$fault" $(B)/$(1)/logs/check_floorplan_faults.log || { echo "missed: $$$$fault"; exit 1; }; \
 	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call floorplan_checks,$(level))))
+
+# CI checks the bank, the main partition.
+.PHONY: check-floorplan check-floorplan-faults
+check-floorplan: tag_bank-check-floorplan
+check-floorplan-faults: tag_bank-check-floorplan-faults
+
+# LAYOUT PICTURES
+runs/%_placed.png: $(B)/%/3_repair.odb flow/scripts/layout_picture.tcl
+	PICTURE_DB=$< PICTURE_FILE=$@ PICTURE_SCALE=$(if $(filter tag_bank,$*),0.2,0.5) openroad -no_init -exit flow/scripts/layout_picture.tcl
 
 # TARGETS BY LEVEL
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-repair)

@@ -41,3 +41,33 @@ for global and detailed routing.
      - not run
      - not run
      - 1,932
+   * - :doc:`bank_03_scan_enable`, before the fix
+     - repair
+     - -30
+     - -30
+     - -8
+     - not run
+     - not run
+     - 1,907
+   * - :doc:`bank_03_scan_enable`, ``scan_en`` tree and port buffers
+     - repair
+     - -44
+     - -44
+     - +2
+     - not run
+     - not run
+     - 1,955
+   * - :doc:`bank_04_widened`
+     - repair
+     - -90
+     - -90
+     - +3
+     - not run
+     - not run
+     - 1,990
+
+The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
+drawn from each level's repaired database by ``flow/scripts/layout_picture.tcl``
+(``make runs/LEVEL_placed.png``). Macros are blue (banks), grey (SRAMs) and
+orange (bond boxes), standard cells are coloured by the top-level instance
+that holds them, and pins are black.

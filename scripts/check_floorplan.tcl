@@ -256,6 +256,144 @@ if { $level == "tag_bank" } {
   }
 }
 
+if { $level == "llc_stack_slice" } {
+
+  set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  proc index_of { inst } {
+    return [regsub {.*?(\d+)$} [$inst getName] {\1}]
+  }
+  proc masters { name } {
+    global macros
+    set found {}
+    foreach macro $macros {
+      if { [[$macro getMaster] getName] == $name } {
+        lappend found $macro
+      }
+    }
+    return $found
+  }
+
+  # TOP UTILISATION
+  set utilisation [expr {100.0 * $cell_area / $free_area}]
+  puts [format "standard cells %.0f um2, %.1f%% of the core less macros" $cell_area $utilisation]
+
+  # TAG BANKS
+  # Bit 0 of the bank number selects the east half and bit 1 the north row.
+  # West banks stand as hardened and east banks are mirrored, so that every
+  # pin edge faces the centre column.
+  set banks [masters tag_bank]
+  if { [llength $banks] != 4 } {
+    fault "[llength $banks] tag banks, not four"
+  }
+  set column_west [$die xMin]
+  set column_east [$die xMax]
+  set south_bottom [$die yMax]
+  set south_top [$die yMin]
+  set north_bottom [$die yMax]
+  set north_top [$die yMin]
+  foreach bank $banks {
+    set box [$bank getBBox]
+    set index [index_of $bank]
+    set east [expr {[$box xMin] + [$box xMax] > 2 * $die_centre}]
+    set north [expr {[$box yMin] + [$box yMax] > [$die yMin] + [$die yMax]}]
+    if { $east != ($index & 1) || $north != (($index >> 1) & 1) } {
+      fault "[$bank getName] is in the wrong quadrant"
+    }
+    set orientation [expr {$east ? "MY" : "R0"}]
+    if { [$bank getOrient] != $orientation } {
+      fault "[$bank getName] is placed [$bank getOrient], not $orientation"
+    }
+    if { $east } {
+      set column_east [expr {min($column_east, [$box xMin])}]
+    } else {
+      set column_west [expr {max($column_west, [$box xMax])}]
+    }
+    if { $north } {
+      set north_bottom [expr {min($north_bottom, [$box yMin])}]
+      set north_top [expr {max($north_top, [$box yMax])}]
+    } else {
+      set south_bottom [expr {min($south_bottom, [$box yMin])}]
+      set south_top [expr {max($south_top, [$box yMax])}]
+    }
+  }
+
+  # CHANNEL BETWEEN THE BANK ROWS
+  set channel [um [expr {$north_bottom - $south_top}]]
+  puts [format "channel between the bank rows %.3f um" $channel]
+  if { $channel <= 0 || $channel > 12.0 } {
+    fault [format "channel between the bank rows is %.3f um, not above 0 and at most 12" $channel]
+  }
+
+  # BOND BOXES
+  # Pin edges face out of the 2 x 2 cluster, the channel runs between its
+  # rows, and every lower-left corner is 0.044 um above a multiple of 0.096 um.
+  set boxes [masters bond_box]
+  if { [llength $boxes] != 4 } {
+    fault "[llength $boxes] bond boxes, not four"
+  }
+  foreach macro $boxes {
+    set box [$macro getBBox]
+    set index [index_of $macro]
+    set orientation [lindex {R0 MY MX R180} $index]
+    if { [$macro getOrient] != $orientation } {
+      fault "[$macro getName] is placed [$macro getOrient], not $orientation"
+    }
+    foreach corner [list [$box xMin] [$box yMin]] {
+      if { ($corner - [ord::microns_to_dbu 0.044]) % [ord::microns_to_dbu 0.096] } {
+        fault "[$macro getName] has its corner off the 0.096 um grid"
+      }
+    }
+    if { [$box xMin] < $column_west || [$box xMax] > $column_east } {
+      fault "[$macro getName] is outside the centre column"
+    }
+    if { $index & 2 ? [$box yMin] < $north_bottom : [$box yMax] > $south_top } {
+      fault "[$macro getName] reaches into the channel between the bank rows"
+    }
+  }
+
+  # SECTOR SRAMS
+  foreach macro [masters fakeram7_64x256] {
+    set box [$macro getBBox]
+    if { [$box xMin] < $column_west || [$box xMax] > $column_east } {
+      fault "[$macro getName] is outside the centre column"
+    }
+    set north [expr {[$box yMin] > $north_bottom}]
+    if { [string match u_victim_buffer/* [$macro getName]] != $north } {
+      fault "[$macro getName] is on the wrong side of the box cluster"
+    }
+  }
+
+  # TOP PINS
+  # Victim pins on the north edge and the other interfaces on the south edge,
+  # within the centre column on M5 or M7. Mesh group k of 192 bits crosses
+  # from west to east in channel k, counted from the south, on M4 or M6.
+  set channels [list [list [$die yMin] $south_bottom] [list $south_top $north_bottom] [list $north_top [$die yMax]]]
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set name [$bterm getName]
+    if { [regexp {^mesh_(in|out)\[(\d+)\]$} $name -> direction bit] } {
+      check_pin $bterm [expr {$direction == "in" ? "west" : "east"}] {M4 M6}
+      lassign [lindex $channels [expr {$bit / 192}]] bottom top
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        if { [$box yMin] < $bottom || [$box yMax] > $top } {
+          fault "pin $name is outside its channel"
+        }
+      }
+    } else {
+      check_pin $bterm [expr {[string match victim_* $name] ? "north" : "south"}] {M5 M7}
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        if { [$box xMin] < $column_west || [$box xMax] > $column_east } {
+          fault "pin $name is outside the centre column"
+        }
+      }
+    }
+  }
+}
+
 # SCAN CHAINS
 # Every chain runs from scan_in[k] to scan_out[k] through SI and QN, on one
 # clock, within the length limit, and never ends on the first stage of a

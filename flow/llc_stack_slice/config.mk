@@ -10,7 +10,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # LIBRARIES
 # The bank is a hardened macro here, read from the bank's own run.
-export BANK_VIEWS = $(PROJECT_ROOT)/build/tag_bank/views
+export BANK_VIEWS = $(PROJECT_ROOT)/build/tag_bank
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PROJECT_ROOT)/views/bond_box.lef \
                          $(wildcard $(BANK_VIEWS)/tag_bank.lef)
@@ -36,17 +36,28 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
+export ASPECT_RATIO = 1.6
+export CHANNEL_WIDTH = 12.0
+export BOX_GAP = 12.0
+export BOX_SRAM_GAP = 6.0
+export MESH_REGION_WIDTH = 40.0
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.0
 export PIN_SCRIPT = top_pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Both the routability and the timing passes diverged in the mesh regions
+# and stopped (GPL-0307). The plain placer reverts to its best iteration
+# there, and repair takes care of timing.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export SETUP_MARGIN = 20
 
 # SCAN
-export SCAN_CHAINS = core_clk:16:21 fabric_clk:22:23
+export SCAN_CHAINS = core_clk:16:25 fabric_clk:26:27
 export SCAN_MAX_LENGTH = 1200
+export SCAN_SYNC_FIRST = */first_stage*

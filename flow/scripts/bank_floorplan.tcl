@@ -27,7 +27,9 @@ repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */$tiehi/[lin
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
-set core_bottom [ord::dbu_to_microns [$core yMin]]
+# The SRAM pins are on the M4 tracks only when the lower edge is on a multiple
+# of 0.048 um, so the row is raised from the core's edge to that grid.
+set sram_bottom [expr {ceil([ord::dbu_to_microns [$core yMin]] / 0.048 - 1e-6) * 0.048}]
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == $::env(SRAM_MASTER) } {
@@ -47,7 +49,7 @@ set columns [list \
   [list [expr {$core_left + 3 * $sram_width + 2 * $compare}] R0]]
 foreach name $srams column $columns {
   lassign $column x orientation
-  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation
+  place_macro -macro_name $name -location [list $x $sram_bottom] -orientation $orientation
 }
 
 # ROWS AND TAPS
@@ -62,9 +64,6 @@ source $::env(FLOW_SCRIPTS)/$::env(PIN_SCRIPT)
 
 # CHECKS
 source $::env(FLOW_SCRIPTS)/check_macros.tcl
-# check_setup returns 1 when it finds nothing.
-if { ![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks] } {
-  error "timing setup is incomplete"
-}
+source $::env(FLOW_SCRIPTS)/check_timing_setup.tcl
 
 write_db $::env(RESULTS_DIR)/2_floorplan.odb

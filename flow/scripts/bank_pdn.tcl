@@ -16,7 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name bank -voltage_domains CORE -pins M6
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 offset keeps every strap clear of the ends of the SRAMs' supply bars,
+# where a strap that overlaps a bar by a few tens of nm gets no via (PDN-0110).
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.6
 add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}

@@ -9,10 +9,12 @@ read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
 
-# VIEWS
+# TIMING VIEW
 # One session a corner, so that each view keeps its own corner's delays.
-file mkdir $::env(RESULTS_DIR)/views
-write_timing_model -library_name tag_bank_$::env(VIEW_CORNER) $::env(RESULTS_DIR)/views/tag_bank_$::env(VIEW_CORNER).lib
-if { $::env(VIEW_CORNER) == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/views/tag_bank.lef
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name tag_bank_$corner $::env(RESULTS_DIR)/tag_bank_$corner.lib
+
+# ABSTRACT
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/tag_bank.lef
 }

@@ -2,6 +2,7 @@ source $::env(PLATFORM_TCL)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

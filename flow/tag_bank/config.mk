@@ -19,6 +19,7 @@ export CORNERS = slow fast
 longlife = $(addprefix $(LONGLIFE_DIR)/,$(notdir $(patsubst %.gz,%,$(1))))
 export SLOW_LIB_FILES = $(call longlife,$(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS))
 export FAST_LIB_FILES = $(call longlife,$(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS))
+export TYPICAL_LIB_FILES = $(call longlife,$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS))
 
 # SYNTHESIS
 export CORNER = WC
@@ -28,7 +29,7 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-export CORE_WIDTH = 107.784
+export CORE_WIDTH = 110.106
 export CORE_ROWS = 312
 export CORE_MARGIN = 1.08
 export SRAM_MASTER = fakeram_256x128
@@ -39,6 +40,7 @@ export PIN_SCRIPT = bank_pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4

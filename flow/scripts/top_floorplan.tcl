@@ -1,0 +1,178 @@
+source $::env(PLATFORM_TCL)
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+read_verilog $::env(RESULTS_DIR)/1_synth.v
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Lower-left corners go on a grid of the given pitch, offset by the given
+# amount, rounded down.
+proc on_grid { value pitch { offset 0.0 } } {
+  return [expr {floor(($value - $offset) / $pitch + 1e-6) * $pitch + $offset}]
+}
+
+proc size_of { master_name } {
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    error "no master $master_name"
+  }
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+proc instances_of { master_name } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == $master_name } {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# OUTLINE
+# Two rows of banks with three channels across the die: the south margin, the
+# channel between the rows and the north margin, one for each mesh group. The
+# M4 and M6 tracks repeat together every 0.192 um, so the channels and the
+# bank rows are kept on that step and the bank pins stay on track.
+set track_step 0.192
+lassign [size_of tag_bank] bank_width bank_height
+set channel [on_grid $::env(CHANNEL_WIDTH) $track_step]
+set die_height [expr {2 * $bank_height + 3 * $channel}]
+set die_width [on_grid [expr {$::env(ASPECT_RATIO) * $die_height}] $track_step]
+set margin $::env(CORE_MARGIN)
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $::env(MAKE_TRACKS)
+puts [format "die %.3f x %.3f um, channels %.3f um" $die_width $die_height $channel]
+
+set tielo [lindex $::env(TIELO_CELL_AND_PORT) 0]
+set tiehi [lindex $::env(TIEHI_CELL_AND_PORT) 0]
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */$tielo/[lindex $::env(TIELO_CELL_AND_PORT) 1]]
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */$tiehi/[lindex $::env(TIEHI_CELL_AND_PORT) 1]]
+
+# TAG BANKS
+# Bank k sits west when bit 0 of k is clear and north when bit 1 is set. West
+# banks stand as hardened and east banks are mirrored, so that every bank's
+# pin edge faces the centre column.
+set banks [instances_of tag_bank]
+if { [llength $banks] != 4 } {
+  error "expected four tag_bank instances, found [llength $banks]"
+}
+set west_x $margin
+set east_x [expr {$die_width - $margin - $bank_width}]
+set south_y $channel
+set north_y [expr {$channel + $bank_height + $channel}]
+foreach name $banks {
+  set index [regsub {.*?(\d+)$} $name {\1}]
+  set x [expr {$index & 1 ? $east_x : $west_x}]
+  set y [expr {$index & 2 ? $north_y : $south_y}]
+  set orientation [expr {$index & 1 ? "MY" : "R0"}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+set column_centre [expr {$die_width / 2.0}]
+set channel_bottom [expr {$south_y + $bank_height}]
+set channel_top [expr {$north_y}]
+
+# BOND BOXES
+# A 2 x 2 cluster around the channel between the bank rows, each box turned so
+# that its pin edges face out. Box pins are on track only with the lower-left
+# corner 0.044 um above a multiple of 0.096 um. The box is not a whole number
+# of those steps wide, so the gap is the largest one within BOX_GAP that keeps
+# both boxes of a row or column on the grid.
+set box_pitch 0.096
+set box_offset 0.044
+lassign [size_of bond_box] box_width box_height
+set gap [expr {floor(($::env(BOX_GAP) + $box_width) / $box_pitch + 1e-6) * $box_pitch - $box_width}]
+puts [format "box gap %.3f um" $gap]
+set boxes [instances_of bond_box]
+if { [llength $boxes] != 4 } {
+  error "expected four bond_box instances, found [llength $boxes]"
+}
+set box_west [on_grid [expr {$column_centre - $gap / 2.0 - $box_width}] $box_pitch $box_offset]
+set box_south [on_grid [expr {$channel_bottom - $box_height}] $box_pitch $box_offset]
+if { $box_south + $box_height + $gap < $channel_top } {
+  error "box rows do not clear the channel between the bank rows"
+}
+foreach name $boxes {
+  set index [regsub {.*?(\d+)$} $name {\1}]
+  set x [expr {$index & 1 ? $box_west + $box_width + $gap : $box_west}]
+  set y [expr {$index & 2 ? $box_south + $box_height + $gap : $box_south}]
+  set orientation [lindex {R0 MY MX R180} $index]
+  # place_macro moves mirrored boxes by 16 nm to its own track grid, off the
+  # one above, so the boxes are placed in the database directly.
+  set inst [$block findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+set cluster_south $box_south
+set cluster_north [expr {$box_south + 2 * $box_height + $gap}]
+
+# SECTOR SRAMS
+# The fill SRAM stands south of the box cluster and the victim SRAM north of
+# it, both centred on the column with their pins to the west. Their pins are on
+# the M4 tracks when the lower edge is on a multiple of 0.048 um.
+lassign [size_of fakeram7_64x256] sram_width sram_height
+set sram_x [on_grid [expr {$column_centre - $sram_width / 2.0}] 0.048]
+set sram_gap $::env(BOX_SRAM_GAP)
+foreach name [instances_of fakeram7_64x256] {
+  if { [string match u_fill_buffer/* $name] } {
+    set y [on_grid [expr {$cluster_south - $sram_gap - $sram_height}] 0.048]
+  } elseif { [string match u_victim_buffer/* $name] } {
+    set y [expr {ceil(($cluster_north + $sram_gap) / 0.048 - 1e-6) * 0.048}]
+  } else {
+    error "no place for SRAM $name"
+  }
+  place_macro -macro_name $name -location [list $sram_x $y] -orientation R0
+}
+
+# ROWS AND TAPS
+set halo $::env(MACRO_HALO)
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# MESH GROUPS
+# Each group of 192 pass-through flops is held to a region on the vertical
+# centre line in its own channel: u_mesh0 in the south margin, u_mesh1 between
+# the bank rows and u_mesh2 in the north margin.
+set core [$block getCoreArea]
+set region_half [expr {$::env(MESH_REGION_WIDTH) / 2.0}]
+set channels [list \
+  [list [ord::dbu_to_microns [$core yMin]] $south_y] \
+  [list $channel_bottom $channel_top] \
+  [list [expr {$north_y + $bank_height}] [ord::dbu_to_microns [$core yMax]]]]
+foreach span $channels group {u_mesh0 u_mesh1 u_mesh2} {
+  lassign $span bottom top
+  set region [odb::dbRegion_create $block $group]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [ord::microns_to_dbu [expr {$column_centre - $region_half}]] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu [expr {$column_centre + $region_half}]] [ord::microns_to_dbu $top]
+  set cluster [odb::dbGroup_create $region $group]
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [string match $group/* [$inst getName]] } {
+      $cluster addInst $inst
+      incr members
+    }
+  }
+  if { !$members } {
+    error "no cells in $group"
+  }
+  puts [format "%s: %d cells in %.1f x %.1f um" $group $members $::env(MESH_REGION_WIDTH) [expr {$top - $bottom}]]
+}
+
+# PINS
+source $::env(FLOW_SCRIPTS)/$::env(PIN_SCRIPT)
+
+# CHECKS
+source $::env(FLOW_SCRIPTS)/check_macros.tcl
+source $::env(FLOW_SCRIPTS)/check_timing_setup.tcl
+
+write_db $::env(RESULTS_DIR)/2_floorplan.odb
