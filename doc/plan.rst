@@ -597,10 +597,15 @@ placed cells in all. The locked ceilings (44,000 and 32,000) are twice these
 because synthesis settings alone move the count by half.
 
 ``MISS_ENTRIES`` sets the outstanding misses and is planned at 16, with 12 to
-32 allowed. Its value comes from the first synthesis run, recorded in runs/,
-which counts cells at both levels. The value within 12 to 32 that brings the
-total nearest 104,000 is chosen. If the count is still off, the estimate in
-this document is corrected, and no logic is added or removed to reach it.
+32 allowed. The first synthesis (runs/synth_01_cell_count) counted 12,731
+cells in a bank and 32,979 in the top's own logic at 16 entries, about
+100,700 placed cells in all once repair and the clock tree are added. Each
+further entry adds about 1,080 placed cells, so ``MISS_ENTRIES`` is 20.
+
+The split between the levels differs from the estimates, so the planned sizes
+are corrected to the measured split: about 15,000 placed cells per bank and
+about 44,000 at the top. Both stay under the locked ceilings. No logic was
+added or removed to reach them.
 
 Targets
 -------
