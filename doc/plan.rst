@@ -598,14 +598,15 @@ because synthesis settings alone move the count by half.
 
 ``MISS_ENTRIES`` sets the outstanding misses and is planned at 16, with 12 to
 32 allowed. The first synthesis (runs/synth_01_cell_count) counted 12,731
-cells in a bank and 32,979 in the top's own logic at 16 entries, about
-100,700 placed cells in all once repair and the clock tree are added. Each
-further entry adds about 1,080 placed cells, so ``MISS_ENTRIES`` is 20.
+cells in a bank and 32,979 in the top's own logic at 16 entries. Depending on
+how much repair and the clock tree add, that is 100,700 to 107,100 placed
+cells, which brackets 104,000, so ``MISS_ENTRIES`` stays at 16 until a routed
+run measures the final count.
 
 The split between the levels differs from the estimates, so the planned sizes
 are corrected to the measured split: about 15,000 placed cells per bank and
-about 44,000 at the top. Both stay under the locked ceilings. No logic was
-added or removed to reach them.
+about 45,000 at the top. Both levels' synthesised counts stay under the
+locked ceilings. No logic was added or removed to reach them.
 
 Targets
 -------
