@@ -5,6 +5,7 @@ package llc_stack_pkg;
   // SIZING
   parameter int MISS_ENTRIES = 16;  // planned 16, allowed 12 to 32; kept at 16 by the first cell count
   parameter int ENTRY_BITS = 5;
+  parameter int COUNT_BITS = $clog2(MISS_ENTRIES + 1);
   parameter int WAYS = 12;
   parameter int SETS = 256;
   parameter int BANKS = 4;

@@ -117,12 +117,11 @@ module llc_stack_slice
   logic                  conflict;
   logic                  line_pending;
   logic                  tail_valid;
-  logic [ENTRY_BITS-1:0] tail_entry;
-  logic                  tail_victim;
-  logic                  set_full;
+  logic [COUNT_BITS-1:0] set_count_last;
+  logic                  global_room;
   logic                  free_valid;
   logic [ENTRY_BITS-1:0] free_entry;
-  logic                  free_next;
+  logic                  free_two;
   logic                  queue_empty;
   logic                  allocate;
   logic                  allocate_waiting;
@@ -134,12 +133,12 @@ module llc_stack_slice
   logic [TAG_BITS-1:0]   allocate_tag;
   logic [1:0]            allocate_sector;
   logic [1:0]            allocate_state;
-  logic [ENTRY_BITS-1:0] chain_entry;
-  logic                  chain_victim;
-  logic                  entry_op_valid;
-  logic                  entry_op_fill;
-  bank_op_t              entry_op;
-  logic [1:0]            entry_op_bank;
+  logic                  reissue_valid;
+  bank_op_t              reissue_op;
+  logic [1:0]            reissue_bank;
+  logic                  fill_op_valid;
+  bank_op_t              fill_op;
+  logic [1:0]            fill_op_bank;
   logic                  reissue_issue;
   logic                  reissue_rechain;
   logic                  fill_op_issue;
@@ -247,12 +246,11 @@ module llc_stack_slice
     .conflict            (conflict),
     .line_pending        (line_pending),
     .tail_valid          (tail_valid),
-    .tail_entry          (tail_entry),
-    .tail_victim         (tail_victim),
-    .set_full            (set_full),
+    .set_count_last      (set_count_last),
+    .global_room         (global_room),
     .free_valid          (free_valid),
     .free_entry          (free_entry),
-    .free_next           (free_next),
+    .free_two            (free_two),
     .queue_empty         (queue_empty),
     .allocate            (allocate),
     .allocate_waiting    (allocate_waiting),
@@ -264,12 +262,12 @@ module llc_stack_slice
     .allocate_tag        (allocate_tag),
     .allocate_sector     (allocate_sector),
     .allocate_state      (allocate_state),
-    .chain_entry         (chain_entry),
-    .chain_victim        (chain_victim),
-    .entry_op_valid      (entry_op_valid),
-    .entry_op_fill       (entry_op_fill),
-    .entry_op            (entry_op),
-    .entry_op_bank       (entry_op_bank),
+    .reissue_valid       (reissue_valid),
+    .reissue_op          (reissue_op),
+    .reissue_bank        (reissue_bank),
+    .fill_op_valid       (fill_op_valid),
+    .fill_op             (fill_op),
+    .fill_op_bank        (fill_op_bank),
     .reissue_issue       (reissue_issue),
     .reissue_rechain     (reissue_rechain),
     .fill_op_issue       (fill_op_issue),
@@ -301,12 +299,11 @@ module llc_stack_slice
     .conflict              (conflict),
     .line_pending          (line_pending),
     .tail_valid            (tail_valid),
-    .tail_entry            (tail_entry),
-    .tail_victim           (tail_victim),
-    .set_full              (set_full),
+    .set_count_last        (set_count_last),
+    .global_room           (global_room),
     .free_valid            (free_valid),
     .free_entry            (free_entry),
-    .free_next             (free_next),
+    .free_two              (free_two),
     .empty                 (queue_empty),
     .allocate              (allocate),
     .allocate_waiting      (allocate_waiting),
@@ -318,12 +315,12 @@ module llc_stack_slice
     .allocate_tag          (allocate_tag),
     .allocate_sector       (allocate_sector),
     .allocate_state        (allocate_state),
-    .chain_entry           (chain_entry),
-    .chain_victim          (chain_victim),
-    .entry_op_valid        (entry_op_valid),
-    .entry_op_fill         (entry_op_fill),
-    .entry_op              (entry_op),
-    .entry_op_bank         (entry_op_bank),
+    .reissue_valid         (reissue_valid),
+    .reissue_op            (reissue_op),
+    .reissue_bank          (reissue_bank),
+    .fill_op_valid         (fill_op_valid),
+    .fill_op               (fill_op),
+    .fill_op_bank          (fill_op_bank),
     .reissue_issue         (reissue_issue),
     .reissue_rechain       (reissue_rechain),
     .fill_op_issue         (fill_op_issue),

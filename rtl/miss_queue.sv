@@ -8,8 +8,10 @@ module miss_queue
   input  logic [3:0]            enabled_ways,
 
   // LINE CHECK
+  // The port request and the registered woken request are compared in
+  // parallel, and the router's choice selects between the two results.
   input  logic                  query_reissue,    // a woken request, checked against victim lines only
-  input  logic [1:0]            query_bank,
+  input  logic [1:0]            query_bank,       // port request
   input  logic [7:0]            query_set,
   input  logic [TAG_BITS-1:0]   query_tag,
   input  logic                  query_read,       // a READ from the port, which may pass older READs of its line
@@ -17,12 +19,11 @@ module miss_queue
   output logic                  conflict,
   output logic                  line_pending,     // older READs of the line are still in the banks
   output logic                  tail_valid,
-  output logic [ENTRY_BITS-1:0] tail_entry,
-  output logic                  tail_victim,      // the tail matched on its victim line
-  output logic                  set_full,
+  output logic [COUNT_BITS-1:0] set_count_last,   // allocating entries of the set queried in the last cycle
+  output logic                  global_room,      // fewer allocating entries than enabled ways, even after one more
   output logic                  free_valid,
   output logic [ENTRY_BITS-1:0] free_entry,
-  output logic                  free_next,        // an entry is free after this cycle
+  output logic                  free_two,         // a second entry is free
   output logic                  empty,
 
   // ALLOCATION AND CHAINING
@@ -36,15 +37,15 @@ module miss_queue
   input  logic [TAG_BITS-1:0]   allocate_tag,
   input  logic [1:0]            allocate_sector,
   input  logic [1:0]            allocate_state,
-  input  logic [ENTRY_BITS-1:0] chain_entry,
-  input  logic                  chain_victim,
 
   // BANK OPERATIONS FROM ENTRIES
-  // A fill state write goes first, then a woken request.
-  output logic                  entry_op_valid,
-  output logic                  entry_op_fill,
-  output bank_op_t              entry_op,
-  output logic [1:0]            entry_op_bank,
+  // Both candidates are registered and stay put until the router takes them.
+  output logic                  reissue_valid,
+  output bank_op_t              reissue_op,
+  output logic [1:0]            reissue_bank,
+  output logic                  fill_op_valid,
+  output bank_op_t              fill_op,
+  output logic [1:0]            fill_op_bank,
   input  logic                  reissue_issue,
   input  logic                  reissue_rechain,
   input  logic                  fill_op_issue,
@@ -129,18 +130,34 @@ module miss_queue
   logic [ENTRIES-1:0]          same_set;
   logic [ENTRIES-1:0]          line_match;
   logic [ENTRIES-1:0]          victim_match;
+  logic [ENTRIES-1:0]          port_same_set;
+  logic [ENTRIES-1:0]          port_line_match;
+  logic [ENTRIES-1:0]          port_victim_match;
+  logic [ENTRIES-1:0]          reissue_same_set;
+  logic [ENTRIES-1:0]          reissue_victim_match;
   logic [ENTRIES-1:0]          read_pending;
   logic [ENTRIES-1:0]          line_tail;
   logic [ENTRIES-1:0]          victim_tail;
   logic [ENTRIES-1:0]          tail_choice;
   logic [ENTRIES-1:0]          in_flight;
   logic [ENTRIES-1:0]          allocating;
-  logic [4:0]            set_count;
+  logic [ENTRIES-1:0]          allocating_any;
+  logic [COUNT_BITS-1:0] set_count;
+  logic [COUNT_BITS:0]   total_count;
+  logic [ENTRY_BITS-1:0] chain_number;
+  logic                  tail_victim;          // the tail matched on its victim line
   logic [ENTRIES-1:0]          draining_done;
   logic [ENTRIES-1:0]          fill_queued;
   logic [ENTRIES-1:0]          wake_ready;
   logic [ENTRIES-1:0]          filled;
-  logic [ENTRIES-1:0]          op_select;
+  logic [ENTRIES-1:0]          reissue_select;
+  logic [ENTRIES-1:0]          fill_select;
+  logic [ENTRIES-1:0]          reissue_pick;
+  logic [ENTRIES-1:0]          fill_pick;
+  bank_op_t              reissue_next;
+  logic [1:0]            reissue_bank_next;
+  bank_op_t              fill_next;
+  logic [1:0]            fill_bank_next;
   logic [ENTRIES-1:0]          write_select;
   logic [ENTRIES-1:0]          retire_select;
   logic [ENTRIES-1:0]          result_select;
@@ -180,14 +197,20 @@ module miss_queue
   assign free_entry = encode(free_select);
   assign free_valid = |is_free;
   assign empty = &is_free;
-  assign free_next = retire_valid || (free_valid && !allocate) || |(is_free & ~free_select);
+  assign free_two = |(is_free & ~free_select);
 
   // LINE CHECK
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      same_set[entry] = !is_free[entry] && bank[entry] == query_bank && set[entry] == query_set;
-      line_match[entry] = same_set[entry] && !query_reissue && tag[entry] == query_tag;
-      victim_match[entry] = same_set[entry] && victim_count[entry] != '0 && victim_tag[entry] == query_tag;
+      port_same_set[entry] = !is_free[entry] && bank[entry] == query_bank && set[entry] == query_set;
+      port_line_match[entry] = port_same_set[entry] && tag[entry] == query_tag;
+      port_victim_match[entry] = port_same_set[entry] && victim_count[entry] != '0 && victim_tag[entry] == query_tag;
+      reissue_same_set[entry] = !is_free[entry] && bank[entry] == reissue_bank && set[entry] == reissue_op.set;
+      reissue_victim_match[entry] = reissue_same_set[entry] && victim_count[entry] != '0
+                                 && victim_tag[entry] == reissue_op.tag;
+      same_set[entry] = query_reissue ? reissue_same_set[entry] : port_same_set[entry];
+      line_match[entry] = !query_reissue && port_line_match[entry];
+      victim_match[entry] = query_reissue ? reissue_victim_match[entry] : port_victim_match[entry];
       in_flight[entry] = same_set[entry] && (state[entry] == ISSUED || state[entry] == FILL_ISSUED);
       read_pending[entry] = line_match[entry] && query_read && state[entry] == ISSUED && kind[entry] == BANK_READ;
       allocating[entry] = same_set[entry] && (kind[entry] == BANK_READ || kind[entry] == BANK_WRITE);
@@ -200,7 +223,7 @@ module miss_queue
   // entry that evicts it.
   assign tail_victim = !(|line_tail);
   assign tail_choice = lowest(tail_victim ? victim_tail : line_tail);
-  assign tail_entry = encode(tail_choice);
+  assign chain_number = encode(tail_choice);
   assign tail_valid = |tail_choice;
 
   // A READ is neither held nor chained by older READs of its own line that
@@ -210,13 +233,29 @@ module miss_queue
   assign conflict = |(line_match & ~read_pending) || |victim_match;
   assign line_pending = |read_pending;
 
+  // SET COUNT
+  // The count is registered, so the router judges a set only for a request
+  // that has waited a cycle in the port register. A fresh request passes
+  // where the whole queue could not fill its set.
   always_comb begin
     set_count = '0;
-    for (int entry = 0; entry < ENTRIES; entry++)
-      set_count = set_count + 5'(allocating[entry]);
+    total_count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      allocating_any[entry] = !is_free[entry] && (kind[entry] == BANK_READ || kind[entry] == BANK_WRITE);
+      set_count = set_count + COUNT_BITS'(allocating[entry]);
+      total_count = total_count + (COUNT_BITS + 1)'(allocating_any[entry]);
+    end
   end
 
-  assign set_full = set_count >= 5'(enabled_ways);
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      set_count_last <= '0;
+      global_room <= 1'b0;
+    end else begin
+      set_count_last <= set_count;
+      global_room <= total_count + 1'b1 < (COUNT_BITS + 1)'(enabled_ways);
+    end
+  end
 
   // RETIREMENT
   // One entry retires per cycle. A result that finishes its entry goes first,
@@ -257,10 +296,40 @@ module miss_queue
     end
   end
 
-  assign entry_op_fill = |fill_queued;
-  assign entry_op_valid = |fill_queued || |wake_ready;
-  assign op_select = lowest(entry_op_fill ? fill_queued : wake_ready);
+  assign reissue_pick = lowest(wake_ready);
+  assign fill_pick = lowest(fill_queued);
   assign write_select = lowest(filled);
+
+  // A candidate register is loaded only while empty, so a taken candidate
+  // leaves a gap of one cycle before the next.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reissue_valid <= 1'b0;
+      fill_op_valid <= 1'b0;
+    end else begin
+      if (reissue_issue || reissue_rechain)
+        reissue_valid <= 1'b0;
+      else if (!reissue_valid)
+        reissue_valid <= |wake_ready;
+      if (fill_op_issue)
+        fill_op_valid <= 1'b0;
+      else if (!fill_op_valid)
+        fill_op_valid <= |fill_queued;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reissue_valid) begin
+      reissue_select <= reissue_pick;
+      reissue_op <= reissue_next;
+      reissue_bank <= reissue_bank_next;
+    end
+    if (!fill_op_valid) begin
+      fill_select <= fill_pick;
+      fill_op <= fill_next;
+      fill_op_bank <= fill_bank_next;
+    end
+  end
   assign fill_write_valid = |filled;
   assign fill_write_entry = encode(write_select);
 
@@ -281,6 +350,7 @@ module miss_queue
     logic [1:0]          entry_new_state;
     logic [3:0]          entry_way;
     logic [TAG_BITS-1:0] entry_victim_tag;
+    logic                entry_victim_own;
 
     assign allocate_here = allocate && free_select[entry];
     assign result_here = result_select[entry];
@@ -305,16 +375,16 @@ module miss_queue
           state[entry] <= FREE;
         end else if (allocate_here) begin
           state[entry] <= allocate_waiting ? WAITING : ISSUED;
-          predecessor[entry] <= chain_entry;
-          woken[entry] <= !(allocate_waiting || allocate_pass) || (retire_valid && retire_entry == chain_entry);
+          predecessor[entry] <= chain_number;
+          woken[entry] <= !(allocate_waiting || allocate_pass) || |(retire_select & tail_choice);
           line_successor[entry] <= 1'b0;
           victim_successor[entry] <= 1'b0;
           victim_count[entry] <= '0;
-        end else if (reissue_issue && op_select[entry]) begin
+        end else if (reissue_issue && reissue_select[entry]) begin
           state[entry] <= ISSUED;
-        end else if (reissue_rechain && op_select[entry]) begin
-          predecessor[entry] <= chain_entry;
-          woken[entry] <= retire_valid && retire_entry == chain_entry;
+        end else if (reissue_rechain && reissue_select[entry]) begin
+          predecessor[entry] <= chain_number;
+          woken[entry] <= |(retire_select & tail_choice);
         end else if (result_here) begin
           if (result_conflict)
             state[entry] <= WAITING;
@@ -326,18 +396,18 @@ module miss_queue
           state[entry] <= FILLED;
         end else if (fill_write_accept && write_select[entry]) begin
           state[entry] <= FILL_QUEUED;
-        end else if (fill_op_issue && op_select[entry]) begin
+        end else if (fill_op_issue && fill_select[entry]) begin
           state[entry] <= FILL_ISSUED;
         end
 
         // A passing READ is woken while it is still in a bank, so that its
         // result shows whether every older entry of its line has retired.
         if (state[entry] != FREE && retire_valid && predecessor[entry] == retire_entry
-            && !(reissue_rechain && op_select[entry]))
+            && !(reissue_rechain && reissue_select[entry]))
           woken[entry] <= 1'b1;
 
-        if ((allocate && (allocate_waiting || allocate_pass) || reissue_rechain) && chain_entry == ENTRY_BITS'(entry)) begin
-          if (chain_victim)
+        if ((allocate && (allocate_waiting || allocate_pass) || reissue_rechain) && tail_choice[entry]) begin
+          if (tail_victim)
             victim_successor[entry] <= 1'b1;
           else
             line_successor[entry] <= 1'b1;
@@ -382,7 +452,9 @@ module miss_queue
     assign new_state[entry] = entry_new_state;
 
     // RESULT FIELDS
-    // An UPDATE that writes back keeps its own line as the victim line.
+    // An UPDATE that writes back keeps its own line as the victim line. The
+    // choice is stored as a flag and made behind the register, so the late
+    // result decode does not steer every victim tag bit.
     clock_gate u_result_gate (
       .clk         (core_clk),
       .enable      (result_write),
@@ -392,32 +464,45 @@ module miss_queue
 
     always_ff @(posedge result_clk) begin
       entry_way <= result.way;
-      entry_victim_tag <= result_fill_wait ? result.victim_tag : entry_tag;
+      entry_victim_tag <= result.victim_tag;
+      entry_victim_own <= !result_fill_wait;
     end
 
     assign way[entry] = entry_way;
-    assign victim_tag[entry] = entry_victim_tag;
+    assign victim_tag[entry] = entry_victim_own ? entry_tag : entry_victim_tag;
   end
 
   // CANDIDATE FIELDS
   always_comb begin
-    entry_op = '0;
-    entry_op_bank = '0;
+    reissue_next = '0;
+    reissue_bank_next = '0;
+    fill_next = '0;
+    fill_next.kind = BANK_FILL;
+    fill_bank_next = '0;
     fill_write_bank = '0;
     fill_write_set = '0;
     fill_write_way = '0;
     fill_write_sector = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (op_select[entry]) begin
-        entry_op.kind = entry_op.kind | (entry_op_fill ? BANK_FILL : kind[entry]);
-        entry_op.id = entry_op.id | id[entry];
-        entry_op.entry = entry_op.entry | ENTRY_BITS'(entry);
-        entry_op.tag = entry_op.tag | tag[entry];
-        entry_op.set = entry_op.set | set[entry];
-        entry_op.sector = entry_op.sector | sector[entry];
-        entry_op.state = entry_op.state | (entry_op_fill ? fill_state[entry] : new_state[entry]);
-        entry_op.way = entry_op.way | (entry_op_fill ? way[entry] : 4'd0);
-        entry_op_bank = entry_op_bank | bank[entry];
+      if (reissue_pick[entry]) begin
+        reissue_next.kind = reissue_next.kind | kind[entry];
+        reissue_next.id = reissue_next.id | id[entry];
+        reissue_next.entry = reissue_next.entry | ENTRY_BITS'(entry);
+        reissue_next.tag = reissue_next.tag | tag[entry];
+        reissue_next.set = reissue_next.set | set[entry];
+        reissue_next.sector = reissue_next.sector | sector[entry];
+        reissue_next.state = reissue_next.state | new_state[entry];
+        reissue_bank_next = reissue_bank_next | bank[entry];
+      end
+      if (fill_pick[entry]) begin
+        fill_next.id = fill_next.id | id[entry];
+        fill_next.entry = fill_next.entry | ENTRY_BITS'(entry);
+        fill_next.tag = fill_next.tag | tag[entry];
+        fill_next.set = fill_next.set | set[entry];
+        fill_next.sector = fill_next.sector | sector[entry];
+        fill_next.state = fill_next.state | fill_state[entry];
+        fill_next.way = fill_next.way | way[entry];
+        fill_bank_next = fill_bank_next | bank[entry];
       end
       if (write_select[entry]) begin
         fill_write_bank = fill_write_bank | bank[entry];

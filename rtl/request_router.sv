@@ -34,12 +34,11 @@ module request_router
   input  logic                  conflict,
   input  logic                  line_pending,
   input  logic                  tail_valid,
-  input  logic [ENTRY_BITS-1:0] tail_entry,
-  input  logic                  tail_victim,
-  input  logic                  set_full,
+  input  logic [COUNT_BITS-1:0] set_count_last,
+  input  logic                  global_room,
   input  logic                  free_valid,
   input  logic [ENTRY_BITS-1:0] free_entry,
-  input  logic                  free_next,
+  input  logic                  free_two,
   input  logic                  queue_empty,
 
   // MISS QUEUE UPDATE
@@ -53,12 +52,12 @@ module request_router
   output logic [TAG_BITS-1:0]   allocate_tag,
   output logic [1:0]            allocate_sector,
   output logic [1:0]            allocate_state,
-  output logic [ENTRY_BITS-1:0] chain_entry,
-  output logic                  chain_victim,
-  input  logic                  entry_op_valid,
-  input  logic                  entry_op_fill,
-  input  bank_op_t              entry_op,
-  input  logic [1:0]            entry_op_bank,
+  input  logic                  reissue_valid,
+  input  bank_op_t              reissue_op,
+  input  logic [1:0]            reissue_bank,
+  input  logic                  fill_op_valid,
+  input  bank_op_t              fill_op,
+  input  logic [1:0]            fill_op_bank,
   output logic                  reissue_issue,
   output logic                  reissue_rechain,
   output logic                  fill_op_issue,
@@ -115,6 +114,8 @@ module request_router
   logic                  victim_room_ok;
   logic                  channel_room_ok;
   logic                  set_room_ok;
+  logic                  set_full;
+  logic                  port_counted;
   logic                  issue_ok;
   logic                  chain_ok;
   logic                  rechain_ok;
@@ -149,7 +150,7 @@ module request_router
     end else begin
       port_valid <= port_valid_next;
       skid_valid <= skid_valid_next;
-      req_ready <= &clear_done && free_next && !(port_valid_next && skid_valid_next);
+      req_ready <= &clear_done && (free_two || (free_valid && !port_valid)) && !(port_valid_next && skid_valid_next);
     end
   end
 
@@ -190,12 +191,12 @@ module request_router
   // CANDIDATE
   // A woken request goes ahead of the port. After a failed attempt it skips
   // one cycle so that a held reissue cannot lock out the port.
-  assign reissue_try = entry_op_valid && !entry_op_fill && reissue_turn;
+  assign reissue_try = reissue_valid && reissue_turn;
 
   always_comb begin
     if (reissue_try) begin
-      candidate = entry_op;
-      candidate_bank = entry_op_bank;
+      candidate = reissue_op;
+      candidate_bank = reissue_bank;
     end else begin
       candidate.kind = port_opcode;
       candidate.id = port_id;
@@ -217,9 +218,9 @@ module request_router
 
   assign query_reissue = reissue_try;
   assign query_read = !reissue_try && port_opcode == OP_READ;
-  assign query_bank = candidate_bank;
-  assign query_set = candidate.set;
-  assign query_tag = candidate.tag;
+  assign query_bank = port_data[14:13];
+  assign query_set = port_data[22:15];
+  assign query_tag = port_data[49:23];
 
   // ISSUE CONDITIONS
   always_comb begin
@@ -235,8 +236,22 @@ module request_router
   assign channel_room_ok = !candidate_request || request_room;
   assign set_room_ok = reissue_try || !candidate_allocates || !set_full;
 
+  // SET ROOM
+  // The set count of the miss queue is a cycle old and counts only for a
+  // request held since then. No entry is allocated while a request waits in
+  // the port, so the old count cannot be low.
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      port_counted <= 1'b0;
+    else
+      port_counted <= port_valid && !reissue_try && !port_taken;
+  end
+
+  assign set_full = !global_room
+                 && (!port_counted || (COUNT_BITS + 1)'(set_count_last) >= (COUNT_BITS + 1)'(enabled_ways));
+
   // A fill state write has the bank input first, then the candidate.
-  assign fill_go = entry_op_valid && entry_op_fill && bank_free[entry_op_bank] && credit_ok;
+  assign fill_go = fill_op_valid && bank_free[fill_op_bank] && credit_ok;
 
   assign issue_ok = candidate_valid && !set_hold && !conflict && bank_free_candidate && credit_ok
                  && victim_room_ok && channel_room_ok && set_room_ok && !fill_go
@@ -264,8 +279,6 @@ module request_router
   assign allocate_tag = candidate.tag;
   assign allocate_sector = candidate.sector;
   assign allocate_state = candidate.state;
-  assign chain_entry = tail_entry;
-  assign chain_victim = tail_victim;
   assign reissue_issue = issue_ok && reissue_try;
   assign reissue_rechain = rechain_ok;
   assign fill_op_issue = fill_go;
@@ -279,12 +292,12 @@ module request_router
 
   // BANK OPERATION REGISTERS
   assign load_valid = fill_go || issue_ok;
-  assign load_bank = fill_go ? entry_op_bank : candidate_bank;
+  assign load_bank = fill_go ? fill_op_bank : candidate_bank;
 
   // The pass bit is set here rather than in the candidate, whose tag feeds
   // the line check.
   always_comb begin
-    load_op = fill_go ? entry_op : candidate;
+    load_op = fill_go ? fill_op : candidate;
     load_op.pass = !fill_go && !reissue_try && line_pending;
   end
 

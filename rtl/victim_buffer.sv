@@ -45,6 +45,7 @@ module victim_buffer
   logic [6:0]            read_pointer;    // words read for the port
   logic                  read_go;
   logic [4:0]            read_slot;
+  logic [ENTRY_BITS-1:0] read_entry;      // entry of the slot being read
   logic [255:0]          read_data;
   logic                  write_valid;
 
@@ -110,7 +111,19 @@ module victim_buffer
   assign tokens = 2'(output_full) + 2'(skid_valid) + 2'(pipe_valid);
   assign read_go = !write_valid && write_pointer != read_pointer && tokens <= 2'd1;
   assign read_slot = read_pointer[5:1];
-  assign lookup_entry = slot_entry[read_slot];
+
+  // The entry of the slot being read is registered, because it selects the
+  // sector address among all miss-queue entries. A slot is allocated at
+  // least four cycles before its first word lands, so the register is
+  // current by the time the slot is read.
+  always_ff @(posedge core_clk) begin
+    if (read_go && read_pointer[0])
+      read_entry <= slot_entry[5'(read_slot + 5'd1)];
+    else
+      read_entry <= slot_entry[read_slot];
+  end
+
+  assign lookup_entry = read_entry;
 
   sram_64x256 u_victim_sram (
     .clk          (core_clk),
@@ -138,7 +151,7 @@ module victim_buffer
   always_ff @(posedge pipe_clk) begin
     pipe_address <= {lookup_tag, lookup_set, lookup_bank, slot_sector[read_slot]};
     pipe_last <= read_pointer[0];
-    pipe_entry <= slot_entry[read_slot];
+    pipe_entry <= read_entry;
   end
 
   // OUTPUT AND SKID REGISTERS
