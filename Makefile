@@ -16,7 +16,7 @@ help:
 	@echo "make LEVEL-synth | LEVEL-floorplan | LEVEL-place | LEVEL-repair"
 
 # FUNCTION
-CHECK_GROUPS ?= lock,design,bench
+CHECK_GROUPS ?= lock,design,bench,mutants
 
 check:
 	signoff run signoff/llc_stack_slice.toml --only $(CHECK_GROUPS) --out $(SIGNOFF_OUT)/check_llc_stack_slice

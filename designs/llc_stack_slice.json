@@ -71,7 +71,8 @@
       "+test=victim",
       "+test=full_queue",
       "+test=storm",
-      "+test=directed"
+      "+test=directed",
+      "+test=arrays"
     ]
   },
   "spec": "doc/plan.rst",

@@ -46,7 +46,8 @@ Testbench runs are selected by plusarg.
    * - placement timing run
      - placed timing at SS in ``func_aged``, recorded in runs/
    * - clock-tree run
-     - clock transition report, recorded in runs/
+     - clock transition report, recorded in runs/ (not run yet: the clock
+       tree follows the first placement)
    * - floorplan check
      - ``scripts/check_floorplan`` on the placed design
 
@@ -183,7 +184,7 @@ Findings
      - minor
      - Larger gated groups get a buffer tree below the gate, inside the
        insertion budget.
-     - clock-tree run
+     - clock-tree run (open until the clock tree is built)
    * - DR-15
      - The compare budget left out about 25 ps of clock-path OCV.
      - minor

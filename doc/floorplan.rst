@@ -58,8 +58,8 @@ the ``scan_en`` buffer tree, which the scan-swapped netlist does not have.
 
    * - Quantity
      - Value
-   * - standard cells after repair (15,011 cells, 1,313 flops, taps included)
-     - 1,986 um\ :sup:`2`
+   * - standard cells after repair (14,815 cells, 1,374 flops, taps included)
+     - 1,982 um\ :sup:`2`
    * - macros (4 x 16.72 x 84.0)
      - 5,618 um\ :sup:`2`
    * - core width (2,039 sites of 0.054 um)
@@ -67,9 +67,9 @@ the ``scan_en`` buffer tree, which the scan-swapped netlist does not have.
    * - core area less macros
      - 3,657 um\ :sup:`2`
    * - utilisation, standard cells over core less macros
-     - 54.3%
+     - 54.2%
    * - utilisation with the macros included
-     - 82.0%
+     - 81.9%
    * - die, with a 1.08 um margin all round
      - 112.266 x 86.400 um
 
@@ -102,7 +102,7 @@ Top level
 
 The top places the four banks, the two ``fakeram7_64x256`` sector SRAMs and
 the four ``bond_box`` black boxes, and fills the channels between them with
-its own logic (about 36,000 cells, 8,900 flops after the scan swap). The
+its own logic (about 9,100 flops after the scan swap). The
 outline is set by the banks, the three channels that the mesh crossing needs
 and the aspect ratio, not by the top's cell area.
 
@@ -137,9 +137,10 @@ with the bank rows on that step the bank pins stay on track.
    * - core area less macros
      - 21,210 um\ :sup:`2`
 
-The top's 5,500 um\ :sup:`2` of standard cells after placement fill about a
-quarter of the free core, so the top has room for the clock tree and the
-hold buffers. The bank outline moves the column width, and a bank that grows
+The top's 8,160 um\ :sup:`2` of standard cells after placement and
+electrical repair (17,600 of the cells are repeaters on long wires) fill 38%
+of the free core, so the top has room for the clock tree and the hold
+buffers. The bank outline moves the column width, and a bank that grows
 by more than about 14 um leaves the box cluster no room.
 
 Placement
@@ -171,7 +172,7 @@ Placement
      - R0
    * - ``u_mesh0``, ``u_mesh1``, ``u_mesh2``
      - region of 40 um on the vertical centre line in the south margin, the
-       middle channel and the north margin
+       middle channel (between the boxes' keep-outs) and the north margin
      - none
 
 Bank k goes east when bit 0 of k is set and north when bit 1 is set, and the
@@ -260,3 +261,36 @@ boxes' M7 supply stripes, and the M5 straps cross the sector SRAMs' M4 bars,
 each joined in a grid of its own. The vias between M6 and M7 use a cut pitch
 of 0.078 um and those between M8 and M9 one of 0.114 um, because the default
 arrays break the kit's cut spacing.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow's
+settings to the targets above (``make LEVEL-check-floorplan``). At both
+levels it checks the signal layers (M1 to M6 in the bank, M1 to M7 at the
+top), the 1 um macro keep-outs, and the scan chains: each runs from
+``scan_in[k]`` to ``scan_out[k]`` on one clock, holds at most 1,200 flops,
+and does not end on the first stage of a synchroniser, and no scan flop is
+left off a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Further checks
+   * - ``tag_bank``
+     - utilisation within 3 points of 54%, the four SRAMs in order with
+       orientations MY, R0, MY, R0, flush with the core's north and south
+       edges, S1 and S2 back to back, every pin on the east edge on M4 or M6
+   * - ``llc_stack_slice``
+     - each bank in its quadrant, west banks R0 and east banks MY, the
+       channel between the bank rows above 0 and at most 12 um, box
+       orientations R0, MY, MX, R180 on the 0.096 um grid and clear of that
+       channel, both SRAMs in the centre column on their side of the cluster,
+       pin edges, spans and layers as in the pin table
+
+``make LEVEL-check-floorplan-faults`` damages a copy of the placed database
+with ``tests/cases/floorplan_faults.tcl`` and sets the signal layers one too
+high. The check must then fail, and must name each fault: a macro in the
+wrong orientation, a pin on the wrong edge, a cut scan chain and the layer
+setting, and at the top also a channel widened to 12.864 um.

@@ -65,6 +65,30 @@ for global and detailed routing.
      - not run
      - not run
      - 1,990
+   * - :doc:`bank_05_registered_ready`
+     - repair
+     - +23
+     - 0
+     - +0.1
+     - not run
+     - not run
+     - 1,983
+   * - :doc:`top_01_first_placement`, six core scan chains
+     - global placement (timing repair stopped)
+     - -1,732
+     - -2,463,285
+     - not run
+     - not run
+     - not run
+     - 7,510
+   * - :doc:`top_02_ten_chains`
+     - repair
+     - -806
+     - -1,309,021
+     - -11
+     - not run
+     - not run
+     - 8,156
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
 drawn from each level's repaired database by ``flow/scripts/layout_picture.tcl``

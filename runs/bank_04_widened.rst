@@ -55,11 +55,10 @@ session (``tag_bank_slow.lib``, ``tag_bank_typical.lib``, ``tag_bank_fast.lib``
 and ``tag_bank.lef``). The slow view gives 197 ps from the clock to
 ``res_valid`` and the fast view 101 ps, both with ideal clocks. These views
 rest on placement parasitics and no clock tree, so the top's figures that use
-them are estimates. They were written from a scratch copy of the bank SDC: the
-committed file's switch for timing views calls ``remove_from_collection``,
-which OpenSTA does not have, and ``make tag_bank-views`` stops there::
+them are estimates. The first attempt stopped in the SDC, whose switch for timing
+views called ``remove_from_collection``, which OpenSTA does not have::
 
     Error: func_aged.sdc, 11 invalid command name "remove_from_collection"
 
-The copy takes ``all_inputs -no_clocks`` instead. Until the SDC has that
-change, the views target fails.
+The SDC now takes ``all_inputs -no_clocks`` there, and the views were written
+with that change.

@@ -45,17 +45,17 @@ Four faults stopped the flow on the way, each fixed in the scripts.
 Scan
 ----
 
-The top has 8,367 core flops, which six chains on ``scan_in[21:16]`` can hold
-only at 1,395 flops each, above the 1,200 limit. The stitch script stops on
-that, so this run was made with ``SCAN_MAX_LENGTH=1400`` on the command line,
-and the floorplan check fails as it should::
+The netlist of this run had six core chains on ``scan_in[21:16]`` for 8,367
+core flops, so each chain held 1,395 flops, above the 1,200 limit. The stitch
+script stops on that, so the run was made with ``SCAN_MAX_LENGTH=1400`` on the
+command line, and the floorplan check failed as it should::
 
     scan chain 16: 1395 flops on core_clk
     FAIL chain 16 has 1395 flops
 
-The top needs at least seven core chains (eight with room for a larger miss
-queue), which takes wider scan ports in the RTL and the SDC. The fabric chains
-have 289 flops each, and neither ends on a synchroniser's first stage.
+The RTL and SDC now have ten core chains on ``scan_in[25:16]`` and the fabric
+chains on ``[27:26]``, and the flow stitches to that (run 2). The fabric
+chains had 289 flops each, and neither ended on a synchroniser's first stage.
 
 Timing after placement
 ----------------------

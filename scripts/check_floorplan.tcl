@@ -398,8 +398,19 @@ if { $level == "llc_stack_slice" } {
 # Every chain runs from scan_in[k] to scan_out[k] through SI and QN, on one
 # clock, within the length limit, and never ends on the first stage of a
 # synchroniser (a flop fed from another clock's flop).
-set chain_bits [dict get {tag_bank {0 1 2 3} llc_stack_slice {16 17 18 19 20 21 22 23}} $level]
-set chain_clocks [dict get {tag_bank {core_clk core_clk core_clk core_clk} llc_stack_slice {core_clk core_clk core_clk core_clk core_clk core_clk fabric_clk fabric_clk}} $level]
+set chain_bits {}
+set chain_clocks {}
+foreach spec $::env(SCAN_CHAINS) {
+  lassign [split $spec :] clock first last
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend chain_bits $bit
+    lappend chain_clocks $clock
+  }
+}
+set planned_clocks [dict get {tag_bank core_clk llc_stack_slice {core_clk fabric_clk}} $level]
+if { [lsort -unique $chain_clocks] != [lsort $planned_clocks] } {
+  fault "scan chains are on [lsort -unique $chain_clocks], not $planned_clocks"
+}
 set on_chain [dict create]
 foreach bit $chain_bits clock $chain_clocks {
   set port [$block findBTerm "scan_in\[$bit\]"]

@@ -585,6 +585,46 @@ module llc_stack_slice_tb;
         fill_jobs[i].held = 0;
   endfunction
 
+  // drain and take in the fills
+  task automatic settle();
+    drain();
+    cycles(16);
+    model.apply_delivered();
+  endtask
+
+  // one line in every way
+  function automatic void preload_set(logic [1:0] bank, logic [7:0] set, int first);
+    for (int i = 0; i < 12; i++) begin
+      planned_state[sector_address(tag_of(first + i), set, bank, 2'd0)] = STATE_E;
+      send(OP_WRITE, tag_of(first + i), set, bank, 2'd0);
+    end
+  endfunction
+
+  // valid way in one tag SRAM
+  function automatic int way_in_sram(logic [1:0] bank, logic [7:0] set, int sram);
+    for (int way = 3 * sram; way < 3 * sram + 3; way++)
+      if (model.states[bank][set][way] != 0)
+        return way;
+    return -1;
+  endfunction
+
+  // tag write to one SRAM
+  function automatic void update_in_sram(logic [1:0] bank, logic [7:0] set, int sram, logic [1:0] state);
+    int way = way_in_sram(bank, set, sram);
+    if (way < 0)
+      model.error($sformatf("no valid line in tag SRAM %0d of bank %0d set %0d", sram, bank, set));
+    else
+      send(OP_UPDATE, model.tags[bank][set][way], set, bank, 2'd0, state);
+  endfunction
+
+  task automatic read_all_counters();
+    for (int b = 0; b < 4; b++) begin
+      send_counter_read(b, 0);
+      send_counter_read(b, 1);
+    end
+    wait_answered();
+  endtask
+
   // RANDOM TRAFFIC
   set_ref_t pool_sets [$];
   int pool_tags = 16;
@@ -802,6 +842,44 @@ module llc_stack_slice_tb;
     send_mask(12'h000);
     random_traffic(50);
     drain();
+
+    reset_with_victims_owed();
+  endtask
+
+  // core reset with victims owed
+  task automatic reset_with_victims_owed();
+    logic [7:0] set = 8'd10;
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 12; i++) begin
+        planned_state[sector_address(tag_of(12000 + i), set, 2'd0, 2'(s))] = STATE_M;
+        send(OP_WRITE, tag_of(12000 + i), set, 2'd0, 2'(s));
+      end
+    drain();
+    victim_ready_percent = 0;
+    fill_hold_all = 1;
+    for (int i = 0; i < 8; i++)
+      send(OP_READ, tag_of(12100 + i), set, 2'd0, 2'd0);
+    wait_answered();
+    for (int i = 0; i < 4; i++)
+      send(OP_READ, tag_of(12110 + i), 8'(set + 1 + i), 2'(i), 2'd0);
+    send(OP_UPDATE, tag_of(12000), set, 2'd0, 2'd1, STATE_I);
+    cycles(40);
+    if (model.pending_writebacks() < 32)
+      model.error($sformatf("only %0d write-backs owed before the core reset, expected a full buffer",
+                            model.pending_writebacks()));
+
+    pulse_core_reset();
+    victim_ready_percent = 100;
+    fill_hold_all = 0;
+    wait_ready();
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < 12; i++) begin
+        planned_state[sector_address(tag_of(12200 + i), set, 2'd0, 2'(s))] = STATE_M;
+        send(OP_WRITE, tag_of(12200 + i), set, 2'd0, 2'(s));
+      end
+    for (int i = 0; i < 12; i++)
+      send(OP_READ, tag_of(12300 + i), set, 2'd0, 2'd3);
+    drain();
   endtask
 
   // FABRIC RESET IN MID-TRAFFIC
@@ -994,6 +1072,97 @@ module llc_stack_slice_tb;
     fill_delay_max = 10;
     random_traffic(300);
     drain();
+
+    ecc_position_sweep(8'd120);
+    ecc_injection_target(8'd120);
+    ecc_uncorrectable_series(8'd121);
+  endtask
+
+  // single-bit errors at every position
+  task automatic ecc_position_sweep(logic [7:0] set);
+    for (int b = 0; b < 4; b++)
+      preload_set(2'(b), set, 10000 + 16 * b);
+    settle();
+    for (int sram = 0; sram < 4; sram++) begin
+      for (int position = 0; position < 63; position++) begin
+        for (int b = 0; b < 4; b++)
+          send_injection(b, sram, position, position + 63, 1, 1);
+        for (int b = 0; b < 4; b++)
+          update_in_sram(2'(b), set, sram, (position % 2) ? STATE_S : STATE_E);
+        wait_answered();
+        for (int b = 0; b < 4; b++)
+          model.ecc_kind[model.key(2'(b), set)] = 1;
+        for (int b = 0; b < 4; b++)
+          send(OP_PROBE, tag_of(10000 + 16 * b + position % 12), set, 2'(b), 2'd0);
+        wait_answered();
+      end
+      read_all_counters();
+    end
+  endtask
+
+  // injection waits for its own SRAM
+  task automatic ecc_injection_target(logic [7:0] set);
+    for (int sram = 0; sram < 4; sram++) begin
+      for (int b = 0; b < 4; b++)
+        send_injection(b, sram, 42 * ((sram + b) % 3) + 9 + sram, 0, 1, 0);
+      for (int b = 0; b < 4; b++)
+        for (int other = 0; other < 4; other++)
+          if (other != sram)
+            update_in_sram(2'(b), set, other, STATE_S);
+      wait_answered();
+      for (int b = 0; b < 4; b++)
+        send(OP_PROBE, tag_of(10000 + 16 * b + sram), set, 2'(b), 2'd0);
+      wait_answered();
+      read_all_counters();
+
+      for (int b = 0; b < 4; b++)
+        update_in_sram(2'(b), set, sram, STATE_E);
+      wait_answered();
+      for (int b = 0; b < 4; b++)
+        model.ecc_kind[model.key(2'(b), set)] = 1;
+      for (int b = 0; b < 4; b++)
+        send(OP_PROBE, tag_of(10000 + 16 * b + sram), set, 2'(b), 2'd0);
+      wait_answered();
+    end
+    read_all_counters();
+  endtask
+
+  // uncorrectable counters past 16
+  task automatic ecc_uncorrectable_series(logic [7:0] set);
+    logic [26:0] line [4];
+    int sram [4];
+    int slot [4];
+
+    for (int b = 0; b < 4; b++) begin
+      line[b] = tag_of(10100 + b);
+      planned_state[sector_address(line[b], set, 2'(b), 2'd0)] = STATE_E;
+      send(OP_WRITE, line[b], set, 2'(b), 2'd0);
+    end
+    settle();
+    for (int b = 0; b < 4; b++) begin
+      int way = model.line_way(2'(b), set, line[b]);
+      sram[b] = way / 3;
+      slot[b] = (way % 3 + 1) % 3;
+    end
+
+    for (int n = 0; n < 18; n++) begin
+      for (int b = 0; b < 4; b++)
+        send_injection(b, sram[b], 42 * slot[b] + (3 * n) % 42, 42 * slot[b] + (3 * n + 1 + n % 40) % 42, 1, 1);
+      for (int b = 0; b < 4; b++)
+        send(OP_UPDATE, line[b], set, 2'(b), 2'd0, (n % 2) ? STATE_S : STATE_E);
+      wait_answered();
+      for (int b = 0; b < 4; b++) begin
+        int k = model.key(2'(b), set);
+        model.ecc_kind[k] = 2;
+        model.ecc_ways[k].delete();
+        model.ecc_ways[k].push_back(3 * sram[b] + slot[b]);
+      end
+      for (int b = 0; b < 4; b++)
+        send(OP_PROBE, line[b], set, 2'(b), 2'd0);
+      wait_answered();
+      if (n >= 13)
+        read_all_counters();
+    end
   endtask
 
   // EIGHT-WAY SKU
@@ -1142,6 +1311,31 @@ module llc_stack_slice_tb;
     if (accepted_count != base)
       model.error("UPDATE to I accepted with every entry granted");
     drain();
+
+    passing_read_every_entry();
+  endtask
+
+  // Entries held elsewhere move the passing READ through every entry number.
+  task automatic passing_read_every_entry();
+    for (int held = 0; held <= MISS_ENTRIES - 2; held++) begin
+      logic [26:0] line = tag_of(6000 + held);
+      fill_hold_all = 1;
+      for (int i = 0; i < held; i++)
+        send(OP_READ, tag_of(6100 + 32 * held + i), 8'(100 + i), 2'(i % 2 == 0 ? 0 : 2), 2'd0);
+      wait_answered();
+      log_accepts = 1;
+      accepted_log.delete();
+      send(OP_READ, line, 8'd90, 2'd1, 2'd0);
+      send(OP_READ, line, 8'd90, 2'd1, 2'd1);
+      cycles(30);
+      if (accepted_log.size() != 2)
+        model.error($sformatf("%0d of two READs of one line accepted with %0d entries held", accepted_log.size(), held));
+      else if (accepted_log[1].answered)
+        model.error($sformatf("%s answered while the fill of the older READ of its line was held",
+                              accepted_log[1].describe()));
+      log_accepts = 0;
+      drain();
+    end
   endtask
 
   // SAME-SET AND SAME-LINE STORMS
@@ -1180,6 +1374,217 @@ module llc_stack_slice_tb;
     send(OP_READ, line, 8'd11, 2'd3, 2'd3);
     send(OP_READ, line, 8'd11, 2'd3, 2'd0);
     cycles(100);
+    drain();
+  endtask
+
+  // TAG ARRAYS, VICTIM PICK AND RESERVATIONS
+  task automatic test_arrays();
+    arrays_address_lines();
+    $display("address lines done in cycle %0d", cycle);
+    arrays_scattered_invalid(8'd150);
+    $display("scattered invalid ways done in cycle %0d", cycle);
+    arrays_invalid_pairs();
+    $display("invalid pairs done in cycle %0d", cycle);
+    arrays_pick_spread(8'd151, 8'd152);
+    $display("pick spread done in cycle %0d", cycle);
+    for (int b = 0; b < 4; b++) begin
+      arrays_reservation(2'(b), 8'(160 + b), 0);
+      arrays_reservation(2'(b), 8'(170 + b), MISS_ENTRIES - 12);
+    end
+  endtask
+
+  // address lines of every bank
+  task automatic arrays_address_lines();
+    int sets [9] = '{0, 1, 2, 4, 8, 16, 32, 64, 128};
+    for (int i = 0; i < 9; i++)
+      for (int w = 0; w < 12; w++)
+        for (int b = 0; b < 4; b++) begin
+          logic [26:0] tag = tag_of(11000 + 200 * b + 12 * i + w);
+          planned_state[sector_address(tag, 8'(sets[i]), 2'(b), 2'(w % 4))] = (w % 2) ? STATE_S : STATE_E;
+          send(OP_WRITE, tag, 8'(sets[i]), 2'(b), 2'(w % 4));
+        end
+    drain();
+    for (int i = 0; i < 9; i++)
+      for (int w = 0; w < 12; w++)
+        for (int b = 0; b < 4; b++)
+          send(OP_PROBE, tag_of(11000 + 200 * b + 12 * i + w), 8'(sets[i]), 2'(b), 2'(w % 4));
+    drain();
+  endtask
+
+  // invalid ways between valid ones
+  task automatic arrays_scattered_invalid(logic [7:0] set);
+    logic [11:0] patterns [8] = '{12'h887, 12'h555, 12'haaa, 12'h249, 12'h0f0, 12'hc63, 12'h000, 12'h000};
+    int next = 13000;
+    patterns[6] = 12'($urandom);
+    patterns[7] = 12'($urandom);
+    for (int b = 0; b < 4; b++)
+      preload_set(2'(b), set, 12000 + 16 * b);
+    settle();
+
+    foreach (patterns[p]) begin
+      // invalidate the ways outside the pattern
+      for (int b = 0; b < 4; b++)
+        for (int w = 0; w < 12; w++)
+          if (!patterns[p][w])
+            send(OP_UPDATE, model.tags[b][set][w], set, 2'(b), 2'd0, STATE_I);
+      wait_answered();
+
+      // new lines, each invalidated again once filled
+      for (int round = 0; round < 6; round++) begin
+        for (int b = 0; b < 4; b++) begin
+          planned_state[sector_address(tag_of(next + b), set, 2'(b), 2'd0)] = STATE_E;
+          send(OP_WRITE, tag_of(next + b), set, 2'(b), 2'd0);
+        end
+        for (int b = 0; b < 4; b++)
+          send(OP_UPDATE, tag_of(next + b), set, 2'(b), 2'd0, STATE_I);
+        next += 4;
+        wait_answered();
+      end
+      settle();
+
+      // refill the set
+      for (int b = 0; b < 4; b++)
+        for (int w = 0; w < 12; w++)
+          if (model.states[b][set][w] == 0) begin
+            planned_state[sector_address(tag_of(next), set, 2'(b), 2'd0)] = STATE_E;
+            send(OP_WRITE, tag_of(next), set, 2'(b), 2'd0);
+            next++;
+          end
+      settle();
+    end
+  endtask
+
+  // Every pair of invalid ways in an otherwise valid set, six sets per bank at a time. Each
+  // allocation must take one of the pair.
+  task automatic arrays_invalid_pairs();
+    int pair_a [$];
+    int pair_b [$];
+    int next = 21000;
+    for (int a = 0; a < 12; a++)
+      for (int b = a + 1; b < 12; b++) begin
+        pair_a.push_back(a);
+        pair_b.push_back(b);
+      end
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 6; i++)
+        preload_set(2'(b), 8'(180 + i), 30000 + 100 * b + 16 * i);
+    settle();
+
+    for (int group = 0; group < pair_a.size(); group += 6) begin
+      // invalidate one pair per set
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 6 && group + i < pair_a.size(); i++) begin
+          logic [7:0] set = 8'(180 + i);
+          send(OP_UPDATE, model.tags[b][set][pair_a[group + i]], set, 2'(b), 2'd0, STATE_I);
+          send(OP_UPDATE, model.tags[b][set][pair_b[group + i]], set, 2'(b), 2'd0, STATE_I);
+        end
+      wait_answered();
+
+      // allocate into the pair and free the way again
+      for (int round = 0; round < 10; round++) begin
+        int first = next;
+        for (int b = 0; b < 4; b++)
+          for (int i = 0; i < 6 && group + i < pair_a.size(); i++) begin
+            planned_state[sector_address(tag_of(next), 8'(180 + i), 2'(b), 2'd0)] = STATE_E;
+            send(OP_WRITE, tag_of(next), 8'(180 + i), 2'(b), 2'd0);
+            next++;
+          end
+        next = first;
+        for (int b = 0; b < 4; b++)
+          for (int i = 0; i < 6 && group + i < pair_a.size(); i++) begin
+            send(OP_UPDATE, tag_of(next), 8'(180 + i), 2'(b), 2'd0, STATE_I);
+            next++;
+          end
+        wait_answered();
+      end
+
+      // refill the pair
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 6 && group + i < pair_a.size(); i++)
+          for (int n = 0; n < 2; n++) begin
+            planned_state[sector_address(tag_of(next), 8'(180 + i), 2'(b), 2'd0)] = STATE_E;
+            send(OP_WRITE, tag_of(next), 8'(180 + i), 2'(b), 2'd0);
+            next++;
+          end
+      settle();
+    end
+  endtask
+
+  // victim pick spread
+  task automatic arrays_pick_spread(logic [7:0] empty_set, logic [7:0] full_set);
+    int picked [4][12];
+    int next = 14000;
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 12; w++)
+        picked[b][w] = 0;
+    log_accepts = 1;
+    accepted_log.delete();
+    for (int round = 0; round < 144; round++) begin
+      for (int b = 0; b < 4; b++) begin
+        planned_state[sector_address(tag_of(next + b), empty_set, 2'(b), 2'd0)] = STATE_E;
+        send(OP_WRITE, tag_of(next + b), empty_set, 2'(b), 2'd0);
+      end
+      for (int b = 0; b < 4; b++)
+        send(OP_UPDATE, tag_of(next + b), empty_set, 2'(b), 2'd0, STATE_I);
+      next += 4;
+      while (request_queue.size() > 16)
+        @(posedge core_clk);
+    end
+    drain();
+    log_accepts = 0;
+    foreach (accepted_log[i])
+      if (accepted_log[i].opcode == OP_WRITE && accepted_log[i].status == RSP_GRANT && accepted_log[i].way < 12)
+        picked[accepted_log[i].bank][accepted_log[i].way]++;
+    check_spread(picked, "invalid");
+
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 12; w++)
+        picked[b][w] = 0;
+    for (int b = 0; b < 4; b++)
+      preload_set(2'(b), full_set, 15000 + 16 * b);
+    settle();
+    next = 20000;
+    log_accepts = 1;
+    accepted_log.delete();
+    for (int round = 0; round < 144; round++) begin
+      for (int b = 0; b < 4; b++)
+        send(OP_WRITE, tag_of(next + b), full_set, 2'(b), 2'd0);
+      next += 4;
+      while (request_queue.size() > 16)
+        @(posedge core_clk);
+    end
+    drain();
+    log_accepts = 0;
+    foreach (accepted_log[i])
+      if (accepted_log[i].opcode == OP_WRITE && accepted_log[i].status == RSP_GRANT && accepted_log[i].way < 12)
+        picked[accepted_log[i].bank][accepted_log[i].way]++;
+    check_spread(picked, "valid");
+  endtask
+
+  function automatic void check_spread(int picked [4][12], string kind);
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 12; w++)
+        if (picked[b][w] == 0)
+          model.error($sformatf("bank %0d never picked way %0d among %s ways in 144 allocations", b, w, kind));
+  endfunction
+
+  // Entries held in another bank first give this set's entries the higher numbers.
+  task automatic arrays_reservation(logic [1:0] bank, logic [7:0] set, int others);
+    int order [4] = '{5, 0, 11, 7};
+    int base = 16000 + 100 * int'(set);
+    preload_set(bank, set, base);
+    settle();
+    fill_hold_all = 1;
+    for (int i = 0; i < others; i++)
+      send(OP_READ, tag_of(base + 20 + i), 8'(200 + i), bank + 2'd1, 2'd0);
+    for (int i = 0; i < 12; i++)
+      send(OP_READ, tag_of(base + 40 + i), set, bank, 2'd1);
+    wait_answered();
+    foreach (order[step]) begin
+      release_fill_of(tag_of(base + 40 + order[step]), set, bank);
+      send(OP_READ, tag_of(base + 60 + step), set, bank, 2'd2);
+      wait_answered();
+    end
     drain();
   endtask
 
@@ -1603,6 +2008,7 @@ module llc_stack_slice_tb;
       "full_queue": test_full_queue();
       "storm": test_storm();
       "directed": test_directed();
+      "arrays": test_arrays();
       default: model.error($sformatf("unknown test %s", test));
     endcase
     end_test();

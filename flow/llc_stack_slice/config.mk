@@ -56,6 +56,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export SETUP_MARGIN = 20
+# The top's own logic still misses by up to 1.9 ns, and repairing all of its
+# 3,400 failing endpoints ran for over ten minutes without one pass done, so
+# only the worst 5% are repaired until the RTL is pipelined.
+export TNS_END_PERCENT = 5
 
 # SCAN
 export SCAN_CHAINS = core_clk:16:25 fabric_clk:26:27

@@ -3,7 +3,7 @@ source $::env(FLOW_SCRIPTS)/libraries.tcl
 read_db $::env(RESULTS_DIR)/2_pdn.odb
 read_sdc $::env(SDC_FILE)
 # The mode's case analysis makes scan_en a constant, and repair_design skips
-# constant nets. It is freed here so that its 1,300 SE pins get a buffer tree.
+# constant nets. It is freed here so that the SE pins get a buffer tree.
 unset_case_analysis [get_ports scan_en]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)

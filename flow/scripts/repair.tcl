@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 # SETUP REPAIR
 # Hold waits for the clock tree. The clocks are still ideal here.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose

@@ -5,7 +5,6 @@ link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Lower-left corners go on a grid of the given pitch, offset by the given
@@ -140,12 +139,14 @@ tapcell -distance 25 \
 # MESH GROUPS
 # Each group of 192 pass-through flops is held to a region on the vertical
 # centre line in its own channel: u_mesh0 in the south margin, u_mesh1 between
-# the bank rows and u_mesh2 in the north margin.
+# the bank rows and u_mesh2 in the north margin. The middle region stops at
+# the boxes' keep-outs, because a region over cut rows never spreads its
+# cells and global placement then diverges (GPL-0307).
 set core [$block getCoreArea]
 set region_half [expr {$::env(MESH_REGION_WIDTH) / 2.0}]
 set channels [list \
   [list [ord::dbu_to_microns [$core yMin]] $south_y] \
-  [list $channel_bottom $channel_top] \
+  [list [expr {$box_south + $box_height + $halo}] [expr {$box_south + $box_height + $gap - $halo}]] \
   [list [expr {$north_y + $bank_height}] [ord::dbu_to_microns [$core yMax]]]]
 foreach span $channels group {u_mesh0 u_mesh1 u_mesh2} {
   lassign $span bottom top
@@ -154,11 +155,11 @@ foreach span $channels group {u_mesh0 u_mesh1 u_mesh2} {
   odb::dbBox_create $region \
     [ord::microns_to_dbu [expr {$column_centre - $region_half}]] [ord::microns_to_dbu $bottom] \
     [ord::microns_to_dbu [expr {$column_centre + $region_half}]] [ord::microns_to_dbu $top]
-  set cluster [odb::dbGroup_create $region $group]
+  set placement_group [odb::dbGroup_create $region $group]
   set members 0
   foreach inst [$block getInsts] {
     if { [string match $group/* [$inst getName]] } {
-      $cluster addInst $inst
+      $placement_group addInst $inst
       incr members
     }
   }

@@ -547,6 +547,14 @@ package llc_ref_pkg;
       new_entries.push_back(e);
     endfunction
 
+    // Fills reach the tags lazily; once the slice has drained, every delivered one has landed.
+    function void apply_delivered();
+      foreach (set_entries[k])
+        foreach (set_entries[k][i])
+          if (set_entries[k][i].delivered)
+            apply_fill(set_entries[k][i]);
+    endfunction
+
     // RESPONSES
     function void expect_fields(request_record r, logic [2:0] status, logic [3:0] way, logic [4:0] entry,
                                 logic [15:0] data, logic [2:0] want_status, logic [3:0] want_way,
