@@ -40,7 +40,7 @@ export ASPECT_RATIO = 1.6
 export CHANNEL_WIDTH = 12.0
 export BOX_GAP = 12.0
 export BOX_SRAM_GAP = 6.0
-export MESH_REGION_WIDTH = 40.0
+export MESH_BAND_WIDTH = 40.0
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.0
 export PIN_SCRIPT = top_pins.tcl
@@ -48,8 +48,8 @@ export PIN_SCRIPT = top_pins.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 # Both the routability and the timing passes diverged in the mesh regions
-# and stopped (GPL-0307). The plain placer reverts to its best iteration
-# there, and repair takes care of timing.
+# of the first runs and stopped (GPL-0307). The regions are gone, but the
+# plain placer is kept until a timing-driven run is tried without them.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2

@@ -26,6 +26,30 @@ if { $::env(GPL_ROUTABILITY_DRIVEN) } {
 }
 global_placement -density $::env(PLACE_DENSITY) {*}$modes
 
+# MESH GROUPS
+# Each pass-through group sits between its pins on the west and east edges,
+# at one height, so global placement leaves its flops spread across the
+# channel. They are drawn into a band on the vertical centre line, keeping
+# their order from west to east, and legalised with the rest below.
+if { [info exists ::env(MESH_BAND_WIDTH)] } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+  set half [ord::microns_to_dbu [expr {$::env(MESH_BAND_WIDTH) / 2.0}]]
+  set span [expr {double([$core xMax] - [$core xMin])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match u_mesh*/* [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set fraction [expr {($x - [$core xMin]) / $span}]
+    $inst setLocation [expr {int($centre - $half + $fraction * 2 * $half)}] $y
+    incr moved
+  }
+  puts "mesh band: $moved cells within $::env(MESH_BAND_WIDTH) um of the centre line"
+}
+
 # SCAN CHAINS
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 

@@ -137,36 +137,21 @@ tapcell -distance 25 \
   -halo_width_x $halo -halo_width_y $halo
 
 # MESH GROUPS
-# Each group of 192 pass-through flops is held to a region on the vertical
-# centre line in its own channel: u_mesh0 in the south margin, u_mesh1 between
-# the bank rows and u_mesh2 in the north margin. The middle region stops at
-# the boxes' keep-outs, because a region over cut rows never spreads its
-# cells and global placement then diverges (GPL-0307).
-set core [$block getCoreArea]
-set region_half [expr {$::env(MESH_REGION_WIDTH) / 2.0}]
-set channels [list \
-  [list [ord::dbu_to_microns [$core yMin]] $south_y] \
-  [list [expr {$box_south + $box_height + $halo}] [expr {$box_south + $box_height + $gap - $halo}]] \
-  [list [expr {$north_y + $bank_height}] [ord::dbu_to_microns [$core yMax]]]]
-foreach span $channels group {u_mesh0 u_mesh1 u_mesh2} {
-  lassign $span bottom top
-  set region [odb::dbRegion_create $block $group]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region \
-    [ord::microns_to_dbu [expr {$column_centre - $region_half}]] [ord::microns_to_dbu $bottom] \
-    [ord::microns_to_dbu [expr {$column_centre + $region_half}]] [ord::microns_to_dbu $top]
-  set placement_group [odb::dbGroup_create $region $group]
+# The pass-through flops are drawn to the vertical centre line after global
+# placement (global_place.tcl). Regions for them diverged in global placement
+# (GPL-0307), the middle one most, so the floorplan only checks that every
+# group is there.
+foreach group {u_mesh0 u_mesh1 u_mesh2} {
   set members 0
   foreach inst [$block getInsts] {
     if { [string match $group/* [$inst getName]] } {
-      $placement_group addInst $inst
       incr members
     }
   }
   if { !$members } {
     error "no cells in $group"
   }
-  puts [format "%s: %d cells in %.1f x %.1f um" $group $members $::env(MESH_REGION_WIDTH) [expr {$top - $bottom}]]
+  puts [format "%s: %d cells" $group $members]
 }
 
 # PINS
