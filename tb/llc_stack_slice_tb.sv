@@ -1075,7 +1075,7 @@ module llc_stack_slice_tb;
 
     ecc_position_sweep(8'd120);
     ecc_injection_target(8'd120);
-    ecc_uncorrectable_series(8'd121);
+    ecc_uncorrectable_series(8'd120);
   endtask
 
   // single-bit errors at every position
@@ -1127,41 +1127,41 @@ module llc_stack_slice_tb;
     read_all_counters();
   endtask
 
-  // uncorrectable counters past 16
+  // uncorrectable errors in every way
   task automatic ecc_uncorrectable_series(logic [7:0] set);
-    logic [26:0] line [4];
-    int sram [4];
-    int slot [4];
-
-    for (int b = 0; b < 4; b++) begin
-      line[b] = tag_of(10100 + b);
-      planned_state[sector_address(line[b], set, 2'(b), 2'd0)] = STATE_E;
-      send(OP_WRITE, line[b], set, 2'(b), 2'd0);
-    end
-    settle();
-    for (int b = 0; b < 4; b++) begin
-      int way = model.line_way(2'(b), set, line[b]);
-      sram[b] = way / 3;
-      slot[b] = (way % 3 + 1) % 3;
-    end
+    int lost [4];
+    int partner [4];
+    logic [26:0] lost_tag [4];
 
     for (int n = 0; n < 18; n++) begin
+      for (int b = 0; b < 4; b++) begin
+        lost[b] = (n + 5 * b) % 12;
+        partner[b] = 3 * (lost[b] / 3) + (lost[b] + 1) % 3;
+        lost_tag[b] = model.tags[b][set][lost[b]];
+        send_injection(b, lost[b] / 3, 42 * (lost[b] % 3) + (3 * n) % 42, 42 * (lost[b] % 3) + (3 * n + 1 + n % 40) % 42,
+                       1, 1);
+      end
       for (int b = 0; b < 4; b++)
-        send_injection(b, sram[b], 42 * slot[b] + (3 * n) % 42, 42 * slot[b] + (3 * n + 1 + n % 40) % 42, 1, 1);
-      for (int b = 0; b < 4; b++)
-        send(OP_UPDATE, line[b], set, 2'(b), 2'd0, (n % 2) ? STATE_S : STATE_E);
+        send(OP_UPDATE, model.tags[b][set][partner[b]], set, 2'(b), 2'd0, (n % 2) ? STATE_S : STATE_E);
       wait_answered();
       for (int b = 0; b < 4; b++) begin
         int k = model.key(2'(b), set);
         model.ecc_kind[k] = 2;
         model.ecc_ways[k].delete();
-        model.ecc_ways[k].push_back(3 * sram[b] + slot[b]);
+        model.ecc_ways[k].push_back(lost[b]);
       end
       for (int b = 0; b < 4; b++)
-        send(OP_PROBE, line[b], set, 2'(b), 2'd0);
+        send(OP_PROBE, model.tags[b][set][partner[b]], set, 2'(b), 2'd0);
       wait_answered();
       if (n >= 13)
         read_all_counters();
+
+      // the lost line comes back into its old way, the only invalid one
+      for (int b = 0; b < 4; b++) begin
+        planned_state[sector_address(lost_tag[b], set, 2'(b), 2'd0)] = STATE_E;
+        send(OP_WRITE, lost_tag[b], set, 2'(b), 2'd0);
+      end
+      settle();
     end
   endtask
 
@@ -1243,6 +1243,10 @@ module llc_stack_slice_tb;
     victim_ready_percent = 25;
     random_traffic(250);
     drain();
+
+    fill_dirty = 0;
+    fill_delay_max = 0;
+    victim_pick_spread(8'd151, 8'd152);
   endtask
 
   // FULL MISS QUEUE
@@ -1385,8 +1389,6 @@ module llc_stack_slice_tb;
     $display("scattered invalid ways done in cycle %0d", cycle);
     arrays_invalid_pairs();
     $display("invalid pairs done in cycle %0d", cycle);
-    arrays_pick_spread(8'd151, 8'd152);
-    $display("pick spread done in cycle %0d", cycle);
     for (int b = 0; b < 4; b++) begin
       arrays_reservation(2'(b), 8'(160 + b), 0);
       arrays_reservation(2'(b), 8'(170 + b), MISS_ENTRIES - 12);
@@ -1511,7 +1513,7 @@ module llc_stack_slice_tb;
   endtask
 
   // victim pick spread
-  task automatic arrays_pick_spread(logic [7:0] empty_set, logic [7:0] full_set);
+  task automatic victim_pick_spread(logic [7:0] empty_set, logic [7:0] full_set);
     int picked [4][12];
     int next = 14000;
     for (int b = 0; b < 4; b++)
@@ -1580,9 +1582,26 @@ module llc_stack_slice_tb;
     for (int i = 0; i < 12; i++)
       send(OP_READ, tag_of(base + 40 + i), set, bank, 2'd1);
     wait_answered();
+
+    // READ to the full set is held
+    if (others == 0) begin
+      log_accepts = 1;
+      accepted_log.delete();
+      send(OP_PROBE, tag_of(base + 80), 8'(set + 40), bank, 2'd0);
+      if (bank > 0)
+        bubble(int'(bank));
+      send(OP_READ, tag_of(base + 60), set, bank, 2'd2);
+      cycles(40);
+      foreach (accepted_log[i])
+        if (accepted_log[i].opcode == OP_READ && accepted_log[i].answered)
+          model.error($sformatf("%s answered while every way of its set was reserved", accepted_log[i].describe()));
+      log_accepts = 0;
+    end
+
     foreach (order[step]) begin
       release_fill_of(tag_of(base + 40 + order[step]), set, bank);
-      send(OP_READ, tag_of(base + 60 + step), set, bank, 2'd2);
+      if (step > 0 || others > 0)
+        send(OP_READ, tag_of(base + 60 + step), set, bank, 2'd2);
       wait_answered();
     end
     drain();
@@ -1597,6 +1616,7 @@ module llc_stack_slice_tb;
     directed_channel_bursts();
     directed_tag_write_slots();
     directed_line_stream();
+    directed_line_burst();
     directed_late_mask();
 
     // the 8-way cases of the protocol model need a fresh mask window
@@ -1965,6 +1985,38 @@ module llc_stack_slice_tb;
     if (rate < 95)
       model.error($sformatf("sequential hit stream over one line at a time reaches %0d, below 95", rate));
     drain();
+  endtask
+
+  // READ hits to the sectors of one line, back to back in each bank. Each READ passes the older
+  // ones at the bank input, so the port takes one per cycle.
+  task automatic directed_line_burst();
+    logic [26:0] line = tag_of(1900);
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        planned_state[sector_address(line, 8'd60, 2'(b), 2'(s))] = STATE_E;
+        send(OP_WRITE, line, 8'd60, 2'(b), 2'(s));
+      end
+    end
+    drain();
+    for (int b = 0; b < 4; b++) begin
+      longint first;
+      longint last;
+      log_accepts = 1;
+      accepted_log.delete();
+      for (int n = 0; n < 12; n++)
+        send(OP_READ, line, 8'd60, 2'(b), 2'(n % 4));
+      drain();
+      log_accepts = 0;
+      if (accepted_log.size() != 12) begin
+        model.error($sformatf("%0d of 12 READs of one line accepted", accepted_log.size()));
+        continue;
+      end
+      first = accepted_log[0].accept_cycle;
+      last = accepted_log[11].accept_cycle;
+      $display("bank %0d: 12 READ hits of one line accepted in %0d cycles", b, last - first + 1);
+      if (last - first + 1 > 14)
+        model.error($sformatf("12 READ hits of one line in bank %0d took %0d cycles to be accepted", b, last - first + 1));
+    end
   endtask
 
   // Way mask after traffic, and the reserved opcodes.
