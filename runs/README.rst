@@ -89,6 +89,14 @@ for global and detailed routing.
      - not run
      - not run
      - 8,156
+   * - :doc:`top_03_centre_band`
+     - repair
+     - -659
+     - -895,159
+     - -9
+     - not run
+     - not run
+     - 8,000
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
 drawn from each level's repaired database by ``flow/scripts/layout_picture.tcl``
