@@ -11,6 +11,7 @@
     "rtl/tag_victim_pick.sv",
     "rtl/tag_bank.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_64x256.sv",
     "rtl/bond_box.sv",

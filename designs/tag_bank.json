@@ -28,6 +28,7 @@
     "top": "llc_stack_slice_tb",
     "files": [
       "rtl/reset_sync.sv",
+      "rtl/reset_stage.sv",
       "rtl/clock_gate.sv",
       "rtl/sram_64x256.sv",
       "rtl/bond_box.sv",

@@ -433,7 +433,7 @@ Resets
    * - Event
      - Effect
    * - ``core_rst_n`` low
-     - all core state is cleared two ``core_clk`` edges later: miss queue, buffers, channel queues, counters, way mask (all enabled) and any pending injection; ``req_ready``, ``fill_ready``, ``rsp_valid``, ``hit_valid`` and ``victim_valid`` are low
+     - all core state is cleared three ``core_clk`` edges later (the synchroniser and one distribution stage): miss queue, buffers, channel queues, counters, way mask (all enabled) and any pending injection; ``req_ready``, ``fill_ready``, ``rsp_valid``, ``hit_valid`` and ``victim_valid`` are low
    * - ``core_rst_n`` released
      - after the synchroniser, each bank clears its 256 sets in 256 cycles; ``req_ready`` and ``fill_ready`` rise when all four are done
    * - ``fabric_rst_n`` low

@@ -137,10 +137,11 @@ into the port register as edge 1.
      - compare, hit qualify, channel select, ECC flags alongside
      - result register in the bank interface strip
    * - 6
-     - channel command queue
+     - result FIFO of the response unit
      - centre column
    * - 7
-     - bond-channel command register, driving the box pins
+     - bond-channel command register, driving the box pins, through an empty
+       channel command queue
      - beside the box
 
 A request presented on the port in the cycle before edge 1 has its command
@@ -149,6 +150,13 @@ the request port to the vertical read command. The box samples it at edge 8.
 
 A flagged ECC result is dropped at edge 6 and the request replays, so
 correction never sits on the compare path.
+
+Every bank result is registered in the response unit's FIFO at edge 6 before
+it is decoded, because the banks sit at the corners of the slice and a result
+reaches the centre late in the cycle. The decode, the miss-queue update and
+the channel pick then start from a register in the centre column. A read
+command that finds its channel queue empty passes straight to the pick, which
+keeps it at edge 7. A queued command starts from the queue as before.
 
 Compare cycle
 ~~~~~~~~~~~~~

@@ -58,6 +58,8 @@ module channel_scheduler
   logic [1:0]              fill_channel;
   logic [3:0]              push;
   logic [3:0]              pop;
+  logic [3:0]              queued;
+  logic [3:0]              passed;
   channel_command_t [3:0]  front;
   logic [3:0]              front_valid;
 
@@ -118,10 +120,16 @@ module channel_scheduler
                           && 5'(occupancy[fill_channel]) + 5'(requests_in_flight) < 5'(QUEUE_DEPTH);
 
   // QUEUES
+  // A read from a result goes straight to the front of an empty queue and
+  // can start in the same cycle. The result has waited a cycle in the
+  // response unit's FIFO, and this keeps the read command at edge 7. The
+  // entry at the tail is written anyway and left behind if the read starts.
   for (genvar channel = 0; channel < 4; channel++) begin : g_queue
+    assign queued[channel] = occupancy[channel] != '0;
     assign push[channel] = result_push[channel] || (fill_write_accept && fill_channel == 2'(channel));
-    assign front[channel] = queue[channel][head[channel]];
-    assign front_valid[channel] = occupancy[channel] != '0;
+    assign front[channel] = queued[channel] ? queue[channel][head[channel]] : incoming[channel];
+    assign front_valid[channel] = queued[channel] || result_push[channel];
+    assign passed[channel] = pop[channel] && !queued[channel];
 
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
@@ -129,12 +137,12 @@ module channel_scheduler
         tail[channel] <= '0;
         occupancy[channel] <= '0;
       end else begin
-        if (push[channel])
+        if (push[channel] && !passed[channel])
           tail[channel] <= tail[channel] == POINTER_BITS'(QUEUE_DEPTH - 1) ? '0 : tail[channel] + 1'b1;
-        if (pop[channel])
+        if (pop[channel] && queued[channel])
           head[channel] <= head[channel] == POINTER_BITS'(QUEUE_DEPTH - 1) ? '0 : head[channel] + 1'b1;
-        occupancy[channel] <= occupancy[channel] + (POINTER_BITS + 1)'(push[channel])
-                                                 - (POINTER_BITS + 1)'(pop[channel]);
+        occupancy[channel] <= occupancy[channel] + (POINTER_BITS + 1)'(push[channel] && !passed[channel])
+                                                 - (POINTER_BITS + 1)'(pop[channel] && queued[channel]);
       end
     end
 

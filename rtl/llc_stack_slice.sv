@@ -69,6 +69,34 @@ module llc_stack_slice
     .reset   (fabric_reset)
   );
 
+  // CORE RESET DISTRIBUTION
+  // Each unit takes the core reset from a stage of its own, so that no single
+  // net spans the slice. Every unit leaves reset in the same cycle.
+  logic       router_reset;
+  logic       queue_reset;
+  logic       response_reset;
+  logic       scheduler_reset;
+  logic       fill_reset;
+  logic       write_crossbar_reset;
+  logic       read_crossbar_reset;
+  logic       victim_reset;
+  logic [3:0] bank_reset;
+  logic [3:0] channel_reset;
+
+  reset_stage u_router_reset (.clk (core_clk), .reset_in (core_reset), .reset_out (router_reset));
+  reset_stage u_queue_reset (.clk (core_clk), .reset_in (core_reset), .reset_out (queue_reset));
+  reset_stage u_response_reset (.clk (core_clk), .reset_in (core_reset), .reset_out (response_reset));
+  reset_stage u_scheduler_reset (.clk (core_clk), .reset_in (core_reset), .reset_out (scheduler_reset));
+  reset_stage u_fill_reset (.clk (core_clk), .reset_in (core_reset), .reset_out (fill_reset));
+  reset_stage u_write_crossbar_reset (.clk (core_clk), .reset_in (core_reset), .reset_out (write_crossbar_reset));
+  reset_stage u_read_crossbar_reset (.clk (core_clk), .reset_in (core_reset), .reset_out (read_crossbar_reset));
+  reset_stage u_victim_reset (.clk (core_clk), .reset_in (core_reset), .reset_out (victim_reset));
+
+  for (genvar index = 0; index < 4; index++) begin : g_reset
+    reset_stage u_bank_reset (.clk (core_clk), .reset_in (core_reset), .reset_out (bank_reset[index]));
+    reset_stage u_channel_reset (.clk (core_clk), .reset_in (core_reset), .reset_out (channel_reset[index]));
+  end
+
   // MESH PASS-THROUGH
   mesh_stage u_mesh0 (
     .fabric_clk   (fabric_clk),
@@ -221,7 +249,7 @@ module llc_stack_slice
   // REQUEST ROUTER
   request_router u_router (
     .core_clk            (core_clk),
-    .core_reset          (core_reset),
+    .core_reset          (router_reset),
     .scan_en             (scan_en),
     .req_valid           (req_valid),
     .req_ready           (req_ready),
@@ -287,7 +315,7 @@ module llc_stack_slice
   // MISS QUEUE
   miss_queue u_miss_queue (
     .core_clk              (core_clk),
-    .core_reset            (core_reset),
+    .core_reset            (queue_reset),
     .scan_en               (scan_en),
     .enabled_ways          (enabled_ways),
     .query_reissue         (query_reissue),
@@ -358,7 +386,7 @@ module llc_stack_slice
   // TAG BANKS
   tag_bank u_bank0 (
     .core_clk            (core_clk),
-    .core_reset          (core_reset),
+    .core_reset          (bank_reset[0]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[3:0]),
     .scan_out            (scan_out[3:0]),
@@ -401,7 +429,7 @@ module llc_stack_slice
 
   tag_bank u_bank1 (
     .core_clk            (core_clk),
-    .core_reset          (core_reset),
+    .core_reset          (bank_reset[1]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[7:4]),
     .scan_out            (scan_out[7:4]),
@@ -444,7 +472,7 @@ module llc_stack_slice
 
   tag_bank u_bank2 (
     .core_clk            (core_clk),
-    .core_reset          (core_reset),
+    .core_reset          (bank_reset[2]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[11:8]),
     .scan_out            (scan_out[11:8]),
@@ -487,7 +515,7 @@ module llc_stack_slice
 
   tag_bank u_bank3 (
     .core_clk            (core_clk),
-    .core_reset          (core_reset),
+    .core_reset          (bank_reset[3]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[15:12]),
     .scan_out            (scan_out[15:12]),
@@ -533,7 +561,7 @@ module llc_stack_slice
   // RESPONSE UNIT
   response_unit u_response (
     .core_clk              (core_clk),
-    .core_reset            (core_reset),
+    .core_reset            (response_reset),
     .scan_en               (scan_en),
     .bank_valid            (res_valid),
     .bank_replay           (res_replay),
@@ -576,7 +604,7 @@ module llc_stack_slice
   // CHANNEL SCHEDULER
   channel_scheduler u_scheduler (
     .core_clk              (core_clk),
-    .core_reset            (core_reset),
+    .core_reset            (scheduler_reset),
     .scan_en               (scan_en),
     .result_valid          (result_valid),
     .result                (result),
@@ -610,7 +638,7 @@ module llc_stack_slice
   // FILL BUFFER
   fill_buffer u_fill_buffer (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (fill_reset),
     .scan_en       (scan_en),
     .clear_done    (&clear_done),
     .fill_valid    (fill_valid),
@@ -633,7 +661,7 @@ module llc_stack_slice
   // WRITE CROSSBAR
   write_crossbar u_write_crossbar (
     .core_clk        (core_clk),
-    .core_reset      (core_reset),
+    .core_reset      (write_crossbar_reset),
     .scan_en         (scan_en),
     .launch_valid    (launch_valid),
     .launch_channel  (launch_channel),
@@ -655,7 +683,7 @@ module llc_stack_slice
   // READ CROSSBAR
   read_crossbar u_read_crossbar (
     .core_clk     (core_clk),
-    .core_reset   (core_reset),
+    .core_reset   (read_crossbar_reset),
     .scan_en      (scan_en),
     .issue_hit    (issue_hit),
     .issue_victim (issue_victim),
@@ -673,7 +701,7 @@ module llc_stack_slice
   // VICTIM BUFFER
   victim_buffer u_victim_buffer (
     .core_clk        (core_clk),
-    .core_reset      (core_reset),
+    .core_reset      (victim_reset),
     .scan_en         (scan_en),
     .allocate        (victim_allocate),
     .allocate_entry  (victim_entry),
@@ -707,7 +735,7 @@ module llc_stack_slice
 
   bond_channel u_chan0 (
     .core_clk        (core_clk),
-    .core_reset      (core_reset),
+    .core_reset      (channel_reset[0]),
     .scan_en         (scan_en),
     .read_load       (read_load[0]),
     .read_address    (read_address[0]),
@@ -737,7 +765,7 @@ module llc_stack_slice
 
   bond_channel u_chan1 (
     .core_clk        (core_clk),
-    .core_reset      (core_reset),
+    .core_reset      (channel_reset[1]),
     .scan_en         (scan_en),
     .read_load       (read_load[1]),
     .read_address    (read_address[1]),
@@ -767,7 +795,7 @@ module llc_stack_slice
 
   bond_channel u_chan2 (
     .core_clk        (core_clk),
-    .core_reset      (core_reset),
+    .core_reset      (channel_reset[2]),
     .scan_en         (scan_en),
     .read_load       (read_load[2]),
     .read_address    (read_address[2]),
@@ -797,7 +825,7 @@ module llc_stack_slice
 
   bond_channel u_chan3 (
     .core_clk        (core_clk),
-    .core_reset      (core_reset),
+    .core_reset      (channel_reset[3]),
     .scan_en         (scan_en),
     .read_load       (read_load[3]),
     .read_address    (read_address[3]),

@@ -63,8 +63,6 @@ module response_unit
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS:0]   count;
   logic [3:0]              arriving;
-  logic                    bypass;
-  logic [1:0]              bypass_bank;
   logic                    pop;
   logic [3:0]              write_mask;
   logic [POINTER_BITS-1:0] write_position [4];
@@ -94,24 +92,14 @@ module response_unit
   endfunction
 
   // ARRIVAL
-  // Replayed results are void and come again from the bank.
+  // Replayed results are void and come again from the bank. Every result is
+  // registered here first, since the banks sit at the corners of the slice
+  // and their results reach the centre late in the cycle.
   assign arriving = bank_valid & ~bank_replay;
-
-  // An empty FIFO lets the lowest arriving bank through in the same cycle.
-  always_comb begin
-    bypass_bank = '0;
-    for (int bank = 3; bank >= 0; bank--)
-      if (arriving[bank])
-        bypass_bank = 2'(bank);
-  end
-
-  assign bypass = count == '0 && |arriving;
   assign pop = count != '0;
 
   always_comb begin
     write_mask = arriving;
-    if (bypass)
-      write_mask[bypass_bank] = 1'b0;
     write_count = '0;
     for (int bank = 0; bank < 4; bank++) begin
       write_position[bank] = advance(tail, write_count);
@@ -170,9 +158,9 @@ module response_unit
     assign fifo_bank[index] = stored_bank;
   end
 
-  assign result_valid = bypass || pop;
-  assign result = pop ? fifo[head] : bank_result[bypass_bank];
-  assign result_bank = pop ? fifo_bank[head] : bypass_bank;
+  assign result_valid = pop;
+  assign result = fifo[head];
+  assign result_bank = fifo_bank[head];
 
   // RESULT DECODE
   assign is_read = result.kind == BANK_READ;

@@ -211,7 +211,7 @@ module llc_stack_slice_tb;
     if (core_phase == IN_RESET) begin
       if (core_phase_edges == 1)
         forget_core_traffic();
-      if (core_phase_edges >= 4 && (req_ready !== 1'b0 || fill_ready !== 1'b0 || rsp_valid !== 1'b0 ||
+      if (core_phase_edges >= 5 && (req_ready !== 1'b0 || fill_ready !== 1'b0 || rsp_valid !== 1'b0 ||
                                     hit_valid !== 1'b0 || victim_valid !== 1'b0))
         model.error($sformatf("core reset held, but ready %b fill_ready %b rsp %b hit %b victim %b",
                               req_ready, fill_ready, rsp_valid, hit_valid, victim_valid));
@@ -1656,8 +1656,10 @@ module llc_stack_slice_tb;
       int way;
       planned_state[sector_address(lines[i], 8'(1 + i), bank, 2'd0)] = STATE_S;
       send(OP_WRITE, lines[i], 8'(1 + i), bank, 2'd0);
-      drain();
+      settle();
       way = model.line_way(bank, 8'(1 + i), lines[i]);
+      if (way < 0)
+        model.error($sformatf("replay case: line %0d not present after its fill", i));
       send_injection(2, way / 3, 42 * (way % 3) + 3, 0, 1, 0);
       send(OP_UPDATE, lines[i], 8'(1 + i), bank, 2'd0, STATE_E);
       wait_answered();
