@@ -567,8 +567,12 @@ Banks have M1 and M2 rails and M5/M6 straps, with supply pins on M6. The top
 has rails and M5/M6 straps over its logic, an M8/M9 mesh over the whole die,
 and stacked vias from M8 down to the bank pins. The bond boxes have supply
 stripes on M7 fed from the M8 straps. For sign-off the top is fed at
-flip-chip bump points on M9, VDD and VSS each on a 40 um grid, which gives
-about 50 of each over the outline.
+flip-chip bumps on M9, VDD and VSS each on a 40 um grid with the VSS grid
+offset by half a pitch, which gives 40 of each over the outline. Each bump is
+taken as a 16 um pad over an M9 strap of its net and feeds that strap at nine
+points 2 um apart, since one point per bump would overstate the drop in the
+thin M9. ``scripts/bump_sources.tcl`` writes these points from the top's
+grid into ``signoff/llc_stack_slice.bumps.toml``.
 
 The static drop limit of 3% per rail is shared between the levels, because a
 bank's own drop adds to the drop at its pins:

@@ -1,4 +1,4 @@
-include = "signoff/llc_stack_slice.limits.toml"
+include = ["signoff/llc_stack_slice.limits.toml", "signoff/llc_stack_slice.bumps.toml"]
 design = "designs/llc_stack_slice.json"
 
 [files]
@@ -64,6 +64,10 @@ stage = "layout"
 reason = "mux-D scan flops and their chains are put in after the floorplan, and the RTL ties scan_out low"
 
 # GENERATED VIEWS
+[[rebuilt]]
+committed = "signoff/llc_stack_slice.bumps.toml"
+built = "build/views/llc_stack_slice.bumps.toml"
+
 [[rebuilt]]
 committed = "views/bond_box.lef"
 built = "build/views/bond_box.lef"
