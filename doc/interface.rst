@@ -359,7 +359,7 @@ The outcome of requests that meet on one resource is fixed as follows.
      - Outcome
    * - one line, with an outstanding entry (READ or WRITE waiting for its fill, UPDATE to I waiting for its write-back)
      - the younger request takes an entry of its own and waits; it is reissued once no older entry holds its line and no entry of any age holds it as a victim line, in arrival order among the waiters of that line; requests to other lines go on
-   * - a line that is the victim of an outstanding entry, until its last M sector has left on the victim port
+   * - a line that is the victim of an outstanding entry, until the cycle after its last M sector has left on the victim port
      - as for one line
    * - one bank and set, before the older request has written its tag word
      - the younger request is held at the router for up to four cycles, so requests to one set reach the tag array in arrival order
@@ -378,7 +378,7 @@ The outcome of requests that meet on one resource is fixed as follows.
    * - the victim buffer
      - READ and WRITE hold four sectors of room at the router, UPDATE to I one; no write-back starts without room
    * - an UPDATE to I
-     - it takes a miss-queue entry like READ and WRITE, so it waits at the router while no entry is free; where the sector was M the entry holds the line as a victim line until the write-back has left on the victim port, else it is freed when the bank answers
+     - it takes a miss-queue entry like READ and WRITE, so it waits at the router while no entry is free; where the sector was M the entry holds the line as a victim line until the cycle after the write-back has left on the victim port, else it is freed when the bank answers
    * - a CONFIG_WRITE
      - it waits for the slice to drain; later requests wait behind it
 

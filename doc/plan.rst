@@ -137,7 +137,7 @@ into the port register as edge 1.
      - compare, hit qualify, channel select, ECC flags alongside
      - result register in the bank interface strip
    * - 6
-     - result FIFO of the response unit
+     - result register of the response unit
      - centre column
    * - 7
      - bond-channel command register, driving the box pins, through an empty
@@ -151,12 +151,17 @@ the request port to the vertical read command. The box samples it at edge 8.
 A flagged ECC result is dropped at edge 6 and the request replays, so
 correction never sits on the compare path.
 
-Every bank result is registered in the response unit's FIFO at edge 6 before
-it is decoded, because the banks sit at the corners of the slice and a result
-reaches the centre late in the cycle. The decode, the miss-queue update and
-the channel pick then start from a register in the centre column. A read
-command that finds its channel queue empty passes straight to the pick, which
-keeps it at edge 7. A queued command starts from the queue as before.
+Every bank result is registered in the response unit at edge 6 before it is
+decoded, because the banks sit at the corners of the slice and a result
+reaches the centre late in the cycle. The result register takes the head of
+the result FIFO, or the lowest arriving bank when the FIFO is empty, and the
+FIFO holds the other results of the cycle. The decode, the miss-queue update
+and the channel pick then start from that register. A read command that finds
+its channel queue empty passes straight to the pick, which keeps it at edge 7.
+A queued command starts from the queue as before. Fill writes are handed from
+a registered candidate in the miss queue to a hold register in the scheduler,
+and enter their queue from there in a cycle in which the result adds nothing
+to it.
 
 Compare cycle
 ~~~~~~~~~~~~~

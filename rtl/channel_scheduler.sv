@@ -56,6 +56,14 @@ module channel_scheduler
   channel_command_t        command;
   logic [3:0]              result_push;
   logic [1:0]              fill_channel;
+  logic                    hold_valid;
+  logic [ENTRY_BITS-1:0]   hold_entry;
+  logic [1:0]              hold_bank;
+  logic [7:0]              hold_set;
+  logic [3:0]              hold_way;
+  logic [1:0]              hold_sector;
+  logic [1:0]              hold_channel;
+  logic                    hold_push;
   logic [3:0]              push;
   logic [3:0]              pop;
   logic [3:0]              queued;
@@ -75,12 +83,36 @@ module channel_scheduler
   logic [3:0]              pick_victim;
   logic [3:0]              pick_fill;
 
+  // FILL WRITE HOLD
+  // A fill write is taken into a register of its own first, and goes into
+  // its queue from there in a cycle where the result adds nothing to that
+  // queue. This keeps the miss queue's hand-over off the result decode.
+  assign fill_channel = fill_write_way[1:0] + fill_write_sector;
+  assign hold_channel = hold_way[1:0] + hold_sector;
+  assign hold_push = hold_valid && !result_push[hold_channel];
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      hold_valid <= 1'b0;
+    else if (fill_write_accept)
+      hold_valid <= 1'b1;
+    else if (hold_push)
+      hold_valid <= 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (fill_write_accept) begin
+      hold_entry <= fill_write_entry;
+      hold_bank <= fill_write_bank;
+      hold_set <= fill_write_set;
+      hold_way <= fill_write_way;
+      hold_sector <= fill_write_sector;
+    end
+  end
+
   // COMMANDS
   // A line's four sectors sit on four different channels, so a result adds at
-  // most one command to each queue. A fill write goes in only where the result
-  // adds none.
-  assign fill_channel = fill_write_way[1:0] + fill_write_sector;
-
+  // most one command to each queue.
   always_comb begin
     result_push = '0;
     if (result_valid && result_hit_read)
@@ -92,13 +124,13 @@ module channel_scheduler
     for (int channel = 0; channel < 4; channel++) begin
       command.write = !result_push[channel];
       command.victim = !result_hit_read;
-      command.bank = result_push[channel] ? result_bank : fill_write_bank;
-      command.set = result_push[channel] ? result.set : fill_write_set;
-      command.way = result_push[channel] ? result.way : fill_write_way;
-      command.sector = !result_push[channel] ? fill_write_sector
+      command.bank = result_push[channel] ? result_bank : hold_bank;
+      command.set = result_push[channel] ? result.set : hold_set;
+      command.way = result_push[channel] ? result.way : hold_way;
+      command.sector = !result_push[channel] ? hold_sector
                      : result_hit_read ? result.sector
                      : 2'(2'(channel) - result.way[1:0]);
-      command.owner = !result_push[channel] ? 8'(fill_write_entry)
+      command.owner = !result_push[channel] ? 8'(hold_entry)
                     : result_hit_read ? result.id
                     : 8'(result.entry);
       incoming[channel] = command;
@@ -107,8 +139,8 @@ module channel_scheduler
 
   // CREDITS
   // Every request that may add commands holds one place in each queue from
-  // issue until its result. Requests leave one more place free so that a fill
-  // write in the same cycle still fits.
+  // issue until its result. Requests leave one more place free, which the
+  // fill write in the hold register takes.
   always_comb begin
     request_room = 1'b1;
     for (int channel = 0; channel < 4; channel++)
@@ -116,7 +148,7 @@ module channel_scheduler
         request_room = 1'b0;
   end
 
-  assign fill_write_accept = fill_write_valid && !result_push[fill_channel]
+  assign fill_write_accept = fill_write_valid && !hold_valid
                           && 5'(occupancy[fill_channel]) + 5'(requests_in_flight) < 5'(QUEUE_DEPTH);
 
   // QUEUES
@@ -126,7 +158,7 @@ module channel_scheduler
   // entry at the tail is written anyway and left behind if the read starts.
   for (genvar channel = 0; channel < 4; channel++) begin : g_queue
     assign queued[channel] = occupancy[channel] != '0;
-    assign push[channel] = result_push[channel] || (fill_write_accept && fill_channel == 2'(channel));
+    assign push[channel] = result_push[channel] || (hold_push && hold_channel == 2'(channel));
     assign front[channel] = queued[channel] ? queue[channel][head[channel]] : incoming[channel];
     assign front_valid[channel] = queued[channel] || result_push[channel];
     assign passed[channel] = pop[channel] && !queued[channel];

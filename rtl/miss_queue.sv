@@ -158,7 +158,12 @@ module miss_queue
   logic [1:0]            reissue_bank_next;
   bank_op_t              fill_next;
   logic [1:0]            fill_bank_next;
+  logic [ENTRIES-1:0]          write_pick;
   logic [ENTRIES-1:0]          write_select;
+  logic [1:0]            write_bank_next;
+  logic [7:0]            write_set_next;
+  logic [3:0]            write_way_next;
+  logic [1:0]            write_sector_next;
   logic [ENTRIES-1:0]          retire_select;
   logic [ENTRIES-1:0]          result_select;
   logic                  result_is_fill;
@@ -298,7 +303,7 @@ module miss_queue
 
   assign reissue_pick = lowest(wake_ready);
   assign fill_pick = lowest(fill_queued);
-  assign write_select = lowest(filled);
+  assign write_pick = lowest(filled);
 
   // A candidate register is loaded only while empty, so a taken candidate
   // leaves a gap of one cycle before the next.
@@ -330,7 +335,28 @@ module miss_queue
       fill_op_bank <= fill_bank_next;
     end
   end
-  assign fill_write_valid = |filled;
+
+  // The fill write candidate is registered in the same way, so that the
+  // scheduler's hand-over starts from a register.
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      fill_write_valid <= 1'b0;
+    else if (fill_write_accept)
+      fill_write_valid <= 1'b0;
+    else if (!fill_write_valid)
+      fill_write_valid <= |filled;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!fill_write_valid) begin
+      write_select <= write_pick;
+      fill_write_bank <= write_bank_next;
+      fill_write_set <= write_set_next;
+      fill_write_way <= write_way_next;
+      fill_write_sector <= write_sector_next;
+    end
+  end
+
   assign fill_write_entry = encode(write_select);
 
   // ENTRY CONTROL
@@ -479,10 +505,10 @@ module miss_queue
     fill_next = '0;
     fill_next.kind = BANK_FILL;
     fill_bank_next = '0;
-    fill_write_bank = '0;
-    fill_write_set = '0;
-    fill_write_way = '0;
-    fill_write_sector = '0;
+    write_bank_next = '0;
+    write_set_next = '0;
+    write_way_next = '0;
+    write_sector_next = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (reissue_pick[entry]) begin
         reissue_next.kind = reissue_next.kind | kind[entry];
@@ -504,11 +530,11 @@ module miss_queue
         fill_next.way = fill_next.way | way[entry];
         fill_bank_next = fill_bank_next | bank[entry];
       end
-      if (write_select[entry]) begin
-        fill_write_bank = fill_write_bank | bank[entry];
-        fill_write_set = fill_write_set | set[entry];
-        fill_write_way = fill_write_way | way[entry];
-        fill_write_sector = fill_write_sector | sector[entry];
+      if (write_pick[entry]) begin
+        write_bank_next = write_bank_next | bank[entry];
+        write_set_next = write_set_next | set[entry];
+        write_way_next = write_way_next | way[entry];
+        write_sector_next = write_sector_next | sector[entry];
       end
     end
   end

@@ -63,7 +63,12 @@ module response_unit
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS:0]   count;
   logic [3:0]              arriving;
+  logic                    bypass;
+  logic [1:0]              bypass_bank;
   logic                    pop;
+  logic                    next_valid;
+  bank_result_t            next_result;
+  logic [1:0]              next_bank;
   logic [3:0]              write_mask;
   logic [POINTER_BITS-1:0] write_position [4];
   logic [2:0]              write_count;
@@ -81,6 +86,7 @@ module response_unit
   logic                    result_responds;
   logic                    hit_load;
   logic                    hit_clk;
+  logic                    result_clk;
   logic                    response_clk;
 
   function automatic logic [POINTER_BITS-1:0] advance(logic [POINTER_BITS-1:0] pointer, logic [2:0] step);
@@ -93,13 +99,26 @@ module response_unit
 
   // ARRIVAL
   // Replayed results are void and come again from the bank. Every result is
-  // registered here first, since the banks sit at the corners of the slice
-  // and their results reach the centre late in the cycle.
+  // registered here before it is decoded, since the banks sit at the corners
+  // of the slice and their results reach the centre late in the cycle. The
+  // result register takes the FIFO's head, or with an empty FIFO the lowest
+  // arriving bank, and the FIFO holds the rest.
   assign arriving = bank_valid & ~bank_replay;
+
+  always_comb begin
+    bypass_bank = '0;
+    for (int bank = 3; bank >= 0; bank--)
+      if (arriving[bank])
+        bypass_bank = 2'(bank);
+  end
+
+  assign bypass = count == '0 && |arriving;
   assign pop = count != '0;
 
   always_comb begin
     write_mask = arriving;
+    if (bypass)
+      write_mask[bypass_bank] = 1'b0;
     write_count = '0;
     for (int bank = 0; bank < 4; bank++) begin
       write_position[bank] = advance(tail, write_count);
@@ -158,9 +177,29 @@ module response_unit
     assign fifo_bank[index] = stored_bank;
   end
 
-  assign result_valid = pop;
-  assign result = fifo[head];
-  assign result_bank = fifo_bank[head];
+  assign next_valid = bypass || pop;
+  assign next_result = pop ? fifo[head] : bank_result[bypass_bank];
+  assign next_bank = pop ? fifo_bank[head] : bypass_bank;
+
+  // RESULT REGISTER
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      result_valid <= 1'b0;
+    else
+      result_valid <= next_valid;
+  end
+
+  clock_gate u_result_gate (
+    .clk         (core_clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= next_result;
+    result_bank <= next_bank;
+  end
 
   // RESULT DECODE
   assign is_read = result.kind == BANK_READ;

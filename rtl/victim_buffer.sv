@@ -206,7 +206,18 @@ module victim_buffer
   end
 
   // SECTOR SENT
-  assign sector_sent = taken && victim_last;
-  assign sector_entry = output_entry;
+  // Registered, so that victim_ready reaches only the output registers. The
+  // miss queue and the router see a sector leave one cycle late, which only
+  // holds its line and its victim room a cycle longer.
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      sector_sent <= 1'b0;
+    else
+      sector_sent <= taken && victim_last;
+  end
+
+  always_ff @(posedge core_clk) begin
+    sector_entry <= output_entry;
+  end
 
 endmodule
