@@ -97,6 +97,14 @@ for global and detailed routing.
      - not run
      - not run
      - 8,000
+   * - :doc:`top_04_registered_results`
+     - repair
+     - -201
+     - -124,288
+     - -6
+     - not run
+     - not run
+     - 7,991
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
 drawn from each level's repaired database by ``flow/scripts/layout_picture.tcl``
