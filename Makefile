@@ -10,13 +10,13 @@ include $(wildcard mk/*.mk)
 .PHONY: help check early ci
 
 help:
-	@echo "make check      lock, design and bench checks of both levels, with mutants"
+	@echo "make check      lock, design, bench, mutant and coverage checks"
 	@echo "make ci         the CI test: check, the bank through global placement, early checks, floorplan checks"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make LEVEL-synth | LEVEL-floorplan | LEVEL-place | LEVEL-repair"
 
 # FUNCTION
-CHECK_GROUPS ?= lock,design,bench,mutants
+CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 
 check:
 	signoff run signoff/llc_stack_slice.toml --only $(CHECK_GROUPS) --out $(SIGNOFF_OUT)/check_llc_stack_slice
