@@ -73,7 +73,9 @@
       "+test=full_queue",
       "+test=storm",
       "+test=directed",
-      "+test=arrays"
+      "+test=arrays",
+      "+test=hold_stream",
+      "+test=reset_offer"
     ]
   },
   "spec": "doc/plan.rst",

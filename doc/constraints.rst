@@ -148,8 +148,8 @@ The budgets then come out as follows.
   about 20 ps of setup. The top takes 650 ps, which leaves 320 ps inside the
   bank for its registers, a few gates and the output buffer.
 - Results (``res_*``, ``clear_done``, the error counters). They leave the
-  bank's result register in the interface strip and go to the channel queues
-  in the centre column and the response registers at the south edge. The
+  bank's result register in the interface strip and go to the response
+  unit's result register in the centre column. The
   route takes 210 ps and the top's result select and queue write about
   200 ps, so the top takes 500 ps and the bank keeps 470 ps, far more than a
   register and an output buffer need.

@@ -433,7 +433,7 @@ Resets
    * - Event
      - Effect
    * - ``core_rst_n`` low
-     - all core state is cleared three ``core_clk`` edges later (the synchroniser and one distribution stage): miss queue, buffers, channel queues, counters, way mask (all enabled) and any pending injection; ``req_ready``, ``fill_ready``, ``rsp_valid``, ``hit_valid`` and ``victim_valid`` are low
+     - counting the first ``core_clk`` edge after the fall as edge 1, ``req_ready`` and ``fill_ready`` are low after edge 3, so no transfer is taken at edge 4 or later; all core state is cleared at edge 4 (the synchroniser and one distribution stage): miss queue, buffers, channel queues, counters, way mask (all enabled) and any pending injection; ``rsp_valid``, ``hit_valid`` and ``victim_valid`` are low after edge 4
    * - ``core_rst_n`` released
      - after the synchroniser, each bank clears its 256 sets in 256 cycles; ``req_ready`` and ``fill_ready`` rise when all four are done
    * - ``fabric_rst_n`` low
@@ -511,7 +511,7 @@ Bank k serves requests whose bank field is k.
    * - ``core_reset``
      - in
      - 1
-     - synchronous reset, active high, from the top's synchroniser
+     - synchronous reset, active high, from the top's synchroniser through one register stage
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4

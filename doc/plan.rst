@@ -303,8 +303,8 @@ mask"). They were chosen so that no hazard needs a bypass.
    the enabled ways, so the bank always finds a victim.
 #. Victim room. READ and WRITE reserve four victim-buffer sectors at the
    router and UPDATE to I reserves one. The reservation is trimmed to the
-   real dirty count at edge 5, and no victim read issues without a reserved
-   sector.
+   real dirty count when the result is decoded at edge 7, and no victim read
+   issues without a reserved sector.
 #. Bank pipeline. A request whose set matches an older request in the bank
    that has not yet written its tag word waits at the bank input until the
    write lands.
@@ -406,7 +406,11 @@ Resets
 
 Each reset passes a two-flop ``reset_sync`` in its own domain and then acts
 synchronously, because the ASAP7 scan flops have no asynchronous reset. The
-banks receive the synchronised ``core_reset`` as an active-high port.
+synchronised core reset then passes one ``reset_stage`` register for each
+unit and each bank, placed beside it, so that no single reset net spans the
+slice. The banks receive it as the active-high ``core_reset`` port. The
+request and fill ports close from the synchroniser's output, a cycle before
+the units behind them enter reset.
 
 After a core reset every bank clears its 256 sets, one per cycle, and
 ``req_ready`` and ``fill_ready`` stay low until all four report

@@ -23,6 +23,8 @@ module channel_scheduler
   input  logic [3:0]            fill_write_way,
   input  logic [1:0]            fill_write_sector,
   output logic                  fill_write_accept,
+  output logic                  write_held,
+  output logic [ENTRY_BITS-1:0] write_held_entry,
 
   // CREDITS
   input  logic [3:0]            requests_in_flight,   // requests that may add a command, issued and not yet back
@@ -90,6 +92,8 @@ module channel_scheduler
   assign fill_channel = fill_write_way[1:0] + fill_write_sector;
   assign hold_channel = hold_way[1:0] + hold_sector;
   assign hold_push = hold_valid && !result_push[hold_channel];
+  assign write_held = hold_valid;
+  assign write_held_entry = hold_entry;
 
   always_ff @(posedge core_clk) begin
     if (core_reset)

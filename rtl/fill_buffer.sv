@@ -2,6 +2,7 @@
 module fill_buffer (
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         ready_clear,
   input  logic         scan_en,
   input  logic         clear_done,
 
@@ -67,7 +68,7 @@ module fill_buffer (
   // A beat accepted in one cycle is written in the next, so the port closes
   // one cycle ahead of each read by the write crossbar.
   always_ff @(posedge core_clk) begin
-    if (core_reset)
+    if (core_reset || ready_clear)
       fill_ready <= 1'b0;
     else
       fill_ready <= clear_done && !read_soon;

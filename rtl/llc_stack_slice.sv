@@ -201,6 +201,8 @@ module llc_stack_slice
   logic [3:0]            fill_write_way;
   logic [1:0]            fill_write_sector;
   logic                  fill_write_accept;
+  logic                  write_held;
+  logic [ENTRY_BITS-1:0] write_held_entry;
   logic [4:0]            beat_entry;
   logic                  beat_expected;
   logic                  first_beat;
@@ -250,6 +252,7 @@ module llc_stack_slice
   request_router u_router (
     .core_clk            (core_clk),
     .core_reset          (router_reset),
+    .ready_clear         (core_reset),
     .scan_en             (scan_en),
     .req_valid           (req_valid),
     .req_ready           (req_ready),
@@ -359,6 +362,8 @@ module llc_stack_slice
     .fill_write_way        (fill_write_way),
     .fill_write_sector     (fill_write_sector),
     .fill_write_accept     (fill_write_accept),
+    .write_held            (write_held),
+    .write_held_entry      (write_held_entry),
     .slot_read             (slot_read),
     .slot_read_entry       (slot_read_entry),
     .beat_entry            (beat_entry),
@@ -618,6 +623,8 @@ module llc_stack_slice
     .fill_write_way        (fill_write_way),
     .fill_write_sector     (fill_write_sector),
     .fill_write_accept     (fill_write_accept),
+    .write_held            (write_held),
+    .write_held_entry      (write_held_entry),
     .requests_in_flight    (requests_in_flight),
     .request_room          (request_room),
     .read_load             (read_load),
@@ -639,6 +646,7 @@ module llc_stack_slice
   fill_buffer u_fill_buffer (
     .core_clk      (core_clk),
     .core_reset    (fill_reset),
+    .ready_clear   (core_reset),
     .scan_en       (scan_en),
     .clear_done    (&clear_done),
     .fill_valid    (fill_valid),

@@ -58,6 +58,8 @@ module miss_queue
   output logic [3:0]            fill_write_way,
   output logic [1:0]            fill_write_sector,
   input  logic                  fill_write_accept,
+  input  logic                  write_held,         // the scheduler still holds this entry's fill write
+  input  logic [ENTRY_BITS-1:0] write_held_entry,
   input  logic                  slot_read,          // the write crossbar has read the entry's sector
   input  logic [4:0]            slot_read_entry,
 
@@ -295,7 +297,7 @@ module miss_queue
   // CANDIDATES
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      fill_queued[entry] = state[entry] == FILL_QUEUED;
+      fill_queued[entry] = state[entry] == FILL_QUEUED && !(write_held && write_held_entry == ENTRY_BITS'(entry));
       wake_ready[entry] = state[entry] == WAITING && woken[entry];
       filled[entry] = state[entry] == FILLED;
     end

@@ -4,6 +4,7 @@ module request_router
 (
   input  logic                  core_clk,
   input  logic                  core_reset,
+  input  logic                  ready_clear,      // the reset one stage ahead of core_reset
   input  logic                  scan_en,
 
   // REQUEST PORT
@@ -146,12 +147,14 @@ module request_router
     if (core_reset) begin
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
-      req_ready <= 1'b0;
     end else begin
       port_valid <= port_valid_next;
       skid_valid <= skid_valid_next;
-      req_ready <= &clear_done && (free_two || (free_valid && !port_valid)) && !(port_valid_next && skid_valid_next);
     end
+    if (core_reset || ready_clear)
+      req_ready <= 1'b0;
+    else
+      req_ready <= &clear_done && (free_two || (free_valid && !port_valid)) && !(port_valid_next && skid_valid_next);
   end
 
   assign port_load = port_advance && (skid_valid || accept);

@@ -41,8 +41,10 @@ module llc_stack_slice_tb;
   logic [23:0] scan_out;
 
   // Valids drop as soon as the core reset is asserted, so no transfer is offered to logic in reset.
-  wire req_valid_pin = req_valid & core_rst_n;
-  wire fill_valid_pin = fill_valid & core_rst_n;
+  // The reset_offer run keeps both valids high through a core reset instead.
+  bit offer_in_reset = 0;
+  wire req_valid_pin = (req_valid & core_rst_n) | offer_in_reset;
+  wire fill_valid_pin = (fill_valid & core_rst_n) | offer_in_reset;
 
   // DEVICE UNDER TEST
   llc_stack_slice dut (
@@ -211,6 +213,10 @@ module llc_stack_slice_tb;
     if (core_phase == IN_RESET) begin
       if (core_phase_edges == 1)
         forget_core_traffic();
+      // The ports close from the synchroniser's output, before the units behind them enter reset.
+      if (core_phase_edges >= 4 && ((req_valid_pin && req_ready) || (fill_valid_pin && fill_ready)))
+        model.error($sformatf("transfer taken %0d edges into a core reset: request %b fill %b",
+                              core_phase_edges, req_valid_pin && req_ready, fill_valid_pin && fill_ready));
       if (core_phase_edges >= 5 && (req_ready !== 1'b0 || fill_ready !== 1'b0 || rsp_valid !== 1'b0 ||
                                     hit_valid !== 1'b0 || victim_valid !== 1'b0))
         model.error($sformatf("core reset held, but ready %b fill_ready %b rsp %b hit %b victim %b",
@@ -2030,6 +2036,88 @@ module llc_stack_slice_tb;
     drain();
   endtask
 
+  // FILL WRITE BEHIND A HIT STREAM
+  // A WRITE miss is filled while 32 READ hits from all four banks read the
+  // channel of its fill write, with the fill's arrival swept over 24 cycles.
+  // The fill state write must not reach the bank while the fill write still
+  // waits to enter its channel queue, and the sector must read back intact.
+  task automatic test_hold_stream();
+    logic [26:0] hot [16];
+    logic [1:0] hot_bank [16];
+    logic [7:0] hot_set [16];
+    for (int k = 0; k < 16; k++) begin
+      hot[k] = tag_of(2100 + k);
+      hot_bank[k] = 2'(k % 4);
+      hot_set[k] = 8'(90 + k / 4);
+      for (int s = 0; s < 4; s++) begin
+        planned_state[sector_address(hot[k], hot_set[k], hot_bank[k], 2'(s))] = STATE_E;
+        send(OP_WRITE, hot[k], hot_set[k], hot_bank[k], 2'(s));
+      end
+    end
+    settle();
+    for (int offset = 0; offset < 24; offset++) begin
+      logic [26:0] filled = tag_of(2200 + offset);
+      int channel = -1;
+      fill_hold_all = 1;
+      send(OP_WRITE, filled, 8'(110 + offset), 2'd0, 2'd0);
+      wait_answered();
+      fill_hold_all = 0;
+      foreach (fill_jobs[i])
+        if (fill_jobs[i].tag == filled)
+          channel = int'(fill_jobs[i].way) % 4;
+      for (int pass = 0; pass < 2; pass++)
+        for (int k = 0; k < 16; k++) begin
+          int way = model.line_way(hot_bank[k], hot_set[k], hot[k]);
+          send(OP_READ, hot[k], hot_set[k], hot_bank[k], 2'((channel - way + 16) % 4));
+        end
+      foreach (fill_jobs[i])
+        if (fill_jobs[i].tag == filled) begin
+          fill_jobs[i].held = 0;
+          fill_jobs[i].ready_cycle = cycle + offset;
+        end
+      drain();
+      send(OP_READ, filled, 8'(110 + offset), 2'd0, 2'd0);
+      drain();
+    end
+  endtask
+
+  always @(posedge core_clk)
+    if (dut.u_router.fill_go && dut.u_scheduler.hold_valid && dut.u_scheduler.hold_entry == dut.u_router.fill_op.entry)
+      model.error($sformatf("fill state write of entry %0d issued while its fill write waits to enter a channel queue",
+                            dut.u_router.fill_op.entry));
+
+  // REQUESTS OFFERED THROUGH A CORE RESET
+  // Both valids stay high from the assertion of core_rst_n for six edges,
+  // with a new request word at each edge.
+  task automatic test_reset_offer();
+    for (int s = 0; s < 4; s++) begin
+      planned_state[sector_address(tag_of(2300), 8'd3, 2'd1, 2'(s))] = STATE_E;
+      send(OP_WRITE, tag_of(2300), 8'd3, 2'd1, 2'(s));
+    end
+    settle();
+    cycles(40);
+    @(negedge core_clk);
+    req_data = request_word(OP_PROBE, 8'h55, tag_of(2399), 8'd119, 2'd0, 2'd0, 2'd0, '0);
+    fill_entry = 5'd0;
+    fill_last = 1'b0;
+    #(core_period * 0.2);
+    core_rst_n = 1'b0;
+    offer_in_reset = 1;
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      req_data = request_word(OP_PROBE, 8'(8'h56 + edge_number), tag_of(2400 + edge_number), 8'(120 + edge_number),
+                              2'(edge_number), 2'd0, 2'd0, '0);
+    end
+    offer_in_reset = 0;
+    @(negedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    wait_ready();
+    send(OP_PROBE, tag_of(2300), 8'd3, 2'd1, 2'd0);
+    drain();
+  endtask
+
   // MAIN
   initial begin
     int limit;
@@ -2063,6 +2151,8 @@ module llc_stack_slice_tb;
       "storm": test_storm();
       "directed": test_directed();
       "arrays": test_arrays();
+      "hold_stream": test_hold_stream();
+      "reset_offer": test_reset_offer();
       default: model.error($sformatf("unknown test %s", test));
     endcase
     end_test();
