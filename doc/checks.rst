@@ -1,0 +1,336 @@
+Own checks
+==========
+
+``signoff`` judges the slice level by level. Five targets lie outside what
+it measures: every scan chain must shift, no control output may be unknown
+after reset, SLVT must stay at or below 25% of the cells of each level, the
+clock trunks must stay on their layers, and clock insertion, skew and timing
+must hold across the hierarchy. We cover each with a short script of our own
+under ``scripts/``. Every script prints a ``FAIL`` line for each fault, a
+summary line and exits non-zero on any fault. A missing file, tool or report
+section, a line it cannot read and a crash are failures too, never a pass.
+
+The checks judge the databases that exist and never rebuild the flow.
+``CHECK_STAGE`` names the database of each level
+(``build/LEVEL/CHECK_STAGE.odb``). It defaults to ``final``, the database
+that the finish stage writes, and ``CHECK_STAGE=3_repair`` checks the placed
+design. Results go to ``build/checks/CHECK_STAGE/``. Each tool runs with at
+most four threads (``CHECK_THREADS``), and the targets are meant to run one
+at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it runs
+   * - ``make own-checks``
+     - the five checks below on both levels, each whatever the others gave,
+       with a closing line that names the failed ones
+   * - ``make own-checks-faults``
+     - the five fault targets
+   * - ``make check-scan``, ``check-reset``, ``check-vt``,
+       ``check-clock-layers``, ``check-flat-timing``
+     - one check, at both levels where it applies
+   * - ``make check-NAME-faults``
+     - the check on its bad input from ``tests/cases/``. The target passes
+       only when the check fails and names the expected faults.
+
+Scan shift
+----------
+
+``scripts/scan_chains.tcl`` reads a level's database, writes its netlist
+(taps and fillers left out) and traces every chain from ``scan_in[k]`` to
+``scan_out[k]``. The trace passes buffers and inverters and counts each
+inverter, and it steps from ``SI`` to ``QN`` of each scan flop. At the top,
+chains 0 to 15 enter a bank's ``scan_in`` pin and leave at its
+``scan_out``, and the bank's own trace gives their length. The result is
+the number of flops and of inversions of each chain, as the database holds
+them. An ``SDFH`` flop has only ``QN``, so every flop inverts.
+
+Icarus then shifts the netlist with ``scan_en`` high, which also opens
+every clock gate. The slice has no other test input. ``core_clk`` runs at
+10 ns and ``fabric_clk`` at 13 ns, and each chain is driven and sampled on
+its own clock, so a chain that changes clock does not show a clean length.
+Every cycle drives a random bit into each chain and samples ``scan_out``.
+The testbench tries every lag and keeps the one at which every later output
+bit equals the input bit of that many cycles before, inverted or not. The
+check passes when each chain shows exactly one such lag, equal to its flop
+count, with the inversion that its count of inversions gives. The top links
+the bank's netlist, so chains 0 to 15 are shifted through all four banks.
+
+The cell models are generated at build time from the kit's Verilog by
+``scripts/sim_models.tcl`` and are never committed:
+
+- The kit ships RVT models only, and the L and SL flavours are renamed
+  copies.
+- Icarus rejects some of the specify blocks, which hold zero delays only.
+  They are dropped, and their delayed inputs become plain assigns.
+- Flop and latch outputs get 50 ps, so that a flop behind a deeper branch
+  of the zero-delay clock tree still samples the old data.
+- ``fakeram_256x128`` is a copy whose write replaces the word, since the
+  kit's model ORs it into the old one. ``fakeram7_64x256`` uses
+  ``views/fakeram7_64x256.v`` and the bond box stays the black box of
+  ``rtl/bond_box.sv``.
+
+Only the shift is simulated, without timing and without a capture cycle.
+The top takes about six minutes, the bank fifteen seconds.
+
+.. list-table:: Chains found on the repaired placement (``CHECK_STAGE=3_repair``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each (database and shift)
+     - At ``scan_out``
+   * - bank 0 to 2, top 0 to 2, 4 to 6, 8 to 10, 12 to 14
+     - ``core_clk``
+     - 344
+     - true
+   * - bank 3, top 3, 7, 11, 15
+     - ``core_clk``
+     - 342
+     - true
+   * - top 16 to 24
+     - ``core_clk``
+     - 868
+     - true
+   * - top 25
+     - ``core_clk``
+     - 867
+     - inverted
+   * - top 26, 27
+     - ``fabric_clk``
+     - 289
+     - inverted
+
+The bank's clock-tree and routed databases (``4_cts``, ``5_route``) shift the
+same lengths.
+
+Reset
+-----
+
+``scripts/reset_x_tb.sv`` holds ``core_rst_n`` and ``fabric_rst_n`` low from
+time zero for eight ``core_clk`` cycles, with both clocks running at their
+functional periods (1.0 ns and 1.25 ns), and releases them together a quarter
+cycle after an edge. Every input is idle: no request, fill or ``scan_en``,
+``victim_ready`` high and ``mesh_in`` zero. From the third ``core_clk`` edge
+after the release, when the synchroniser has let go, each control signal
+below is sampled on every falling edge for 1,000 cycles, which covers the
+256-cycle tag clear. ``scripts/check_reset_x.tcl`` fails on any value other
+than 0 or 1, and also when ``req_ready`` never rises, since the reset then
+never completed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Where
+   * - ``req_ready``, ``rsp_valid``, ``hit_valid``, ``fill_ready``, ``victim_valid``
+     - slice outputs
+   * - ``clear_done``, ``op_ready``, ``res_valid``
+     - each bank's outputs
+   * - ``cmd_valid``
+     - each bond box input, which must also stay low
+
+Data outputs may be unknown. The count of their unknown bits at the end is
+printed and not judged.
+
+The check runs on the RTL (``make check-reset-rtl``) and on the synthesised
+netlists of both levels (``check-reset-netlist``, ``build/LEVEL/1_synth.v``
+unless ``RESET_TOP_NETLIST`` and ``RESET_BANK_NETLIST`` say otherwise), with
+the kit's cell models as above and ``views/fakeram7_64x256.v``. Icarus
+(``-g2012``) reads the whole RTL. It warns that it makes some ``always_comb``
+blocks sensitive to whole vectors where the RTL selects a constant part,
+which costs time and changes no settled value. It cannot read the
+behavioural bond-box model (``views/bond_box.sv`` uses unpacked structs), so
+the testbench holds an idle box that drives zeros. No command reaches a box
+while the inputs are idle, and the check of ``cmd_valid`` keeps that true.
+
+.. list-table:: Reset results
+   :header-rows: 1
+
+   * - Design
+     - Control signals
+     - Data bits unknown at the end
+   * - RTL
+     - 21 known in every cycle
+     - 305 of 1,422
+   * - ``1_synth.v`` of both levels
+     - 21 known in every cycle
+     - 597 of 1,422
+
+Vt mix
+------
+
+``scripts/check_vt_mix.tcl`` counts the placed standard cells of one
+level's database by flavour (``_L``, ``_R``, ``_SL``) and fails when SLVT is
+above 25% of them. Taps, fillers and decaps are left out, and macros are
+counted at their own level. Every other cell counts, including tie cells,
+flops, clock gates, clock buffers and repair buffers. A cell of no known
+flavour and an unplaced cell are faults. The share of cell area is printed
+beside the count and not judged.
+
+.. list-table:: Vt mix on the repaired placement
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - LVT
+     - RVT
+     - SLVT
+   * - ``tag_bank``
+     - 14,815
+     - 29.1%
+     - 52.5%
+     - 18.4%
+   * - ``llc_stack_slice``
+     - 56,854
+     - 55.5%
+     - 30.2%
+     - 14.3%
+
+On the bank's first detailed route, with its clock tree and hold buffers,
+SLVT is 17.6% of 15,914 cells (LVT 28.0%, RVT 54.4%), with 41,252 fillers
+left out.
+
+Clock-layer report
+------------------
+
+``scripts/clock_layer_report.tcl`` reads a routed database and follows each
+clock from its port through buffers, inverters and clock gates. A net is
+above the leaf level when it is the net of a clock port, or when one of its
+loads passes the clock on: a buffer, an inverter, a clock gate's ``CLK`` or
+a bank's ``core_clk`` pin, behind which the bank's own tree continues. A
+net whose loads are only flop, SRAM or bond-box clock pins is a leaf net
+and may use any layer. Note that a net with both kinds of load counts as a
+trunk net here. The tree builder hangs buffers with an open output on leaf
+nets to balance their load, and such a buffer passes nothing on.
+
+Every wire segment of a trunk net must lie on M5 or M6 in the bank and on M6
+or M7 at the top. Vias are not judged, and a segment on another layer is
+taken as pin access when it lies within 1.0 um of one of the net's own pins.
+The report prints every trunk net with its length per layer, its pin access
+and anything off its layers. It fails on a segment off the layers, on a
+trunk net without a wire, and on one with no wire on its trunk layers.
+
+On the bank's first detailed route (``CHECK_STAGE=5_route``) the report
+finds 15 trunk nets and fails on three of them. Two jog by one track on M4
+between M5 tracks (0.10 um each, on ``clknet_0_core_clk`` and
+``clknet_3_1__leaf_core_clk``), and ``clknet_3_2__leaf_core_clk`` runs a
+1.39 um segment on M4 towards a leaf buffer's pin that reaches beyond 1.0 um
+of it. The top has no routed database yet.
+
+.. list-table:: Bank trunk nets on the first detailed route
+   :header-rows: 1
+
+   * - Layer
+     - Length (um)
+     - Counted as
+   * - M5
+     - 524.24
+     - trunk
+   * - M6
+     - 445.50
+     - trunk
+   * - M2, M3, M4
+     - 1.42, 9.18, 11.55
+     - pin access
+   * - M4
+     - 1.59
+     - off the trunk layers (three faults)
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` is one OpenSTA session for one mode at one
+corner, and ``make check-flat-timing`` runs the four modes at the slow
+corner for setup and at the fast corner for hold, eight sessions in all. It
+reads the long-life Liberty of that corner only, the bank's netlist and the
+top's, both written from the ``CHECK_STAGE`` databases, and links the top
+with ``tag_bank`` as a module, not as its timing view. It then reads the
+top's ``build/llc_stack_slice/CHECK_STAGE_CORNER.spef`` and the bank's once
+for each of ``u_bank0`` to ``u_bank3`` (``read_spef -path``), and the top's
+SDC of the mode with propagated clocks. The top's SDC names only its own
+typical-only SRAM, so the session adds the long-life derate of the bank's
+``fakeram_256x128`` as the bank's own SDC does. The parasitics are read
+before the SDC, whose port delays count from the mean clock arrival, and
+again after it, because OpenSTA times a load that is set after the
+parasitics wrongly until they are read once more.
+
+It fails on any of these:
+
+- a cell without a timing view (taps and fillers aside), or a bank that is
+  not linked as logic
+- a driver with loads but no parasitics, or one whose parasitics miss some
+  of its loads (a driver without loads, such as an unused SRAM output bit, is
+  left out)
+- negative setup slack at the slow corner, or negative hold slack at the
+  fast one
+- any pin over its slew or capacitance limit (100 ps on data and 60 ps on
+  clock nets)
+- ``core_clk`` or ``fabric_clk`` insertion above 595 ps, or skew above
+  100 ps
+
+Insertion is the latest arrival of the rising edge at any flop's clock pin,
+from the clock port through the top's tree and the bank trees, with the
+mode's derates, because :doc:`plan` budgets the 595 ps with the aged derate
+included. Skew is the latest minus the earliest of those arrivals, over the
+flops of both levels. SRAM and bond-box clock pins are printed and not judged. In
+shift the clock gates' test enable is held at 1, and OpenSTA then passes no
+rising edge through them, so insertion and skew are judged in the
+functional sessions only.
+
+The default needs parasitics. ``FLAT_ESTIMATE=1`` runs without them, on pin
+loads alone, and every line then begins with ``ESTIMATE``. On the repaired
+placement there is no clock tree yet, so the estimate gives figures that
+say nothing about the final design (setup WNS -3,946 ps, ``core_clk``
+insertion 7,146 ps and skew 2,017 ps in ``func_aged`` at the slow corner).
+It shows only that the script runs. No extracted SPEF exists yet, so the
+reading of parasitics has been run only on SPEF that ``estimate_parasitics``
+wrote from the repaired placement of each level. A session takes about two
+and a half minutes with parasitics.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Target
+     - Bad input
+     - Expected failure
+   * - ``check-scan-faults``
+     - ``tests/cases/scan_faults.tcl``: a copy of each level whose chain 1
+       (top: 17) has lost its second flop and whose chain 3 (top: 26) has an
+       inverter in front of its first flop, judged against the undamaged
+       database
+     - chain 1 shifts 343 flops where the database holds 344, chain 3 is
+       inverted (top: chain 17 one flop short, and chain 26 true)
+   * - ``check-reset-faults``
+     - ``tests/cases/reset_x_faults.tcl``: the bank's RTL without the reset
+       of its tag clear counter
+     - ``clear_done`` and ``op_ready`` of every bank, ``req_ready`` and
+       ``fill_ready`` unknown, and ``req_ready`` never rises
+   * - ``check-vt-faults``
+     - ``tests/cases/vt_mix_faults.tcl``: a copy of each level with LVT and
+       RVT cells turned SLVT up to 30%, and one cell unplaced
+     - SLVT 30.0% above 25%, and the unplaced cell
+   * - ``check-clock-layers-faults``
+     - ``tests/cases/clock_layer_faults.tcl``: a copy of each level whose
+       ``core_clk`` root net is wired again on the trunk layers with one
+       10 um segment on M3, and whose other clock nets are wired on the
+       trunk layers where they have no wire
+     - ``core_clk`` has 10.00 um on M3 away from its pins, the only fault on
+       the placed databases
+   * - ``check-flat-timing-faults``
+     - the top's parasitics missing, and ``tests/cases/flat_timing_faults.tcl``:
+       a copy of the top with 40 delay cells in front of ``u_bank3``'s clock
+       pin, timed as an estimate
+     - a missing SPEF, and insertion and skew above their limits with the
+       latest flop inside ``u_bank3``
+
+Each fault target passed on the repaired placement of both levels, and the
+clock-layer fault also on the bank's detailed route. A shift fault at the
+top takes about seven minutes.
