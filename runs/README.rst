@@ -105,6 +105,22 @@ for global and detailed routing.
      - not run
      - not run
      - 7,991
+   * - :doc:`top_05_fill_hold`, run 5
+     - repair
+     - -189
+     - -104,336
+     - -8
+     - not run
+     - not run
+     - 8,259
+   * - :doc:`top_05_fill_hold`, run 6
+     - repair
+     - -216
+     - -66,530
+     - -5
+     - not run
+     - not run
+     - 8,116
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
 drawn from each level's repaired database by ``flow/scripts/layout_picture.tcl``
