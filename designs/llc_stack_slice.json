@@ -73,9 +73,7 @@
       "+test=full_queue",
       "+test=storm",
       "+test=directed",
-      "+test=arrays",
-      "+test=hold_stream",
-      "+test=reset_offer"
+      "+test=arrays"
     ]
   },
   "spec": "doc/plan.rst",

@@ -491,6 +491,13 @@ Each box input has a setup time of 400 ps and each output a clock-to-output
 time of 400 ps. A channel carries at most one read and one write command every
 four cycles, and a read's four beats are never stalled.
 
+At power-up the command registers hold arbitrary values until the first core
+reset has reached them, four ``core_clk`` edges after ``core_rst_n`` falls, so
+``cmd_valid`` means nothing before then. The upper die must ignore its
+commands over that time (it is held in its own reset). After a later core
+reset in service the command registers are cleared in the same way and carry
+no command.
+
 Tag bank partition
 ------------------
 

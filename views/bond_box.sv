@@ -99,7 +99,10 @@ module bond_box (
     // COMMANDS
     if (trace && cmd_valid === 1'b1)
       $display("box %0d at %0t: %s %h", channel, $realtime, cmd_write ? "write" : "read", cmd_address);
-    if (cmd_valid === 1'b1) begin
+    // Registers start unknown at power-up, and the slice's synchronous reset
+    // needs a few edges to reach its command registers, so commands count
+    // only once the testbench has seen that reset take effect.
+    if (cmd_valid === 1'b1 && commands_on) begin
       if ($isunknown({cmd_write, cmd_address}))
         fail("command with unknown write flag or address");
       if (cmd_address[5:2] > 4'd11)

@@ -13,6 +13,7 @@ package bond_box_pkg;
   int unsigned errors = 0;
   realtime core_origin = 0.0;  // a rising edge of core_clk, set by the testbench
   realtime core_period = 0.0;
+  bit commands_on = 0;         // set by the testbench once the first core reset has taken effect
 
   // Drop records older than the window the testbench can still ask about.
   function automatic void trim(realtime oldest);
