@@ -126,6 +126,9 @@ module llc_stack_slice_tb;
   longint fill_last_cycle = 0;
 
   int victim_ready_percent = 100;
+  int victim_ready_mode = 0;  // 0 random by percent, 1 toggles every cycle, 2 raised only after victim_valid
+  longint victim_done_cycle [sector_address_t];
+  int victim_done_count [sector_address_t];
   bit victim_open = 0;
   logic [38:0] victim_open_address;
   logic [255:0] victim_open_data;
@@ -329,8 +332,12 @@ module llc_stack_slice_tb;
           if (!victim_last || victim_address != victim_open_address)
             model.error($sformatf("victim sector %h was not finished before sector %h", victim_open_address,
                                   victim_address));
-          else
+          else begin
             model.victim_sector(victim_address, {victim_data, victim_open_data}, cycle);
+            victim_done_cycle[victim_address] = cycle;
+            victim_done_count[victim_address] = victim_done_count.exists(victim_address)
+                                              ? victim_done_count[victim_address] + 1 : 1;
+          end
           victim_open = 0;
         end
       end
@@ -341,7 +348,11 @@ module llc_stack_slice_tb;
       drive_request();
       take_new_entries();
       drive_fill();
-      victim_ready <= ($urandom_range(99) < victim_ready_percent);
+      case (victim_ready_mode)
+        1: victim_ready <= !victim_ready;
+        2: victim_ready <= victim_valid && !victim_ready;
+        default: victim_ready <= ($urandom_range(99) < victim_ready_percent);
+      endcase
     end
   end
 
@@ -558,6 +569,7 @@ module llc_stack_slice_tb;
     foreach (fill_jobs[i])
       fill_jobs[i].held = 0;
     victim_ready_percent = 100;
+    victim_ready_mode = 0;
     wait_sent();
     while (!(fill_jobs.size() == 0 && !fill_active && model.drained())) begin
       @(posedge core_clk);
@@ -1618,6 +1630,10 @@ module llc_stack_slice_tb;
     directed_line_stream();
     directed_line_burst();
     directed_late_mask();
+    directed_update_victim_line();
+    directed_waiter_eviction();
+    directed_scrub_fill();
+    directed_victim_handshake();
 
     // the 8-way cases of the protocol model need a fresh mask window
     pulse_core_reset();
@@ -2026,6 +2042,263 @@ module llc_stack_slice_tb;
     send(3'd7, tag_of(2), 8'd2, 2'd2, 2'd2);
     send_counter_read(2, 1);
     drain();
+  endtask
+
+  // WRITE-BACKS AGAINST LATER REQUESTS
+  // UPDATE to I of an M sector with victim_ready low, then a READ, PROBE or WRITE of the line a few
+  // cycles after the UPDATE was answered, so after its tag write has landed.
+  task automatic directed_update_victim_line();
+    logic [1:0] bank = 2'd1;
+    for (int variant = 0; variant < 12; variant++) begin
+      logic [7:0] set = 8'(110 + variant);
+      logic [26:0] line = tag_of(2100 + variant);
+      logic [1:0] sector = 2'(variant % 4);
+      logic [1:0] asked = (variant < 8) ? sector : sector + 2'd1;
+      logic [2:0] opcode = (variant % 4 == 3) ? OP_PROBE : (variant == 10) ? OP_WRITE : OP_READ;
+      sector_address_t address = sector_address(line, set, bank, sector);
+      request_record later;
+
+      planned_state[address] = STATE_M;
+      send(OP_WRITE, line, set, bank, sector);
+      drain();
+      victim_done_count.delete(address);
+
+      victim_ready_percent = 0;
+      send(OP_UPDATE, line, set, bank, sector, STATE_I);
+      wait_answered();
+      if (variant % 4 > 0)
+        bubble(3 * (variant % 4));
+      log_accepts = 1;
+      accepted_log.delete();
+      send(opcode, line, set, bank, asked);
+      cycles(40);
+      log_accepts = 0;
+      if (accepted_log.size() != 1) begin
+        model.error("UPDATE write-back case: request to the line not accepted");
+        drain();
+        continue;
+      end
+      later = accepted_log[0];
+      if (later.answered)
+        model.error($sformatf("%s answered while the write-back of its line was held", later.describe()));
+
+      drain();
+      if (!victim_done_count.exists(address) || victim_done_count[address] != 1)
+        model.error($sformatf("sector %h written back %0d times after UPDATE to I", address,
+                              victim_done_count.exists(address) ? victim_done_count[address] : 0));
+      else if (!later.answered || later.response_cycle <= victim_done_cycle[address])
+        model.error($sformatf("%s answered before the write-back of its line left", later.describe()));
+    end
+  endtask
+
+  // A full set: WRITE X holds its way and a PROBE or READ of X waits behind it. X's fill writes M
+  // and frees the way. READ Y of the same set is either held at the port for set room, or waits
+  // behind the write-back of its own line, which leaves after a swept delay, so that its reissue can
+  // come before X's waiter and evict dirty X. The waiter then answers only after X has left on the
+  // victim port.
+  task automatic directed_waiter_eviction();
+    logic [1:0] bank = 2'd2;
+    int variants = 0;
+    int evicted = 0;
+    for (int kind = 0; kind < 4; kind++)
+      for (int delay = 0; delay < 10; delay++) begin
+        logic [7:0] set = 8'(130 + variants);
+        int first = 2400 + 16 * variants;
+        bit from_port = (kind < 2);
+        logic [26:0] line = tag_of(2200 + variants);
+        logic [26:0] other = from_port ? tag_of(2300 + variants) : tag_of(first);
+        sector_address_t address = sector_address(line, set, bank, 2'd0);
+        sector_address_t other_address = sector_address(other, set, bank, 2'd0);
+        int reserving = 11 - (kind % 2) - (from_port ? 0 : 1);
+        int total = reserving + 4 - (from_port ? 1 : 0);
+        request_record grant;
+        request_record waiter;
+        request_record younger;
+        longint start;
+
+        if (from_port && delay >= 4)
+          continue;
+        preload_set(bank, set, first);
+        if (!from_port)
+          planned_state[other_address] = STATE_M;
+        drain();
+        victim_done_count.delete(address);
+        victim_done_count.delete(other_address);
+
+        // X's entry and waiter, Y behind its own write-back, and reserving READs
+        victim_ready_percent = 0;
+        fill_hold_all = 1;
+        log_accepts = 1;
+        accepted_log.delete();
+        if (!from_port) begin
+          send(OP_UPDATE, other, set, bank, 2'd0, STATE_I);
+          send(OP_READ, other, set, bank, 2'd0);
+        end
+        planned_state[address] = STATE_M;
+        send(OP_WRITE, line, set, bank, 2'd0);
+        send(kind % 2 == 0 ? OP_PROBE : OP_READ, line, set, bank, 2'd0);
+        for (int i = 0; i < reserving; i++)
+          send(OP_READ, tag_of(2600 + 16 * variants + i), set, bank, 2'd0);
+        if (from_port)
+          send(OP_READ, other, set, bank, 2'd0);
+        wait_sent();
+        start = cycle;
+        while (model.unanswered() > 2 && cycle - start < 200)
+          @(posedge core_clk);
+
+        // X's fill, and Y's write-back after the delay
+        foreach (fill_jobs[i])
+          if (fill_jobs[i].set == set && fill_jobs[i].bank == bank && fill_jobs[i].tag == line) begin
+            fill_jobs[i].held = 0;
+            fill_jobs[i].ready_cycle = cycle + (from_port ? delay : 0);
+          end
+        start = cycle;
+        while (cycle - start < 60) begin
+          if (!from_port)
+            victim_ready_percent = (cycle - start >= delay && !victim_done_count.exists(other_address)) ? 100 : 0;
+          @(posedge core_clk);
+        end
+        log_accepts = 0;
+        variants++;
+
+        if (accepted_log.size() != total) begin
+          model.error($sformatf("waiter eviction case: %0d of %0d requests accepted", accepted_log.size(), total));
+          drain();
+          continue;
+        end
+        grant = accepted_log[from_port ? 0 : 2];
+        waiter = accepted_log[from_port ? 1 : 3];
+        younger = accepted_log[from_port ? total - 1 : 1];
+        if (younger.answered && younger.status == RSP_MISS && younger.way == grant.way
+            && (!waiter.answered || waiter.response_cycle > younger.response_cycle)) begin
+          evicted++;
+          if (waiter.answered)
+            model.error($sformatf("%s answered while X, evicted by %s, waited for the victim port",
+                                  waiter.describe(), younger.describe()));
+        end
+
+        drain();
+        if (victim_done_count.exists(address) && victim_done_count[address] != 1)
+          model.error($sformatf("sector %h written back %0d times", address, victim_done_count[address]));
+        if (victim_done_count.exists(address) && waiter.status != RSP_HIT
+            && waiter.response_cycle <= victim_done_cycle[address])
+          model.error($sformatf("%s answered before X left on the victim port", waiter.describe()));
+        if (younger.status == RSP_MISS && younger.way == grant.way && waiter.response_cycle > younger.response_cycle)
+          $display("waiter eviction set %0d: Y answered MISS in X's way %0d at cycle %0d, X left at cycle %0d, waiter answered %s at cycle %0d",
+                   set, grant.way, younger.response_cycle,
+                   victim_done_count.exists(address) ? victim_done_cycle[address] : -1,
+                   status_name(waiter.status), waiter.response_cycle);
+      end
+    $display("waiter eviction: Y evicted dirty X ahead of its waiter in %0d of %0d variants", evicted, variants);
+    if (evicted == 0)
+      model.error("waiter eviction case never reached: Y did not evict X in any variant");
+  endtask
+
+  // WRITE X is granted the one invalid way of a full set, and its allocation write carries a
+  // correctable error into another way of the same tag SRAM, or into X's own entry. READ Y of the
+  // set finds the error while X's fill state write is on its way, swept over the fill's timing. X
+  // must still hold the dirty sector afterwards.
+  task automatic directed_scrub_fill();
+    logic [1:0] bank = 2'd3;
+    int variants = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -12; offset <= 4; offset++) begin
+        logic [7:0] set = 8'(160 + variants);
+        int first = 3000 + 16 * variants;
+        logic [26:0] line = tag_of(2900 + variants);
+        int way;
+        int neighbour;
+
+        preload_set(bank, set, first);
+        drain();
+        way = model.line_way(bank, set, tag_of(first));
+        send(OP_UPDATE, tag_of(first), set, bank, 2'd0, STATE_I);
+        wait_answered();
+        neighbour = 3 * (way / 3) + (way % 3 + 1) % 3;
+        send_injection(bank, way / 3, 42 * ((kind == 0 ? neighbour : way) % 3) + 3, 0, 1, 0);
+        wait_answered();
+
+        fill_hold_all = 1;
+        log_accepts = 1;
+        accepted_log.delete();
+        planned_state[sector_address(line, set, bank, 2'd0)] = STATE_M;
+        send(OP_WRITE, line, set, bank, 2'd0);
+        wait_answered();
+        log_accepts = 0;
+        variants++;
+        if (accepted_log.size() != 1 || accepted_log[0].way != 4'(way)) begin
+          model.error($sformatf("scrub case: WRITE not granted the invalid way %0d", way));
+          drain();
+          continue;
+        end
+        model.ecc_kind[model.key(bank, set)] = 1;
+
+        // fill and READ Y, the fill first for a negative offset
+        foreach (fill_jobs[i]) begin
+          fill_jobs[i].held = 0;
+          fill_jobs[i].ready_cycle = cycle + (offset > 0 ? offset : 0);
+        end
+        if (offset < 0)
+          bubble(-offset);
+        send(OP_READ, tag_of(first + 1), set, bank, 2'd0);
+        drain();
+
+        send(OP_PROBE, line, set, bank, 2'd0);
+        send(OP_READ, line, set, bank, 2'd0);
+        drain();
+      end
+    send_counter_read(bank, 0);
+    wait_answered();
+  endtask
+
+  // Write-backs drained under a victim_ready that toggles every cycle, then under a receiver that
+  // raises victim_ready only after it has seen victim_valid and drops it after each beat.
+  task automatic directed_victim_handshake();
+    logic [1:0] bank = 2'd0;
+    for (int mode = 1; mode <= 2; mode++) begin
+      logic [7:0] set = 8'(200 + mode);
+      logic [26:0] lines [12];
+      int expected = 0;
+      int seen_before;
+      longint start;
+
+      for (int i = 0; i < 12; i++) begin
+        lines[i] = tag_of(3500 + 16 * mode + i);
+        for (int s = 0; s < 4; s++) begin
+          planned_state[sector_address(lines[i], set, bank, 2'(s))] = STATE_M;
+          send(OP_WRITE, lines[i], set, bank, 2'(s));
+        end
+      end
+      drain();
+      victim_done_count.delete();
+      seen_before = model.victim_sectors;
+
+      // six evictions, then UPDATE to I of one sector of each line left
+      victim_ready_mode = mode;
+      for (int i = 0; i < 6; i++)
+        send(OP_READ, tag_of(3600 + 16 * mode + i), set, bank, 2'd0);
+      wait_answered();
+      for (int i = 0; i < 12; i++)
+        if (model.line_way(bank, set, lines[i]) >= 0)
+          send(OP_UPDATE, lines[i], set, bank, 2'(i % 4), STATE_I);
+      wait_answered();
+      expected = model.victim_sectors - seen_before + model.pending_writebacks();
+      start = cycle;
+      while (model.pending_writebacks() > 0 && cycle - start < 2000)
+        @(posedge core_clk);
+      cycles(8);
+
+      $display("victim handshake mode %0d: %0d of %0d sectors in %0d cycles", mode,
+               model.victim_sectors - seen_before, expected, cycle - start);
+      if (model.victim_sectors - seen_before != expected)
+        model.error($sformatf("victim handshake mode %0d: %0d sectors left, %0d expected", mode,
+                              model.victim_sectors - seen_before, expected));
+      foreach (victim_done_count[address])
+        if (victim_done_count[address] != 1)
+          model.error($sformatf("victim handshake mode %0d: sector %h left %0d times", mode, address,
+                                victim_done_count[address]));
+      drain();
+    end
   endtask
 
   // MAIN
