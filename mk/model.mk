@@ -1,8 +1,9 @@
 # MODEL CHECKING
 
-MODEL_SOURCES := model/murphi/slice_messages.m model/murphi/bank_pipeline.m
+# slice_messages_three_lines is slice_messages.m with THREE_LINES set.
+MODEL_RUNS := slice_messages slice_messages_three_lines bank_pipeline
 MODEL_WORK ?= build/model
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
 # MODEL_BROKEN=VICTIM_CHECK (or another BROKEN_ name without its prefix)
 # checks the broken variant instead, which must fail.
@@ -15,15 +16,13 @@ model:
 	@command -v cc >/dev/null || { echo "model: no C compiler (cc) found"; exit 1; }
 	@mkdir -p $(MODEL_WORK)
 	@status=0; \
-	for source in $(MODEL_SOURCES); do \
-	  name=$$(basename $$source .m); \
+	for name in $(MODEL_RUNS); do \
+	  source=model/murphi/$${name%_three_lines}.m; \
 	  copy=$(MODEL_WORK)/$$name.m; \
-	  if [ -n "$(MODEL_BROKEN)" ]; then \
-	    sed 's/^\( *BROKEN_$(MODEL_BROKEN) :\) false;/\1 true;/' $$source > $$copy; \
-	  else \
-	    cp $$source $$copy; \
-	  fi; \
-	  rumur --colour off --threads $(MODEL_THREADS) $$copy -o $(MODEL_WORK)/$$name.c || { echo "model: $$name: rumur failed"; status=1; continue; }; \
+	  size=''; \
+	  if [ "$$name" != "$${name%_three_lines}" ]; then size='s/^\( *THREE_LINES :\) false;/\1 true;/'; fi; \
+	  sed -e "$$size" -e 's/^\( *BROKEN_$(MODEL_BROKEN) :\) false;/\1 true;/' $$source > $$copy; \
+	  rumur --colour off --pack-state off --threads $(MODEL_THREADS) $$copy -o $(MODEL_WORK)/$$name.c || { echo "model: $$name: rumur failed"; status=1; continue; }; \
 	  cc -O2 -mcx16 -o $(MODEL_WORK)/$$name $(MODEL_WORK)/$$name.c -lpthread || { echo "model: $$name: C compile failed"; status=1; continue; }; \
 	  timeout $(MODEL_SECONDS) $(MODEL_WORK)/$$name > $(MODEL_WORK)/$$name.log 2>&1; \
 	  code=$$?; \
@@ -32,6 +31,7 @@ model:
 	    echo "model: $$name: FAIL, no result within $(MODEL_SECONDS) s"; status=1; \
 	  elif [ $$code -ne 0 ] || ! grep -q "No error found" $(MODEL_WORK)/$$name.log; then \
 	    echo "model: $$name: FAIL, see $(MODEL_WORK)/$$name.trace"; \
+	    grep 'not hit' $(MODEL_WORK)/$$name.log; \
 	    sed -n '1,3p' $(MODEL_WORK)/$$name.trace; status=1; \
 	  else \
 	    echo "model: $$name: pass, $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $(MODEL_WORK)/$$name.log)"; \

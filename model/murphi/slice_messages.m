@@ -1,11 +1,19 @@
 -- Requests, fills and write-backs of one set of the slice, one message at a time.
 
 const
-  LINE_COUNT : 2;
+  -- SIZES
+  -- The model is checked at two sizes. The first has two lines, two entries,
+  -- three ids and every request kind, and starts once with one way disabled
+  -- so that allocations evict. THREE_LINES gives three lines in the two ways
+  -- and three entries, so that an eviction can meet an outstanding fill and a
+  -- waiting request. To finish within five minutes it has two ids and leaves
+  -- out PROBE and UPDATE to M.
+  THREE_LINES : false;
+  LINE_COUNT : THREE_LINES ? 3 : 2;
   WAY_COUNT : 2;
   SECTOR_COUNT : 1;
-  ENTRY_COUNT : 2;
-  ID_COUNT : 3;
+  ENTRY_COUNT : THREE_LINES ? 3 : 2;
+  ID_COUNT : THREE_LINES ? 2 : 3;
   AGE_LIMIT : 2;
   CHANNEL_DEPTH : 2;
   VICTIM_ROOM : 2;
@@ -377,6 +385,9 @@ begin
   tags[w].owner := e;
   entries[e].way := w;
   entries[e].phase := FILLING;
+  undefine entries[e].request.id;
+  undefine entries[e].request.ahead;
+  undefine entries[e].request.state;
 end;
 
 procedure Allocate(r : Request; e : Entry; pick : Way);
@@ -387,12 +398,23 @@ begin
   dirty := 0;
   if tags[pick].present then
     old := tags[pick].line;
+    cover "a valid line is evicted" true;
+    cover "a line is evicted while a request waits on it"
+      exists f : Entry do
+        f != e & entries[f].phase = WAITING & entries[f].request.line = old
+      endexists;
+    -- The last needs three entries, so it is taken as met at the smaller size.
+    cover "an eviction meets an outstanding fill and a waiting request"
+      ENTRY_COUNT < 3
+      | ((exists f : Entry do f != e & entries[f].phase = FILLING endexists)
+         & (exists f : Entry do f != e & entries[f].phase = WAITING endexists));
     for s : Sector do
       if tags[pick].state[s] = M then
         PushVictimRead(pick, s, old, true, e);
         dirty := dirty + 1;
       endif;
     endfor;
+    cover "a dirty line is evicted" dirty > 0;
     if dirty > 0 then
       entries[e].victim_line := old;
       entries[e].victim_left := dirty;
@@ -528,6 +550,7 @@ begin
         PushVictimRead(w, s, r.line, has_entry, e);
         if has_entry then
           entries[e].phase := DRAINING;
+          undefine entries[e].request;
           entries[e].victim_line := r.line;
           entries[e].victim_left := 1;
         endif;
@@ -554,11 +577,13 @@ end;
 
 -- START
 
+-- The narrow start disables way 1, so that at two lines every allocation
+-- evicts. At three lines both starts enable both ways.
 ruleset narrow : boolean do
   startstate "way mask"
   begin
     for w : Way do
-      enabled[w] := !narrow | w = 0;
+      enabled[w] := !narrow | THREE_LINES | w = 0;
       undefine tags[w];
       tags[w].present := false;
       tags[w].reserved := false;
@@ -594,7 +619,8 @@ end;
 ruleset i : Id; op : Op; line : Line; s : Sector; st : State do
   rule "request"
     llc[i].phase = IDLE & !port_valid
-    & (op = UPDATE ? (st = I | st = M) : st = I)
+    & (op = UPDATE ? (st = I | st = M & !THREE_LINES) : st = I)
+    & (op != PROBE | !THREE_LINES)
   ==>
   var waiting : 0..ID_COUNT;
   begin
@@ -631,6 +657,10 @@ ruleset i : Id do
   begin
     e := llc[i].entry;
     assert entries[e].phase = FILLING & !entries[e].filled "fill for an entry that is not waiting for one";
+    cover "a fill write queues behind a victim read of its way"
+      exists k : 0..CHANNEL_DEPTH-1 do
+        k < channel.count & channel.item[k].kind = VICTIM_READ & channel.item[k].way = entries[e].way
+      endexists;
     undefine c;
     c.kind := FILL_WRITE;
     c.line := entries[e].request.line;
@@ -650,6 +680,8 @@ ruleset e : Entry do
     port_valid & entries[e].phase = FREE & LineBusy(port.line)
   ==>
   begin
+    cover "a request waits on a victim line"
+      exists f : Entry do entries[f].phase != FREE & HoldsVictim(f, port.line) endexists;
     TakeEntry(e, port);
     port_valid := false;
     undefine port;
@@ -723,6 +755,7 @@ ruleset e : Entry do
       entries[e].phase := DRAINING;
       entries[e].filled := false;
       undefine entries[e].way;
+      undefine entries[e].request;
     else
       FreeEntry(e);
     endif;
