@@ -39,10 +39,15 @@ Testbench runs are selected by plusarg.
    * - ``+test=storm``
      - same-set and same-line storms
    * - ``+test=directed``
-     - the cases of DR-1, DR-2, DR-4, DR-5, DR-8 and DR-16
+     - the cases of DR-1, DR-2, DR-4, DR-5, DR-8 and DR-16, and of DR-17
+       (``directed_scrub_fill``) and DR-18 (``directed_victim_handshake``).
+       Also ``directed_update_victim_line`` (requests to a line whose
+       UPDATE write-back is held) and ``directed_waiter_eviction`` (a
+       waiting request whose line is evicted before its reissue), which
+       confirm rules that the plan already had.
    * - ``make model``
-     - the Murphi models. Each counterexample has a testbench case, listed
-       in :doc:`model_check`.
+     - the Murphi models, the message model at two sizes (DR-19). Each
+       counterexample has a testbench case, listed in :doc:`model_check`.
    * - placement timing run
      - placed timing at SS in ``func_aged``, recorded in runs/
    * - clock-tree run
@@ -204,3 +209,48 @@ Findings
        top. Both wait as line conflicts and are reissued in line order.
      - ``+test=directed`` (``directed_line_stream``, at least 95 sectors per
        100 cycles doubled), ``+test=random``, ``+test=storm``
+   * - DR-17
+     - WRITE X is granted way 0, whose sectors are still I. READ Y of the
+       same set reads the tags and finds a correctable error in way 1, which
+       shares way 0's SRAM word. If X's fill state write were a pending write
+       with priority over the scrub, it would write M to way 0 and the scrub
+       would then write back the word as Y read it, returning way 0 to I. A
+       later READ X would get MISS and old memory data. The plan ordered
+       requests against requests only.
+     - serious
+     - A fill state write is a bank operation like a request. It reads its
+       set, waits at the bank input behind every older tag write of the set,
+       writes the whole word two edges after its read and replays on a
+       correctable error. The RTL already worked this way. Plan rules 4 and 5
+       and :doc:`interface` now say so.
+     - ``+test=directed`` (``directed_scrub_fill``: the error in a neighbour
+       way and in X's own entry, the fill swept over 17 positions around
+       READ Y, then READ X must hit M)
+   * - DR-18
+     - The victim port is valid/ready, and the plan took every input
+       straight into a flop. With ``victim_ready`` registered, the output
+       register learns of a transfer a cycle late, so it either offers the
+       taken beat again or moves on from a beat that was not taken. Dropping
+       ``victim_valid`` after each attempt withdraws an offered beat and
+       hangs a receiver that raises ready only after it sees valid.
+     - serious
+     - ``victim_ready`` enables the victim output and skid registers in the
+       cycle it is sampled, inside its 500 ps input budget. It is the one
+       input exempt from the rule, stated in :doc:`interface` and
+       :doc:`integration`. The RTL already worked this way.
+     - ``+test=directed`` (``directed_victim_handshake``: ready toggling
+       every cycle, and ready raised only after valid, every beat taken
+       exactly once), the stall check on the victim port in every run,
+       placement timing run (``victim_ready`` input budget)
+   * - DR-19
+     - The message model had two lines and two entries. An eviction there
+       needs the narrow start with one way, where no other fill can be
+       outstanding, so an eviction that meets both an outstanding fill and
+       a waiting request was never reached, and those collisions are the
+       main risk of data loss.
+     - minor
+     - The message model is also checked at three lines, two ways and three
+       entries, with cover properties that fail the run unless such an
+       eviction, a request to a victim line, a waiter whose line is evicted
+       and a fill write behind a victim read of its way are all reached.
+     - ``make model`` (``slice_messages_three_lines``)

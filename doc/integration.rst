@@ -43,10 +43,13 @@ Pins and sides
 
 The exact positions are in the slice LEF. The mesh groups sit at the same
 heights on both edges, so neighbouring slices on one row line up without
-jogs. Every input goes straight into a flop and every output comes from a
-flop, and each port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF
-load. The block uses M1 to M7 for signals. M8 and M9 over it carry power
-only, and chip-level signal routing over the block is not planned.
+jogs. Every output comes from a flop, and every input goes into a flop
+through no more than its own port's handshake. The exception is
+``victim_ready``, which enables the victim output registers in the cycle it
+arrives (:doc:`interface`, victim port). Each port is timed with a
+``BUFx4_ASAP7_75t_L`` driver and a 5 fF load. The block uses M1 to M7 for
+signals. M8 and M9 over it carry power only, and chip-level signal routing
+over the block is not planned.
 
 Clocks
 ------

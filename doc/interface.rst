@@ -10,8 +10,10 @@ through it on its own clock.
 
 All core ports are sampled and driven on the rising edge of ``core_clk``. A
 transfer takes place in a cycle in which both ``valid`` and ``ready`` are high.
-Every input goes straight into a flop and every output comes straight from a
-flop.
+Every output comes straight from a flop. Every input goes into a flop through
+no more than the handshake of its own port, except ``victim_ready``, which
+also decides in the cycle it arrives whether the victim output registers
+advance (see the victim port below).
 
 Ports
 -----
@@ -308,8 +310,17 @@ die, its state is set to ``fill_state``, and the entry is then free. A fill of
 an entry that is not waiting for one is ignored.
 
 The victim port sends each written-back sector as two beats with its sector
-address, ``victim_last`` high on the second. Beats of one sector are
-consecutive only while ``victim_ready`` stays high.
+address, ``victim_last`` high on the second. A beat, once offered, stays on
+the port with its fields unchanged until it is taken, and every beat is taken
+exactly once. The receiver may raise ``victim_ready`` before or after it sees
+``victim_valid``. Beats of one sector are consecutive only while
+``victim_ready`` stays high.
+
+``victim_ready`` acts in the cycle it is sampled. Registering it first would
+leave the output register a cycle behind the transfer, so a beat would either
+be offered again after it was taken or move on when it was not. It therefore
+enables the victim output and skid registers directly, inside its 500 ps
+input budget, and is the one input that steers logic ahead of its flops.
 
 CONFIG_WRITE waits at the router until no entry is outstanding, the victim
 buffer is empty and every bank pipeline is idle, and then reaches all four
@@ -369,6 +380,8 @@ The outcome of requests that meet on one resource is fixed as follows.
      - READ and WRITE to that set are held at the router until an entry of the set retires
    * - a way with an outstanding entry
      - the way is reserved and is never picked as a victim until its fill completes
+   * - a fill state write and a request to the same set, where the request's lookup may find a tag error and write back the corrected word
+     - the two reach the tag array one after the other, as two requests do. The fill state write reads the set itself and writes after every older tag write of the set, so a scrub never writes back sector states read before a fill, and the filled sector holds its ``fill_state`` afterwards
    * - one channel
      - commands run in issue order; a victim read queued by an allocation precedes the fill write of the same way and sector
    * - the hit-data port

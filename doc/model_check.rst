@@ -22,19 +22,49 @@ contains:
   reservation,
 - the upper-die data of each way and sector, as the line it belongs to and its
   version,
-- two miss-queue entries with the line check over own lines and victim lines,
-  waiters chained in age order, and the per-set count,
+- the miss-queue entries with the line check over own lines and victim
+  lines, waiters chained in age order, and the per-set count,
 - one channel command queue (hit reads, victim reads, fill writes) and the
   router's queue credits,
 - the victim buffer with its room reservation, drained by a victim port that
   may be held off for any time,
-- the LLC slice with three request ids, issuing PROBE, READ, WRITE and UPDATE
-  (to I or M) to two lines, and sending the fill for every MISS of a READ and
-  every GRANT.
+- the LLC slice, issuing PROBE, READ, WRITE and UPDATE (to I or M), and
+  sending the fill for every MISS of a READ and every GRANT.
 
-The model starts once with both ways enabled and once with one way disabled.
-With both ways the two lines fit and the entries collide on the reservation,
-with one way every allocation evicts the other line.
+The model is checked at two sizes, set by the constant ``THREE_LINES``.
+``make model`` runs the second as ``slice_messages_three_lines``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Lines
+     - Ways
+     - Entries
+     - Ids
+     - Requests
+     - Starts
+   * - two lines
+     - 2
+     - 2
+     - 2
+     - 3
+     - all
+     - both ways enabled, and one way disabled
+   * - three lines
+     - 3
+     - 2
+     - 3
+     - 2
+     - READ, WRITE, UPDATE to I
+     - both ways enabled
+
+At two lines both lines fit in two ways, so only the start with one way
+disabled evicts a valid line, and then no other fill can be outstanding. An
+eviction that meets both an outstanding fill and a waiting request needs
+three entries and a third line. The three-line size reaches it with both ways
+enabled, and it was cut to two ids and three request kinds to finish within
+five minutes.
 
 A bank operation is one atomic step. A data version is kept for each line and
 sector, and every copy in the slice (tag-side data, queued commands, victim
@@ -64,8 +94,31 @@ buffer) falls one version behind when the LLC slice writes the sector again.
      - every request is answered and every write-back leaves, from every
        reachable state
 
-The sizes are two lines, two ways, one sector, two entries, three ids, two
-channel queue slots and two victim sectors.
+Both sizes have one sector, two channel queue slots and two victim sectors.
+
+Cover properties make a run fail unless the collisions that matter most for
+data loss are actually reached. Each must be hit at both sizes. The third
+needs three entries, so it counts as met at two lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cover
+     - Reached when
+   * - a valid line is evicted
+     - an allocation picks a valid way
+   * - a line is evicted while a request waits on it
+     - the evicted line has a waiting entry
+   * - an eviction meets an outstanding fill and a waiting request
+     - another entry is filling and another is waiting when a valid line is
+       evicted
+   * - a dirty line is evicted
+     - the eviction queues a victim read
+   * - a fill write queues behind a victim read of its way
+     - the LLC slice sends a fill while a victim read of the same way is
+       still queued
+   * - a request waits on a victim line
+     - a request is chained because its line is another entry's victim line
 
 Pipeline model
 --------------
@@ -122,7 +175,7 @@ to I.
 Results
 -------
 
-``make model`` with two threads:
+``make model`` with four threads (the default) and ``--pack-state off``:
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +186,30 @@ Results
      - Time
      - Result
    * - ``slice_messages``
-     - 1,834,905
-     - 5,714,704
-     - 123 s
-     - no error, liveness proved
+     - 1,304,072
+     - 4,148,137
+     - 60 s
+     - no error, every cover hit, liveness proved
+   * - ``slice_messages_three_lines``
+     - 2,625,237
+     - 9,015,063
+     - 167 s
+     - no error, every cover hit, liveness proved
    * - ``bank_pipeline``
      - 562,808
      - 2,320,910
-     - 42 s
+     - 36 s
      - no error, liveness proved
+
+Most of each run is the liveness proof, which rumur does on one thread. At
+two lines the eviction cover is hit 1,142 times, all from the start with one
+way disabled. At three lines it is hit 38,336 times, and 9,984 of those
+evictions meet an outstanding fill and a waiting request.
 
 Each model has switches that break one rule. ``make model
 MODEL_BROKEN=NAME`` runs the models with ``BROKEN_NAME`` set. Every variant
-failed:
+failed, the message model's at both sizes. A search stops at its first error,
+so the state counts below vary with the thread count.
 
 .. list-table::
    :header-rows: 1
@@ -156,32 +220,37 @@ failed:
      - States
    * - ``VICTIM_CHECK``
      - victim lines left out of the line check
-     - PROBE answered MISS while the slice held a dirty copy
-     - 3,388
+     - PROBE (two lines) or READ (three lines) answered MISS while the slice
+       held a dirty copy
+     - 5,779 and 6,833
    * - ``UPDATE_ENTRY``
      - UPDATE to I takes no entry
-     - PROBE answered MISS while the slice held a dirty copy
-     - 3,860
+     - as above
+     - 1,855 and 6,109
    * - ``WAITER_CHECK``
      - a waiter is reissued once no older entry holds its line
-     - PROBE answered MISS while the slice held a dirty copy
-     - 5,225
+     - as above
+     - 7,719 and 44,261
    * - ``SET_HOLD``
      - no set hold at the router and no set stall at the bank input
      - same-set read before the older tag write landed
-     - 2,413
+     - 3,758
    * - ``WRITE_SLOT``
      - no bank input stall for a tag write
      - read and tag write on the SRAM port in one cycle
-     - 2,096
+     - 1,066
    * - ``REPLAY_ORDER``
      - the bank input goes ahead of a waiting replay
      - younger operation read its set ahead of a replay
-     - 4,173
+     - 747
    * - ``REPLAY_SLOT``
      - one replay register
      - younger operation read its set ahead of a replay
-     - 153,965
+     - 9,241
+
+At three lines all three message-model variants fail from the start with both
+ways enabled, so the victim-line checks are exercised by evictions at full
+width as well as at one way.
 
 A failing run leaves the trace, reduced to the rules fired and the fields they
 changed, in ``build/model/NAME.trace``.
@@ -214,6 +283,11 @@ Three rules of the plan were not enough. Each has a directed case in
 
 The DR-2 sequence also has its case (``murphi_victim_line_probe.txt``), taken
 from the ``VICTIM_CHECK`` trace.
+
+The three-line size came later (DR-19 in :doc:`design_review`) and found no
+further fault. The testbench case ``directed_waiter_eviction`` drives its
+main collision in the RTL, a waiter whose dirty line is evicted by another
+request after the entry ahead of it retired.
 
 Decisions
 ---------
@@ -256,6 +330,13 @@ per-line order between sectors of one line. It also leaves out the E state,
 UPDATE to S or E, configuration requests, tag errors and all timing inside
 the bank, and it has one channel queue in place of four.
 
+At three lines with all request kinds, three ids and both starts, the message
+model passed 50 million states in 15 minutes without finishing. With two ids,
+READ, WRITE and UPDATE to I alone, and the fields of a served request left
+undefined, it has 2.6 million states. The three-line size therefore leaves out
+PROBE (whose MISS check READ repeats), UPDATE to M and a third request in
+flight, and those are checked at two lines only.
+
 The first pipeline model, with WRITE, uncorrectable errors, the request port
 register and the planned return-slot spacing, passed 27 million states
 without finishing. Without WRITE and uncorrectable errors it still passed 11
@@ -268,7 +349,7 @@ waiters (those are in the message model). Response and hit-data timing are
 not modelled.
 
 Neither model covers the reset behaviour, the way mask beyond one disabled
-way, or more than two miss-queue entries. The testbench covers those.
+way, or more than three miss-queue entries. The testbench covers those.
 The pass of a READ behind older READs of its own line (DR-16 in
 :doc:`design_review`) came after the models, which still hold every request
 behind the set hold, so only the testbench covers it.

@@ -277,12 +277,13 @@ mask"). They were chosen so that no hazard needs a bypass.
 #. Line conflict. A request to a line that has an outstanding entry, or that
    is the victim line of one until its last sector has left on the victim
    port, takes an entry of its own and is chained behind the older entry. It
-   is reissued to its bank when that entry retires. Requests to other lines
-   go on, and the request port stalls only when no entry is free. Fills and
-   victims use their own ports, so the stall cannot block the traffic that
-   clears it. An UPDATE to I that writes back an M sector keeps its entry,
-   with its own line as the victim line, until that sector has left, so a
-   later READ of the line cannot fetch stale data from memory.
+   is reissued to its bank when that entry retires and no entry of any age
+   holds the line as its victim line. Requests to other lines go on, and the
+   request port stalls only when no entry is free. Fills and victims use their
+   own ports, so the stall cannot block the traffic that clears it. An
+   UPDATE to I that writes back an M sector keeps its entry, with its own
+   line as the victim line, until that sector has left, so a later READ of
+   the line cannot fetch stale data from memory.
 #. Set conflict. The router holds a request whose bank and set match an
    older request that has not yet written its tag word (at most four cycles),
    because the older request's victim is not known before edge 5. READ and
@@ -292,12 +293,16 @@ mask"). They were chosen so that no hazard needs a bypass.
    router and UPDATE to I reserves one. The reservation is trimmed to the
    real dirty count at edge 5, and no victim read issues without a reserved
    sector.
-#. Bank pipeline. A request whose set matches an older request in the bank
-   that has not yet written its tag word waits at the bank input until the
-   write lands.
-#. Tag port. Each tag SRAM has a single port. A tag write takes it for one
-   cycle with the priority fill state write, scrub, UPDATE and allocation,
-   and the clear after reset uses it alone.
+#. Bank pipeline. An operation whose set matches an older operation in the
+   bank that has not yet written its tag word waits at the bank input until
+   the write lands. Fill state writes are operations here like requests, so
+   a scrub never writes back sector states read before a fill state write.
+#. Tag port. Each tag SRAM has a single port. Every tag write (fill state
+   write, scrub, UPDATE, allocation) is made by the operation that read the
+   set, two edges after that read, and takes the port for one cycle. A fill
+   state write reads its set like a lookup, writes the whole entry and
+   replays on a correctable error. It goes ahead of the router's requests at
+   the bank input. The clear after reset uses the port alone.
 #. Channel order. A victim read is queued at allocation, before the MISS or
    GRANT response leaves, so it precedes the fill write of the same way and
    sector on the same channel.
