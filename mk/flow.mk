@@ -29,6 +29,15 @@ endef
 # Lines of a config.mk section, so that synthesis ignores the later stages' settings.
 config_section = sed -n '/^\# $(2)$$/,/^$$/p' flow/$(1)/config.mk
 
+# As hash_inputs, with the named sections of a level's config.mk. Section
+# names are joined by underscores here (CLOCK_TREE for "# CLOCK TREE").
+PLACE_SECTIONS := DESIGN LIBRARIES FLOORPLAN PLACEMENT SCAN
+define hash_settings
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach section,$(3),$(call config_section,$(2),$(subst _, ,$(section)));) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
 .PHONY: FORCE
 FORCE:
 
@@ -65,10 +74,12 @@ $(B)/%/.synth.inputs: FORCE
 	   $(call config_section,$*,DESIGN); $(call config_section,$*,LIBRARIES); $(call config_section,$*,SYNTHESIS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 
+# The floorplan takes the settings up to placement, so that a later stage's
+# own section reruns only that stage and the ones after it.
 $(B)/tag_bank/.floorplan.inputs: FORCE
-	$(call hash_inputs,flow/tag_bank/config.mk flow/scripts/bank_floorplan.tcl flow/scripts/bank_pins.tcl $(COMMON_TCL) $(BANK_SDC))
+	$(call hash_settings,flow/scripts/bank_floorplan.tcl flow/scripts/bank_pins.tcl $(COMMON_TCL) $(BANK_SDC),tag_bank,$(PLACE_SECTIONS))
 $(B)/llc_stack_slice/.floorplan.inputs: FORCE
-	$(call hash_inputs,flow/llc_stack_slice/config.mk flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl $(COMMON_TCL) $(TOP_SDC))
+	$(call hash_settings,flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl $(COMMON_TCL) $(TOP_SDC),llc_stack_slice,$(PLACE_SECTIONS))
 $(B)/%/.scan.inputs: FORCE
 	$(call hash_inputs,flow/scripts/scan_swap.tcl)
 $(B)/tag_bank/.pdn.inputs: FORCE
@@ -109,20 +120,24 @@ $(B)/%/3_place.odb: $(B)/%/2_pdn.odb $(B)/%/.place.inputs
 $(B)/%/3_repair.odb: $(B)/%/3_place.odb $(B)/%/.repair.inputs
 	$(call run_stage,$*,repair.tcl)
 
-# BANK VIEWS
-# The top reads the bank as a macro. Until the bank is routed, its views come
-# from the repaired placement with ideal clocks and estimated wires. Each
-# corner is written in a session of its own.
-BANK_VIEW_SOURCE ?= 3_repair.odb
-$(B)/tag_bank/.views.done: $(B)/tag_bank/$(BANK_VIEW_SOURCE) flow/scripts/bank_views.tcl $(B)/longlife/.done
-	for corner in slow typical fast; do \
-	  $(call orfs,tag_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_views.tcl RUN_LOG_NAME_STEM=4_views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=$(BANK_VIEW_SOURCE) || exit 1; \
+# VIEWS
+# The top reads the bank as a macro, with views from the routed bank and
+# its extracted parasitics. Each corner is written in a session of its own,
+# and so are the constraints of each mode. VIEW_SOURCE=4_cts.odb gives early
+# views, on estimated wires.
+VIEW_SOURCE ?= final.odb
+VIEW_CORNERS := slow typical fast
+config_value = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+$(B)/%/.views.done: $(B)/%/$(VIEW_SOURCE) flow/scripts/views.tcl $(B)/longlife/.done
+	for corner in $(VIEW_CORNERS); do \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) || exit 1; \
+	done
+	for mode in $(call config_value,$*,VIEW_MODES); do \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SOURCE=$(VIEW_SOURCE) || exit 1; \
 	done
 	touch $@
-
-.PHONY: tag_bank-views
-tag_bank-views: $(B)/tag_bank/.views.done
 
 # FLOORPLAN CHECK
 # The placed design and the flow settings against the floorplan and scan
@@ -173,3 +188,67 @@ $(foreach level,$(LEVELS),$(eval $(level)-repair: $(B)/$(level)/3_repair.odb))
 .PRECIOUS: $(B)/%/.synth.inputs $(B)/%/.floorplan.inputs $(B)/%/.scan.inputs $(B)/%/.pdn.inputs \
   $(B)/%/.place.inputs $(B)/%/.repair.inputs $(B)/%/1_synth.v $(B)/%/2_floorplan.odb $(B)/%/2_scan.odb \
   $(B)/%/2_pdn.odb $(B)/%/3_place.odb $(B)/%/3_repair.odb
+
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage hashes its script and its own section of the level's settings.
+$(B)/%/.cts.inputs: FORCE
+	$(call hash_settings,flow/scripts/cts.tcl,$*,CLOCK_TREE)
+$(B)/%/.grt.inputs: FORCE
+	$(call hash_settings,flow/scripts/global_route.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,ROUTING)
+$(B)/%/.route.inputs: FORCE
+	$(call hash_settings,flow/scripts/detail_route.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,DETAILED_ROUTE)
+$(B)/%/.finish.inputs: FORCE
+	$(call hash_settings,flow/scripts/finish.tcl,$*,FINISH)
+
+$(B)/%/4_cts.odb: $(B)/%/3_repair.odb $(B)/%/.cts.inputs
+	$(call run_stage,$*,cts.tcl)
+$(B)/%/5_grt.odb: $(B)/%/4_cts.odb $(B)/%/.grt.inputs
+	$(call run_stage,$*,global_route.tcl)
+$(B)/%/5_route.odb: $(B)/%/5_grt.odb $(B)/%/.route.inputs
+	$(call run_stage,$*,detail_route.tcl)
+$(B)/%/final.odb: $(B)/%/5_route.odb $(B)/%/.finish.inputs
+	$(call run_stage,$*,finish.tcl)
+
+# GDS
+# Streamed by the flow's own KLayout setup, run inside the flow's make so
+# that its cell libraries and layer map apply. Its technology file finds the
+# LEFs relative to the results folder, which is why finish.tcl writes the
+# DEF there.
+stream_rule = final-gds: do-klayout_tech do-klayout ; \
+  $$(SCRIPTS_DIR)/klayout.sh -zz -rd design_name=$$(DESIGN_NAME) -rd in_def=$$(RESULTS_DIR)/final.def \
+  -rd in_files="$$(GDSOAS_FILES)" -rd seal_file="" -rd out_file=$$(RESULTS_DIR)/final.gds \
+  -rd tech_file=$$(OBJECTS_DIR)/klayout.lyt -rd layer_map=$$(GDS_LAYER_MAP) -r $$(UTILS_DIR)/def2stream.py
+$(B)/%/final.gds: $(B)/%/final.odb
+	set -o pipefail; $(call orfs,$*) --eval='$(stream_rule)' final-gds 2>&1 | tee $(B)/$*/logs/final_gds.log
+
+# HAND-OFF
+# What chip integration takes of each level: layout, abstract, timing views,
+# netlist, parasitics and constraints, in build/handoff/LEVEL/.
+HANDOFF := $(B)/handoff
+$(HANDOFF)/%/.done: $(B)/%/final.gds $(B)/%/.views.done
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(B)/$*/final.gds $(@D)/$*.gds
+	cp $(B)/$*/$*.lef $(@D)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(B)/$*/$*_$(corner).lib) $(@D)/
+	cp $(B)/$*/final.v $(@D)/$*.v
+	for corner in $(VIEW_CORNERS); do cp $(B)/$*/final_$$corner.spef $(@D)/$*_$$corner.spef; done
+	for mode in $(call config_value,$*,VIEW_MODES); do cp $(B)/$*/final_$$mode.sdc $(@D)/$*_$$mode.sdc; done
+	touch $@
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/.done)
+
+# LATER TARGETS BY LEVEL
+LATER_TARGETS := cts grt route final views handoff
+.PHONY: $(foreach level,$(LEVELS),$(foreach target,$(LATER_TARGETS),$(level)-$(target)))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: $(B)/$(level)/4_cts.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-grt: $(B)/$(level)/5_grt.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route: $(B)/$(level)/5_route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-final: $(B)/$(level)/final.gds))
+$(foreach level,$(LEVELS),$(eval $(level)-views: $(B)/$(level)/.views.done))
+$(foreach level,$(LEVELS),$(eval $(level)-handoff: $(HANDOFF)/$(level)/.done))
+
+.PRECIOUS: $(B)/%/.cts.inputs $(B)/%/.grt.inputs $(B)/%/.route.inputs $(B)/%/.finish.inputs \
+  $(B)/%/4_cts.odb $(B)/%/5_grt.odb $(B)/%/5_route.odb $(B)/%/final.odb $(B)/%/final.gds \
+  $(B)/%/.views.done $(HANDOFF)/%/.done

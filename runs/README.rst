@@ -73,6 +73,22 @@ for global and detailed routing.
      - not run
      - not run
      - 1,983
+   * - :doc:`bank_06_routed`, first route (extracted, propagated clocks)
+     - GDS, views; 14 slew misses
+     - +15
+     - 0
+     - +13
+     - 0
+     - 0
+     - 2,024
+   * - :doc:`bank_06_routed`, slew repair at global route
+     - GDS, views; 7 slew misses
+     - +15
+     - 0
+     - +10
+     - 0
+     - 0
+     - 2,042
    * - :doc:`top_01_first_placement`, six core scan chains
      - global placement (timing repair stopped)
      - -1,732

@@ -49,3 +49,34 @@ export SETUP_MARGIN = 20
 # SCAN
 export SCAN_CHAINS = core_clk:0:3
 export SCAN_MAX_LENGTH = 1200
+
+# CLOCK TREE
+# Clock wires are estimated on M5, the trunk's layer, in place of the
+# platform's average clock wire.
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_TRUNK_LAYERS = M5-M6
+export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_CLUSTER_SIZE = 20
+export CLOCK_CLUSTER_DIAMETER = 30
+export CLOCK_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_MACRO_LEVELS = 2
+export CLOCK_DETACHED_MASTERS = fakeram_256x128
+export HOLD_MARGIN = 15
+export CTS_SETUP_REPAIR = 1
+export CTS_HOLD_REPAIR = 1
+
+# ROUTING
+export GRT_SETUP_REPAIR = 1
+export GRT_HOLD_REPAIR = 1
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export REPAIR_SLEW_MARGIN = 25
+
+# DETAILED ROUTE
+# Fillers of every Vt, each matching the implant of its neighbours.
+export FILLER_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export ROUTE_ITERATIONS = 64
+
+# FINISH
+export VIEW_MODES = func_aged func_fresh shift_aged shift_fresh

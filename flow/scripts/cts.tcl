@@ -1,0 +1,152 @@
+source $::env(PLATFORM_TCL)
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+read_db $::env(RESULTS_DIR)/3_repair.odb
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+# The router keeps the clock range for the nets above the leaf level only.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_TRUNK_LAYERS)
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder gives macro clock pins a tree of their own, which clocks
+# them well ahead of the registers. They are taken off the clock here and
+# joined to the register tree once it is built.
+set detached {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ni $::env(CLOCK_DETACHED_MASTERS) } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] == "NULL" || ![$iterm isInputSignal] } {
+      continue
+    }
+    set clocks [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] clocks]
+    if { [llength $clocks] } {
+      lappend detached [list $iterm $clocks]
+      $iterm disconnect
+    }
+  }
+}
+puts "macro clock pins detached: [llength $detached]"
+
+# TREE
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+  -balance_levels
+
+# CLOCK PORT BUFFERS
+# The tree leaves the wire from a clock port to its root buffer unbuffered,
+# and that wire breaks the clock slew limit at SS. A buffer at the port
+# drives it instead.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if { $bterm == "NULL" } {
+      continue
+    }
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [[$bterm getNet] getName] \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name clkbuf_port_[$bterm getName] -net_name clknet_port_[$bterm getName]
+  }
+}
+
+# MACRO CLOCK PINS ON THE REGISTER TREE
+# A macro clock pin loads a buffer as much as a whole cluster of registers
+# does, and a leaf buffer driving one would clock the macro well after the
+# registers. Each pin therefore gets a strong buffer of its own, driven from
+# CLOCK_MACRO_LEVELS levels above the leaf of the nearest register on its
+# clock, which brings the macro's clock close to the registers' that it
+# talks to.
+foreach entry $detached {
+  lassign $entry iterm clocks
+  set pin_x [[$iterm getBBox] xCenter]
+  set pin_y [[$iterm getBBox] yCenter]
+  set nearest ""
+  set best 0
+  foreach clock_pin [all_registers -edge_triggered -clock $clocks -clock_pins] {
+    set register [sta::sta_to_db_pin $clock_pin]
+    if { [[[$register getInst] getMaster] isBlock] || [$register getNet] == "NULL" } {
+      continue
+    }
+    set box [$register getBBox]
+    set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+    if { $nearest == "" || $distance < $best } {
+      set nearest $register
+      set best $distance
+    }
+  }
+  if { $nearest == "" } {
+    error "no register on [get_name $clocks] for [[$iterm getInst] getName]"
+  }
+  set branch [$nearest getNet]
+  for {set level 0} {$level < $::env(CLOCK_MACRO_LEVELS)} {incr level} {
+    set driver [$branch getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+        set branch [$input getNet]
+      }
+    }
+  }
+  set macro [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  $iterm connect $branch
+  insert_buffer -buffer_cell $::env(CLOCK_MACRO_BUFFER) -net [$branch getName] -load_pins [get_pins $macro/$pin] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name clkbuf_macro_[$iterm getId] -net_name clknet_macro_[$iterm getId]
+  puts [format "%s/%s buffered from %s, beside %s" $macro $pin [$branch getName] [[$nearest getInst] getName]]
+}
+
+# TIMING WITH THE TREE
+# The mode's constraints are read again, so that the port delays count from
+# the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# Hold is repaired with func_aged, whose late derate on the capture clock
+# makes it the worse of the two hold modes.
+repair_design -slew_margin 10 -cap_margin 10
+# The top's first tree left its clock gates' enables several hundred ps short
+# and 8,841 hold endpoints, and neither repair finished in 20 minutes, so a
+# level can leave both to a balanced tree.
+if { $::env(CTS_SETUP_REPAIR) } {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap
+}
+if { $::env(CTS_HOLD_REPAIR) } {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+}
+detailed_placement -max_displacement {1000 200}
+optimize_mirroring
+check_placement -verbose
+global_connect
+source $::env(FLOW_SCRIPTS)/check_supplies.tcl
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+report_design_area
+
+write_db $::env(RESULTS_DIR)/4_cts.odb

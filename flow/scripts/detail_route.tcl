@@ -1,0 +1,79 @@
+source $::env(PLATFORM_TCL)
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+read_db $::env(RESULTS_DIR)/5_grt.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_thread_count $::env(NUM_CORES)
+if { ![grt::have_routes] } {
+  error "no global route in 5_grt.odb"
+}
+
+# FILLER
+# Plain fillers only. The rows are filled before routing, so that the
+# router sees every cell that the layout will hold.
+filler_placement $::env(FILLER_MASTERS)
+check_placement -verbose
+global_connect
+source $::env(FLOW_SCRIPTS)/check_supplies.tcl
+
+# DETAILED ROUTE
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_TRUNK_LAYERS)
+set drc_report $::env(REPORTS_DIR)/route_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+proc violations { report } {
+  set count 0
+  if { [file exists $report] } {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if { [string match "violation type:*" [string trim $line]] } {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
+}
+
+# FIX-UP
+# Nets that still carry a marker lose their wires and are routed again
+# once, on top of the rest.
+set left [violations $drc_report]
+puts "detailed route: $left violations"
+if { $left } {
+  set nets {}
+  set file [open $drc_report]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {net:(\S+)} $line -> name] || [regexp {^\s*net\s+(\S+)} $line -> name] } {
+      dict set nets $name 1
+    }
+  }
+  close $file
+  foreach name [dict keys $nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "fix-up: rerouting [dict size $nets] nets"
+  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  set left [violations $drc_report]
+  puts "detailed route after fix-up: $left violations"
+}
+if { $left } {
+  error "$left routing violations remain, see $drc_report"
+}
+
+# CHECKS
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.rpt
+source $::env(FLOW_SCRIPTS)/check_clock_layers.tcl
+if { ![design_is_routed] } {
+  error "unrouted nets remain"
+}
+report_design_area
+
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,95 @@
+source $::env(PLATFORM_TCL)
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# LAYERS
+# Clock nets above the leaf level take the trunk layers, leaf nets the
+# signal layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_TRUNK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+
+# REPAIR ON ROUTED WIRES
+# Each round repairs on the global routes, legalises and routes the changed
+# nets again. The second round takes back what legalisation and rerouting
+# cost the first. Extracted wires load long nets more than global routes
+# do, so slew is repaired with a wide margin, and again after the timing
+# repairs, which can leave long nets on small buffers.
+proc repair_round { } {
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin 10
+  if { $::env(GRT_SETUP_REPAIR) } {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap
+  }
+  if { $::env(GRT_HOLD_REPAIR) } {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+  }
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin 10
+  global_route -start_incremental
+  detailed_placement -max_displacement {1000 200}
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+}
+repair_round
+repair_round
+check_placement -verbose
+
+# ANTENNAS
+# The kit has no antenna rules, so this finds nothing on ASAP7.
+set diode [lindex [get_lib_cells -quiet */*ANTENNA*] 0]
+if { $diode != "" } {
+  repair_antennas [get_name $diode] -iterations 5 -ratio_margin 20
+} else {
+  puts "no antenna diode in the libraries"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.rpt
+global_connect
+source $::env(FLOW_SCRIPTS)/check_supplies.tcl
+
+# REPORTS
+estimate_parasitics -global_routing
+report_clock_latency
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# CLOCK TRUNK ROUTES
+# The router still takes some trunk nets onto M4 and below where their
+# branches are short, though -clock gives them the trunk layers. The trunk
+# nets are therefore routed again on their own, on the trunk layers only,
+# with every other net held as special so that its routes are kept. This
+# comes last, since the router then holds only the trunk routes.
+source $::env(FLOW_SCRIPTS)/clock_trunk_nets.tcl
+set trunk_nets [lindex [clock_trunk_nets] 0]
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if { ![$net isSpecial] && [lsearch -exact $trunk_nets $net] < 0 } {
+    $net setSpecial
+    lappend held $net
+  }
+}
+set_routing_layers -signal $::env(CLOCK_TRUNK_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+global_route -verbose
+foreach net $held {
+  $net clearSpecial
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_TRUNK_LAYERS)
+source $::env(FLOW_SCRIPTS)/check_clock_layers.tcl
+
+write_db $::env(RESULTS_DIR)/5_grt.odb
