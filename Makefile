@@ -10,10 +10,13 @@ include $(wildcard mk/*.mk)
 .PHONY: help check early ci
 
 help:
-	@echo "make check      lock, design, bench, mutant and coverage checks"
-	@echo "make ci         the CI test: check, the bank through global placement, early checks, floorplan checks"
+	@echo "make check      lock, design, bench, mutant and coverage checks (the test command)"
+	@echo "make ci         what CI runs: check, the bank through global placement, early and floorplan checks"
 	@echo "make model      Murphi protocol models (outside CI)"
-	@echo "make LEVEL-synth | LEVEL-floorplan | LEVEL-place | LEVEL-repair"
+	@echo "make LEVEL-synth | -floorplan | -place | -repair | -cts | -grt | -route | -final | -views | -handoff"
+	@echo "make signoff    every level to GDS with its views, then signoff and the own checks"
+	@echo "make own-checks scan shift, reset, Vt mix, clock layers and flat timing (CHECK_STAGE=final)"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff/"
 
 # FUNCTION
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
