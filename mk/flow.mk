@@ -79,7 +79,7 @@ $(B)/%/.synth.inputs: FORCE
 $(B)/tag_bank/.floorplan.inputs: FORCE
 	$(call hash_settings,flow/scripts/bank_floorplan.tcl flow/scripts/bank_pins.tcl $(COMMON_TCL) $(BANK_SDC),tag_bank,$(PLACE_SECTIONS))
 $(B)/llc_stack_slice/.floorplan.inputs: FORCE
-	$(call hash_settings,flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl $(COMMON_TCL) $(TOP_SDC),llc_stack_slice,$(PLACE_SECTIONS))
+	$(call hash_settings,flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl $(COMMON_TCL) $(TOP_SDC) $(wildcard views/*.lef views/*.lib),llc_stack_slice,$(PLACE_SECTIONS))
 $(B)/%/.scan.inputs: FORCE
 	$(call hash_inputs,flow/scripts/scan_swap.tcl)
 $(B)/tag_bank/.pdn.inputs: FORCE

@@ -97,6 +97,15 @@ proc edge_obstruction {side centres} {
         set last [expr {$centre + $pin_width / 2 + $keep}]
     }
     if {$last < $size} { lappend rects [list $last $size] }
+
+    # The router found no access point on a pin beside a wide block, so the
+    # outermost pins get a bar and an open slot beyond it, as the others do.
+    set bar [expr {[lindex $rects 1 1] - [lindex $rects 1 0]}]
+    set slot [expr {$pin_width + 2 * $keep}]
+    lassign [lindex $rects 0] low high
+    set rects [lreplace $rects 0 0 [list $low [expr {$high - $bar - $slot}]] [list [expr {$high - $bar}] $high]]
+    lassign [lindex $rects end] low high
+    set rects [lreplace $rects end end [list $low [expr {$low + $bar}]] [list [expr {$low + $bar + $slot}] $high]]
     set shapes {}
     foreach span $rects {
         lassign $span low high
