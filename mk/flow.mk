@@ -197,6 +197,8 @@ $(B)/%/.grt.inputs: FORCE
 	$(call hash_settings,flow/scripts/global_route.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,ROUTING)
 $(B)/%/.route.inputs: FORCE
 	$(call hash_settings,flow/scripts/detail_route.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,DETAILED_ROUTE)
+$(B)/%/.eco.inputs: FORCE
+	$(call hash_settings,flow/scripts/eco.tcl flow/scripts/check_clock_layers.tcl,$*,ECO)
 $(B)/%/.finish.inputs: FORCE
 	$(call hash_settings,flow/scripts/finish.tcl,$*,FINISH)
 
@@ -206,7 +208,9 @@ $(B)/%/5_grt.odb: $(B)/%/4_cts.odb $(B)/%/.grt.inputs
 	$(call run_stage,$*,global_route.tcl)
 $(B)/%/5_route.odb: $(B)/%/5_grt.odb $(B)/%/.route.inputs
 	$(call run_stage,$*,detail_route.tcl)
-$(B)/%/final.odb: $(B)/%/5_route.odb $(B)/%/.finish.inputs
+$(B)/%/5_eco.odb: $(B)/%/5_route.odb $(B)/%/.eco.inputs
+	$(call run_stage,$*,eco.tcl)
+$(B)/%/final.odb: $(B)/%/5_eco.odb $(B)/%/.finish.inputs
 	$(call run_stage,$*,finish.tcl)
 
 # GDS
@@ -249,6 +253,6 @@ $(foreach level,$(LEVELS),$(eval $(level)-final: $(B)/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-views: $(B)/$(level)/.views.done))
 $(foreach level,$(LEVELS),$(eval $(level)-handoff: $(HANDOFF)/$(level)/.done))
 
-.PRECIOUS: $(B)/%/.cts.inputs $(B)/%/.grt.inputs $(B)/%/.route.inputs $(B)/%/.finish.inputs \
-  $(B)/%/4_cts.odb $(B)/%/5_grt.odb $(B)/%/5_route.odb $(B)/%/final.odb $(B)/%/final.gds \
+.PRECIOUS: $(B)/%/.cts.inputs $(B)/%/.grt.inputs $(B)/%/.route.inputs $(B)/%/.eco.inputs $(B)/%/.finish.inputs \
+  $(B)/%/4_cts.odb $(B)/%/5_grt.odb $(B)/%/5_route.odb $(B)/%/5_eco.odb $(B)/%/final.odb $(B)/%/final.gds \
   $(B)/%/.views.done $(HANDOFF)/%/.done

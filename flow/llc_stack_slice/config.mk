@@ -95,5 +95,9 @@ export FILLER_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export ROUTE_ITERATIONS = 64
 
+# ECO
+export ECO_REPAIR = 0
+export ECO_SLEW_MARGIN = 10
+
 # FINISH
 export VIEW_MODES = func_aged func_fresh shift_aged shift_fresh

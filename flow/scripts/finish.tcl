@@ -1,6 +1,6 @@
 source $::env(PLATFORM_TCL)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)

@@ -78,5 +78,11 @@ export FILLER_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export ROUTE_ITERATIONS = 64
 
+# ECO
+# Slew is repaired once more on the routed bank's extracted parasitics,
+# which load its long nets more than the global routes did.
+export ECO_REPAIR = 1
+export ECO_SLEW_MARGIN = 10
+
 # FINISH
 export VIEW_MODES = func_aged func_fresh shift_aged shift_fresh
