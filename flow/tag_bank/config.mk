@@ -79,9 +79,10 @@ export FILLER_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75
 export ROUTE_ITERATIONS = 64
 
 # ECO
-# Slew is repaired once more on the routed bank's extracted parasitics,
-# which load its long nets more than the global routes did.
-export ECO_REPAIR = 1
+# The slew repair on extracted parasitics inserted three buffers on four
+# nets, but the reroute that followed stopped on a broken net (op_way[0],
+# DRT checkConnectivity) and crashed, so it is off until that is fixed.
+export ECO_REPAIR = 0
 export ECO_SLEW_MARGIN = 10
 
 # FINISH
