@@ -1,10 +1,10 @@
--- Request router and one tag bank, one clock edge at a time.
+-- Request router, one tag bank, the response unit and the channel scheduler, one clock edge at a time.
 
 const
   SET_COUNT : 2;
   WAY_COUNT : 1;
   ENTRY_COUNT : 2;
-  CHANNEL_DEPTH : 2;
+  CHANNEL_DEPTH : 3;
   VICTIM_ROOM : 2;
   HIT_SPACING : 2;
   VICTIM_SPACING : 2;
@@ -16,11 +16,13 @@ const
   -- hold at the router and the set hazard stall at the bank input.
   -- BROKEN_WRITE_SLOT drops the stall for a tag write. BROKEN_REPLAY_ORDER
   -- lets the bank input go ahead of a waiting replay. BROKEN_REPLAY_SLOT keeps
-  -- a single replay register.
+  -- a single replay register. BROKEN_FILL_HOLD lets an entry whose fill write
+  -- is still in the hold register become the fill state write candidate.
   BROKEN_SET_HOLD : false;
   BROKEN_WRITE_SLOT : false;
   BROKEN_REPLAY_ORDER : false;
   BROKEN_REPLAY_SLOT : false;
+  BROKEN_FILL_HOLD : false;
 
 type
   SetId : scalarset(SET_COUNT);
@@ -38,14 +40,21 @@ type
     replay : boolean;
     scrub : boolean;         -- correctable error seen at edge 5
     writes : boolean;        -- tag write at edge 6
-    command : CommandKind;   -- channel command at edge 6
+    command : CommandKind;   -- channel command, decoded at edge 7
   end;
 
-  Phase : enum { FREE, INFLIGHT, OUTSTANDING, FILL_WAIT, FILL_BANK };
+  -- Miss-queue states of a READ entry, as in the RTL
+  Phase : enum { FREE, ISSUED, FILL_WAIT, FILLED, FILL_QUEUED, FILL_ISSUED };
   MissEntry : record
     phase : Phase;
     set : SetId;
-    way : Way;               -- reservation table row, OUTSTANDING onwards
+    reserved : boolean;      -- row of the bank's reservation table
+    way : Way;
+  end;
+
+  Slot : record
+    valid : boolean;
+    entry : Entry;
   end;
 
   Step : enum { INPUTS, EDGE };
@@ -63,20 +72,25 @@ var
   router : Op;               -- edge 2
   input : Op;                -- edge 3, bank input register
   read : Op;                 -- edge 4, SRAM read sampled
-  result : Op;               -- edge 5, result register
+  result : Op;               -- edge 5, bank result register
   replay : array[0..REPLAY_SLOTS-1] of Op;   -- corrected ops, oldest first
+  response : Op;             -- edge 6, result register of the response unit
   entries : array[Entry] of MissEntry;
+  write_candidate : Slot;    -- miss queue, fill write
+  hold : Slot;               -- scheduler, fill write hold register
+  fill_candidate : Slot;     -- miss queue, fill state write
   channel : record
     count : 0..CHANNEL_DEPTH;
     item : array[0..CHANNEL_DEPTH-1] of CommandKind;
   end;
-  promised : 0..CHANNEL_DEPTH;     -- queue credits held by ops in flight
+  promised : 0..CHANNEL_DEPTH;     -- queue credits held by requests in flight
   hit_wait : Spacing;
   victim_wait : Spacing;
   fill_wait : Spacing;
   victims : record
-    count : 0..VICTIM_ROOM;
+    count : 0..VICTIM_ROOM;        -- sectors in the buffer, sent ones until released
     reserved : 0..VICTIM_ROOM;
+    sent : boolean;                -- a sector left at the last edge
   end;
 
   -- input of the coming edge
@@ -94,10 +108,16 @@ begin
   op.valid := false;
 end;
 
+procedure Vacate(var slot : Slot);
+begin
+  undefine slot;
+  slot.valid := false;
+end;
+
 function Reserved(s : SetId; w : Way) : boolean;
 begin
   for e : Entry do
-    if entries[e].phase = OUTSTANDING | entries[e].phase = FILL_WAIT | entries[e].phase = FILL_BANK then
+    if entries[e].reserved then
       if entries[e].set = s & entries[e].way = w then
         return true;
       endif;
@@ -135,11 +155,6 @@ begin
   return exists e : Entry do entries[e].phase = FREE endexists;
 end;
 
-function FillWaiting() : boolean;
-begin
-  return exists e : Entry do entries[e].phase = FILL_WAIT endexists;
-end;
-
 function Same(op : Op; s : SetId) : boolean;
 begin
   if op.valid then
@@ -163,8 +178,27 @@ begin
   return exists k : 0..REPLAY_SLOTS-1 do Same(replay[k], s) endexists;
 end;
 
+function Holds(slot : Slot; e : Entry) : boolean;
+begin
+  if slot.valid then
+    return slot.entry = e;
+  endif;
+  return false;
+end;
+
+function HeldFill(op : Op) : boolean;
+begin
+  if op.valid then
+    if op.kind = FILL then
+      return Holds(hold, op.entry);
+    endif;
+  endif;
+  return false;
+end;
+
 -- ROUTER
 
+-- Requests leave one queue place free for the fill write hold register.
 function RouterGo() : boolean;
 begin
   if !router.valid then
@@ -183,7 +217,7 @@ begin
   if TakesRoom(router) & victims.count + victims.reserved >= VICTIM_ROOM then
     return false;
   endif;
-  if TakesCredit(router) & channel.count + promised >= CHANNEL_DEPTH then
+  if TakesCredit(router) & channel.count + promised > CHANNEL_DEPTH - 2 then
     return false;
   endif;
   return true;
@@ -226,8 +260,9 @@ begin
   channel.count := channel.count + 1;
 end;
 
--- An allocation with no way left to pick is reported at edge 5 rather than
--- being kept out of the rule guards.
+-- The bank's own state (reservation table) changes with the result. An
+-- allocation with no way left to pick is reported here rather than being
+-- kept out of the rule guards.
 procedure Settle(var op : Op; o : Outcome);
 var e : Entry;
 begin
@@ -247,18 +282,17 @@ begin
   case PROBE:
 
   case READ:
+    assert entries[e].phase = ISSUED "READ result for an entry not issued";
     if o.found & o.hit then
       op.command := HIT_READ;
-      undefine entries[e];
-      entries[e].phase := FREE;
     elsif o.found then
       assert !Reserved(op.set, o.pick) "line found in a reserved way";
-      entries[e].phase := OUTSTANDING;
+      entries[e].reserved := true;
       entries[e].way := o.pick;
     else
       assert AnyUnreserved(op.set) "bank found no victim";
       assert !Reserved(op.set, o.pick) "victim pick took a reserved way";
-      entries[e].phase := OUTSTANDING;
+      entries[e].reserved := true;
       entries[e].way := o.pick;
       op.writes := true;
       if o.dirty then
@@ -273,18 +307,12 @@ begin
     endif;
 
   case FILL:
-    assert entries[e].phase = FILL_BANK "fill state write for an entry not filling";
+    assert entries[e].phase = FILL_ISSUED "fill state write for an entry not filling";
+    assert entries[e].reserved "fill state write for a way not reserved";
     op.writes := true;
-    undefine entries[e];
-    entries[e].phase := FREE;
+    entries[e].reserved := false;
+    undefine entries[e].way;
   endswitch;
-
-  if TakesRoom(op) & op.command != VICTIM_READ then
-    victims.reserved := victims.reserved - 1;
-  endif;
-  if TakesCredit(op) & op.command = NONE then
-    promised := promised - 1;
-  endif;
 end;
 
 function OutcomeFits(op : Op; ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : Way) : boolean;
@@ -318,6 +346,45 @@ begin
   return false;
 end;
 
+-- RESPONSE UNIT
+
+-- Miss-queue update, victim room trim and credit return for the result in
+-- the response register.
+procedure Decode(op : Op);
+var e : Entry;
+begin
+  if op.kind = READ | op.kind = FILL then
+    e := op.entry;
+  endif;
+
+  switch op.kind
+  case READ:
+    assert entries[e].phase = ISSUED "READ decoded for an entry not issued";
+    if op.command = HIT_READ then
+      undefine entries[e];
+      entries[e].phase := FREE;
+      entries[e].reserved := false;
+    else
+      entries[e].phase := FILL_WAIT;
+    endif;
+
+  case FILL:
+    assert entries[e].phase = FILL_ISSUED "fill state write decoded for an entry not filling";
+    undefine entries[e];
+    entries[e].phase := FREE;
+    entries[e].reserved := false;
+
+  else
+  endswitch;
+
+  if TakesRoom(op) & op.command != VICTIM_READ then
+    victims.reserved := victims.reserved - 1;
+  endif;
+  if TakesCredit(op) then
+    promised := promised - 1;
+  endif;
+end;
+
 -- START
 
 startstate
@@ -330,11 +397,16 @@ begin
   for k := 0 to REPLAY_SLOTS - 1 do
     Empty(replay[k]);
   endfor;
+  Empty(response);
   Empty(request);
   for e : Entry do
     undefine entries[e];
     entries[e].phase := FREE;
+    entries[e].reserved := false;
   endfor;
+  Vacate(write_candidate);
+  Vacate(hold);
+  Vacate(fill_candidate);
   undefine channel;
   channel.count := 0;
   promised := 0;
@@ -343,6 +415,7 @@ begin
   fill_wait := 0;
   victims.count := 0;
   victims.reserved := 0;
+  victims.sent := false;
   for s : SetId do
     unwritten[s] := 0;
     replay_owed[s] := false;
@@ -351,20 +424,18 @@ end;
 
 -- INPUTS
 
--- The fill write is queued as the fill arrives, before its state write can
--- reach the bank.
+-- The last beat of a fill puts the entry's sector in the fill buffer.
 procedure Fill(arrive : boolean; e : Entry);
 begin
   if arrive then
-    Push(FILL_WRITE);
-    entries[e].phase := FILL_WAIT;
+    entries[e].phase := FILLED;
   endif;
 end;
 
 function FillFits(arrive : boolean; e : Entry) : boolean;
 begin
   if arrive then
-    return entries[e].phase = OUTSTANDING & channel.count + promised < CHANNEL_DEPTH;
+    return entries[e].phase = FILL_WAIT;
   endif;
   return true;
 end;
@@ -404,10 +475,19 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
   var read_from_replay : boolean;
   var read_from_input : boolean;
   var input_free : boolean;
-  var router_free : boolean;
-  var port_free : boolean;
+  var pushed : CommandKind;
+  var hold_push : boolean;
+  var accept : boolean;
+  var fill_go : boolean;
+  var front : CommandKind;
+  var passing : boolean;
+  var take : boolean;
+  var write_load : boolean;
+  var fill_load : boolean;
+  var next_write : Slot;
+  var next_fill : Slot;
+  var sendable : 0..VICTIM_ROOM;
   var next : Op;
-  var head : CommandKind;
   var outcome : Outcome;
   begin
     outcome.ecc := ecc;
@@ -434,7 +514,101 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
       endif;
     endif;
 
-    -- Edge 6: tag write and channel command
+    -- Scheduler: the decoded result's command, the hold register and the pick.
+    -- A read that finds its queue empty goes straight to the pick.
+    pushed := NONE;
+    if response.valid then
+      pushed := response.command;
+    endif;
+    hold_push := hold.valid & pushed = NONE;
+    accept := write_candidate.valid & !hold.valid & channel.count + promised < CHANNEL_DEPTH;
+
+    passing := false;
+    front := NONE;
+    if channel.count > 0 then
+      front := channel.item[0];
+    elsif pushed != NONE then
+      front := pushed;
+      passing := true;
+    endif;
+    take := (front = HIT_READ & hit_wait = 0) | (front = VICTIM_READ & victim_wait = 0)
+            | (front = FILL_WRITE & fill_wait = 0);
+
+    -- Miss-queue candidates, loaded only while empty
+    write_load := false;
+    Vacate(next_write);
+    if !write_candidate.valid then
+      for f : Entry do
+        if entries[f].phase = FILLED & !next_write.valid then
+          next_write.valid := true;
+          next_write.entry := f;
+        endif;
+      endfor;
+      write_load := next_write.valid;
+    endif;
+
+    fill_load := false;
+    Vacate(next_fill);
+    if !fill_candidate.valid then
+      for f : Entry do
+        if entries[f].phase = FILL_QUEUED & (!Holds(hold, f) | BROKEN_FILL_HOLD) & !next_fill.valid then
+          next_fill.valid := true;
+          next_fill.entry := f;
+        endif;
+      endfor;
+      fill_load := next_fill.valid;
+    endif;
+
+    sendable := victims.count;
+    if victims.sent then
+      sendable := sendable - 1;
+    endif;
+
+    -- Edge 7: decode of the response register
+    if response.valid then
+      Decode(response);
+      Empty(response);
+    endif;
+
+    -- Channel queue and hold register
+    if pushed != NONE & !(passing & take) then
+      Push(pushed);
+    endif;
+    if hold_push then
+      Push(FILL_WRITE);
+      Vacate(hold);
+    endif;
+    if accept then
+      hold := write_candidate;
+      entries[write_candidate.entry].phase := FILL_QUEUED;
+      Vacate(write_candidate);
+    elsif write_load then
+      write_candidate := next_write;
+    endif;
+
+    if take then
+      if !passing then
+        for k := 0 to CHANNEL_DEPTH - 2 do
+          if k + 1 < channel.count then
+            channel.item[k] := channel.item[k + 1];
+          endif;
+        endfor;
+        channel.count := channel.count - 1;
+        undefine channel.item[channel.count];
+      endif;
+      if front = HIT_READ then
+        hit_wait := HIT_SPACING;
+      elsif front = VICTIM_READ then
+        assert victims.reserved > 0 "victim read without reserved room";
+        victims.reserved := victims.reserved - 1;
+        victims.count := victims.count + 1;
+        victim_wait := VICTIM_SPACING;
+      else
+        fill_wait := FILL_SPACING;
+      endif;
+    endif;
+
+    -- Edge 6: tag write, replay or response register
     if result.valid then
       unwritten[result.set] := unwritten[result.set] - 1;
       if result.scrub then
@@ -450,9 +624,13 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
           replay[0] := next;
         endif;
         replay_owed[result.set] := true;
-      elsif result.command != NONE then
-        Push(result.command);
-        promised := promised - 1;
+      else
+        next := result;
+        undefine next.set;
+        undefine next.replay;
+        undefine next.scrub;
+        undefine next.writes;
+        response := next;
       endif;
       Empty(result);
     endif;
@@ -483,25 +661,23 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
 
     -- Edge 3: bank port, fill state writes first
     input_free := !input.valid;
-    if input_free & FillWaiting() then
-      for f : Entry do
-        if entries[f].phase = FILL_WAIT & !input.valid then
-          entries[f].phase := FILL_BANK;
-          undefine next;
-          next.valid := true;
-          next.kind := FILL;
-          next.set := entries[f].set;
-          next.entry := f;
-          next.replay := false;
-          input := next;
-        endif;
-      endfor;
+    fill_go := fill_candidate.valid & input_free;
+    if fill_go then
+      entries[fill_candidate.entry].phase := FILL_ISSUED;
+      undefine next;
+      next.valid := true;
+      next.kind := FILL;
+      next.set := entries[fill_candidate.entry].set;
+      next.entry := fill_candidate.entry;
+      next.replay := false;
+      input := next;
+      Vacate(fill_candidate);
     elsif input_free & router_go then
       next := router;
       if router.kind = READ then
         for f : Entry do
           if entries[f].phase = FREE & isundefined(next.entry) then
-            entries[f].phase := INFLIGHT;
+            entries[f].phase := ISSUED;
             entries[f].set := router.set;
             next.entry := f;
           endif;
@@ -517,36 +693,17 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
       Empty(router);
     endif;
 
+    if fill_load then
+      fill_candidate := next_fill;
+    endif;
+
     -- Edge 2: router register
     if !router.valid & request.valid then
       router := request;
     endif;
     Empty(request);
 
-    -- Channel scheduler with its return slots
-    if channel.count > 0 then
-      head := channel.item[0];
-      if (head = HIT_READ & hit_wait = 0) | (head = VICTIM_READ & victim_wait = 0)
-         | (head = FILL_WRITE & fill_wait = 0) then
-        for k := 0 to CHANNEL_DEPTH - 2 do
-          if k + 1 < channel.count then
-            channel.item[k] := channel.item[k + 1];
-          endif;
-        endfor;
-        channel.count := channel.count - 1;
-        undefine channel.item[channel.count];
-        if head = HIT_READ then
-          hit_wait := HIT_SPACING;
-        elsif head = VICTIM_READ then
-          assert victims.reserved > 0 "victim read without reserved room";
-          victims.reserved := victims.reserved - 1;
-          victims.count := victims.count + 1;
-          victim_wait := VICTIM_SPACING;
-        else
-          fill_wait := FILL_SPACING;
-        endif;
-      endif;
-    endif;
+    -- Return slot counters
     if hit_wait > 0 then
       hit_wait := hit_wait - 1;
     endif;
@@ -557,10 +714,11 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
       fill_wait := fill_wait - 1;
     endif;
 
-    -- Victim port
-    if victim_ready & victims.count > 0 then
+    -- Victim port. A sent sector releases its room at the next edge.
+    if victims.sent then
       victims.count := victims.count - 1;
     endif;
+    victims.sent := victim_ready & sendable > 0;
 
     step := INPUTS;
   end;
@@ -571,9 +729,7 @@ end;
 invariant "one entry per reserved way"
   forall a : Entry do
     forall b : Entry do
-      a = b
-      | !(entries[a].phase = OUTSTANDING | entries[a].phase = FILL_WAIT | entries[a].phase = FILL_BANK)
-      | !(entries[b].phase = OUTSTANDING | entries[b].phase = FILL_WAIT | entries[b].phase = FILL_BANK)
+      a = b | !entries[a].reserved | !entries[b].reserved
       | entries[a].set != entries[b].set | entries[a].way != entries[b].way
     endforall
   endforall;
@@ -583,7 +739,15 @@ invariant "entries of a set never exceed its ways"
     SetEntries(s) <= WAY_COUNT
   endforall;
 
+invariant "fill state write in the bank while its fill write is held"
+  !HeldFill(input) & !HeldFill(read) & !HeldFill(result)
+  & forall k : 0..REPLAY_SLOTS-1 do !HeldFill(replay[k]) endforall;
+
+invariant "channel queue and hold register over the queue depth"
+  channel.count + (hold.valid ? 1 : 0) <= CHANNEL_DEPTH;
+
 liveness "every operation leaves the bank"
   !router.valid & !input.valid & !read.valid & !result.valid & !replay[0].valid
+  & !response.valid & !write_candidate.valid & !hold.valid & !fill_candidate.valid
   & forall e : Entry do entries[e].phase = FREE endforall
   & channel.count = 0 & victims.count = 0;
