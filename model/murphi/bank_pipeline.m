@@ -559,6 +559,10 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
       fill_load := next_fill.valid;
     endif;
 
+    cover "a read passes an empty queue" passing & take;
+    cover "the fill state write candidate skips a held entry"
+      !fill_candidate.valid & hold.valid & pushed != NONE;
+
     sendable := victims.count;
     if victims.sent then
       sendable := sendable - 1;
@@ -608,7 +612,8 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
       endif;
     endif;
 
-    -- Edge 6: tag write, replay or response register
+    -- Edge 6: tag write, replay or response register. A PROBE result changes
+    -- nothing at its decode here, so it is not kept.
     if result.valid then
       unwritten[result.set] := unwritten[result.set] - 1;
       if result.scrub then
@@ -624,7 +629,7 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
           replay[0] := next;
         endif;
         replay_owed[result.set] := true;
-      else
+      elsif result.kind != PROBE then
         next := result;
         undefine next.set;
         undefine next.replay;
