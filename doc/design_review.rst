@@ -269,8 +269,8 @@ Findings
        while the scheduler still holds that entry's fill write.
      - ``+test=directed`` (``directed_hold_stream``: 32 READ hits on the
        fill write's channel, the fill swept over 24 cycles, the sector read
-       back); the pipeline model is still to be brought up to the result
-       register and the hold register (:doc:`model_check`)
+       back); ``make model`` (the pipeline model's fill order check, which
+       fails with ``BROKEN_FILL_HOLD``)
    * - DR-21
      - ``req_valid`` and ``fill_valid`` stay high while ``core_rst_n``
        falls. The ports closed only when each unit's own reset stage

@@ -123,31 +123,43 @@ needs three entries, so it counts as met at two lines.
 Pipeline model
 --------------
 
-``bank_pipeline.m`` holds the request router and one tag bank clock edge by
-clock edge. The registers are the router (edge 2), the bank input (edge 3),
-the SRAM read stage (edge 4), the result register (edge 5) and two replay
-slots. The tag write and the channel command leave at edge 6. Its tables are:
+``bank_pipeline.m`` holds the request router, one tag bank, the result
+register of the response unit and the channel scheduler clock edge by clock
+edge. The registers are the router (edge 2), the bank input (edge 3), the
+SRAM read stage (edge 4), the bank's result register (edge 5), two replay
+slots and the response unit's result register (edge 6). The tag write lands
+at edge 6. The result is decoded at edge 7, when the miss queue is updated,
+the victim room is trimmed, the queue credit is returned and the channel
+command is pushed. Its tables are:
 
 - the set hold at the router,
-- the reservation table and the per-set count,
+- the bank's reservation table, apart from the miss-queue entry states
+  (ISSUED, FILL_WAIT, FILLED, FILL_QUEUED, FILL_ISSUED, as in the RTL), and
+  the per-set count,
 - entry pre-allocation at the router,
-- the victim room reservation, trimmed at edge 5,
-- the channel queue credits and the return-slot counters for hit reads,
-  victim reads and fill writes.
+- the victim room reservation, trimmed at edge 7, with a sent victim sector
+  holding its room until the next edge,
+- the miss queue's registered fill write and fill state write candidates,
+  the scheduler's fill write hold register, the channel queue credits and
+  the return-slot counters for hit reads, victim reads and fill writes.
 
-The model was written for the result decoded at edge 6. The RTL now registers
-every result in the response unit first and decodes it at edge 7, hands fill
-writes to a hold register in the scheduler, and lets a read pass an empty
-channel queue (see :doc:`plan`). Each of these acts later than the model, so
-the set hold, the line check and the credits are held longer, and the review
-of that change found no failure from them (DR-20). The model has not yet
-been brought up to these stages and rerun, so it trails the RTL there.
+The stalls, priorities and bypasses are those of the plan and no others:
 
-The stalls and priorities are those of the plan and no others: the bank input
-stalls for one cycle when a tag write takes the SRAM port, a request stalls
-while an operation of its set is between its SRAM read and its tag write
-(there is no bypass), a corrected operation replays ahead of the bank input,
-and a fill state write has priority at the bank port.
+- the bank input stalls for one cycle when a tag write takes the SRAM port,
+- a request stalls while an operation of its set is between its SRAM read
+  and its tag write (there is no bypass),
+- a corrected operation replays ahead of the bank input,
+- a fill state write has priority at the bank port,
+- a read command that finds its channel queue empty is picked in the cycle
+  of its decode, and a queued command starts from the queue,
+- a fill write moves from its candidate to the hold register while the
+  register is empty and the queue has a place beyond the credits held, and
+  enters the queue in a cycle in which the decoded result adds nothing to
+  it,
+- requests issue only while the queue and the credits leave one place for
+  the hold register,
+- an entry whose fill write is still in the hold register is not a fill
+  state write candidate (DR-20 in :doc:`design_review`).
 
 The model has no tags. At edge 5 the outcome (correctable error, line found,
 sector valid, dirty victim, picked way) is chosen freely, within what the
@@ -169,16 +181,25 @@ reservation table allows. The checks are:
    * - victim
      - an allocation always finds an enabled unreserved way, one entry per
        reserved way, the entries of a set never exceed its ways
+   * - fill order
+     - no fill state write is in the bank (input, read stage, result register
+       or a replay slot) while its fill write is in the hold register
    * - room and slots
      - no victim read starts without reserved room, the channel queue never
-       overflows
+       overflows, and the queue with the hold register counted never holds
+       more than its depth
    * - progress
      - from every reachable state the pipeline can drain and every entry can
        retire
 
-The sizes are two sets, one way, two entries, two channel queue slots, two
+Two cover properties fail the run unless the new stages are exercised: a
+read passes an empty queue, and the fill state write candidate skips a held
+entry in a cycle in which the decoded result holds the fill write back.
+
+The sizes are two sets, one way, two entries, three channel queue places, two
 victim sectors and two replay slots. Request kinds are PROBE, READ and UPDATE
-to I.
+to I. The queue has three places because requests leave one for the hold
+register, so two places would allow only one request in flight.
 
 Results
 -------
@@ -196,23 +217,26 @@ Results
    * - ``slice_messages``
      - 1,304,072
      - 4,148,137
-     - 60 s
+     - 65 s
      - no error, every cover hit, liveness proved
    * - ``slice_messages_three_lines``
      - 2,625,237
      - 9,015,063
-     - 167 s
+     - 143 s
      - no error, every cover hit, liveness proved
    * - ``bank_pipeline``
-     - 562,808
-     - 2,320,910
-     - 36 s
-     - no error, liveness proved
+     - 2,618,434
+     - 10,713,020
+     - 176 s
+     - no error, every cover hit, liveness proved
 
 Most of each run is the liveness proof, which rumur does on one thread. At
 two lines the eviction cover is hit 1,142 times, all from the start with one
 way disabled. At three lines it is hit 38,336 times, and 9,984 of those
-evictions meet an outstanding fill and a waiting request.
+evictions meet an outstanding fill and a waiting request. In the pipeline
+model a read passes an empty queue 400,586 times, and the fill state write
+candidate skips a held entry while the decoded result holds its fill write
+back 65,590 times. Its safety search takes 35 s of the run.
 
 Each model has switches that break one rule. ``make model
 MODEL_BROKEN=NAME`` runs the models with ``BROKEN_NAME`` set. Every variant
@@ -230,31 +254,36 @@ so the state counts below vary with the thread count.
      - victim lines left out of the line check
      - PROBE (two lines) or READ (three lines) answered MISS while the slice
        held a dirty copy
-     - 5,779 and 6,833
+     - 910 and 681
    * - ``UPDATE_ENTRY``
      - UPDATE to I takes no entry
      - as above
-     - 1,855 and 6,109
+     - 4,017 and 4,418
    * - ``WAITER_CHECK``
      - a waiter is reissued once no older entry holds its line
      - as above
-     - 7,719 and 44,261
+     - 7,629 and 34,688
    * - ``SET_HOLD``
      - no set hold at the router and no set stall at the bank input
      - same-set read before the older tag write landed
-     - 3,758
+     - 255
    * - ``WRITE_SLOT``
      - no bank input stall for a tag write
      - read and tag write on the SRAM port in one cycle
-     - 1,066
+     - 1,217
    * - ``REPLAY_ORDER``
      - the bank input goes ahead of a waiting replay
      - younger operation read its set ahead of a replay
-     - 747
+     - 1,098
    * - ``REPLAY_SLOT``
      - one replay register
      - younger operation read its set ahead of a replay
-     - 9,241
+     - 149,920
+   * - ``FILL_HOLD``
+     - an entry whose fill write is in the hold register can still become
+       the fill state write candidate
+     - fill state write in the bank while its fill write is held
+     - 1,247,986
 
 At three lines all three message-model variants fail from the start with both
 ways enabled, so the victim-line checks are exercised by evictions at full
@@ -306,11 +335,13 @@ the choices.
 - An entry releases its own line at its fill state write and its victim line
   when the last victim sector has been taken. It is free when both are done.
 - The per-set count covers READ and WRITE entries from pre-allocation at the
-  router until their fill state write, or until edge 5 when they hit. Waiting
-  entries and UPDATE entries are not counted, since they never hold a way.
-- The fill write is queued on its channel before the fill state write can
+  router until the decode of their fill state write, or until their own
+  decode when they hit. Waiting entries and UPDATE entries are not counted,
+  since they never hold a way.
+- The fill write is in its channel queue before the fill state write can
   reach the bank, so every later read of that way and sector queues behind
-  it. The fill port is held off while the channel queue has no free credit.
+  it. The miss queue keeps an entry out of its fill state write candidates
+  while the scheduler's hold register still holds that entry's fill write.
 - Every operation holds its set until its edge 6, whether it writes or not,
   because a correctable error found at edge 5 turns any operation into a tag
   write.
@@ -321,9 +352,16 @@ the choices.
 - At the bank port a fill state write goes ahead of the router. Inside the
   bank a replay goes ahead of the bank input, and the bank input waits while
   any replay slot is full, whatever its set.
-- READ, WRITE and UPDATE take one channel queue credit at the router. The
-  credit returns at edge 5 when no command follows, else when the command
-  leaves the queue. PROBE takes no credit, room or entry.
+- READ, WRITE and UPDATE take one channel queue credit at the router and
+  return it at their decode at edge 7, when their command enters the queue
+  or passes it. They issue only while the queue and the credits leave one
+  place free, which the hold register takes. The hold register takes a fill
+  write only while the queue and the credits leave a place. PROBE takes no
+  credit, room or entry.
+- The bank's reservation table changes with the bank result, while the miss
+  queue changes at the decode two edges later. Same-set operations cannot
+  read between the two, so the set count at the router, which uses the miss
+  queue, only errs on the safe side.
 - A replay does not find a new correctable error, since its set was scrubbed
   one edge earlier.
 
@@ -355,6 +393,44 @@ requests by one edge. It spaces victim reads and fill writes two cycles apart
 in place of four, has one way and one channel queue, and has no line check or
 waiters (those are in the message model). Response and hit-data timing are
 not modelled.
+
+Bringing the model up to the registered result (DR-20) added the response
+unit's result register, the decode at edge 7, the pass of a read through an
+empty queue, the fill write candidate and hold register, the fill state write
+candidate and the registered victim sector. It grew from 0.56 to 2.6 million
+states. The following are still left out:
+
+- The result FIFO. With one bank no two results arrive in one cycle, so the
+  result register is always loaded straight from the bank, and the
+  router's result credits are not modelled.
+- The router's bank operation register. A fill state write enters the bank
+  input one edge after its candidate is loaded, where the RTL takes two, and
+  a fill may arrive in the cycle after its entry's decode. Both only make
+  the fill state write earlier than the RTL can.
+- The set hold as the RTL has it. The router there holds a request while an
+  entry of its set is ISSUED or FILL_ISSUED, which lasts until the decode,
+  and leaves an older operation without an entry (PROBE, UPDATE to a valid
+  state) to the bank input stall alone. The model holds every request
+  behind any operation of its set in the bank input, the SRAM read stage or
+  a replay slot, as the plan states.
+- An entry that stays after its fill state write until the write crossbar
+  has read its sector, or until its victim sectors have left. The model
+  frees it at the decode.
+- PROBE results in the response unit's result register, whose decode
+  changes nothing that the model holds.
+- The other three channels. Their reads take the shared return slots and
+  the write beats of a fill write keep a channel busy for four cycles, so a
+  queued command can wait longer in the RTL. A free choice to stall the pick
+  in every cycle was tried and passed 9.7 million states in three minutes
+  without finishing the safety search.
+
+The overflow check with the hold register counted holds, but it cannot be
+made to fail at this size. Two sectors of victim room limit the requests in
+flight to two, and one queue drains a command at least every second cycle.
+With both credit rules broken at once, so that requests take the place kept
+for the hold register and the hold register takes a fill write without a
+free place, the model still passed (2,676,858 states in 180 s). The check
+therefore rests on the credit arithmetic and has no failing variant.
 
 Neither model covers the reset behaviour, the way mask beyond one disabled
 way, or more than three miss-queue entries. The testbench covers those.
