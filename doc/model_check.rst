@@ -161,6 +161,16 @@ The stalls, priorities and bypasses are those of the plan and no others:
 - an entry whose fill write is still in the hold register is not a fill
   state write candidate (DR-20 in :doc:`design_review`).
 
+The set hold at the router differs between the plan and the RTL, so the model
+is run with both. As the plan states, the router holds a request behind any
+operation of its set in the bank input, the SRAM read stage or a replay
+slot. The RTL holds a request behind an entry of its set that is ISSUED or
+FILL_ISSUED, which lasts until the entry's decode at edge 7, and leaves an
+older operation without an entry (PROBE, UPDATE to a valid state) to the
+bank input stall alone. ``make model`` runs the second as
+``bank_pipeline_rtl_hold`` (constant ``RTL_SET_HOLD``), where the model's
+UPDATE, an UPDATE to I, holds its set until its decode.
+
 The model has no tags. At edge 5 the outcome (correctable error, line found,
 sector valid, dirty victim, picked way) is chosen freely, within what the
 reservation table allows. The checks are:
@@ -217,31 +227,38 @@ Results
    * - ``slice_messages``
      - 1,304,072
      - 4,148,137
-     - 65 s
+     - 57 s
      - no error, every cover hit, liveness proved
    * - ``slice_messages_three_lines``
      - 2,625,237
      - 9,015,063
-     - 143 s
+     - 133 s
      - no error, every cover hit, liveness proved
    * - ``bank_pipeline``
      - 2,618,434
      - 10,713,020
-     - 176 s
+     - 174 s
+     - no error, every cover hit, liveness proved
+   * - ``bank_pipeline_rtl_hold``
+     - 2,421,058
+     - 10,131,086
+     - 161 s
      - no error, every cover hit, liveness proved
 
 Most of each run is the liveness proof, which rumur does on one thread. At
 two lines the eviction cover is hit 1,142 times, all from the start with one
 way disabled. At three lines it is hit 38,336 times, and 9,984 of those
 evictions meet an outstanding fill and a waiting request. In the pipeline
-model a read passes an empty queue 400,586 times, and the fill state write
-candidate skips a held entry while the decoded result holds its fill write
-back 65,590 times. Its safety search takes 35 s of the run.
+model a read passes an empty queue 400,586 times (273,910 with the RTL's set
+hold), and the fill state write candidate skips a held entry while the
+decoded result holds its fill write back 65,590 times (44,100). Its safety
+search takes 30 to 35 s of the run. The whole of ``make model`` took 574 s.
 
 Each model has switches that break one rule. ``make model
 MODEL_BROKEN=NAME`` runs the models with ``BROKEN_NAME`` set. Every variant
-failed, the message model's at both sizes. A search stops at its first error,
-so the state counts below vary with the thread count.
+failed, the message model's at both sizes and the pipeline model's with
+both set holds (the two counts are in that order). A search stops at its
+first error, so the state counts below vary with the thread count.
 
 .. list-table::
    :header-rows: 1
@@ -254,36 +271,36 @@ so the state counts below vary with the thread count.
      - victim lines left out of the line check
      - PROBE (two lines) or READ (three lines) answered MISS while the slice
        held a dirty copy
-     - 910 and 681
+     - 2,765 and 9,459
    * - ``UPDATE_ENTRY``
      - UPDATE to I takes no entry
      - as above
-     - 4,017 and 4,418
+     - 2,454 and 4,807
    * - ``WAITER_CHECK``
      - a waiter is reissued once no older entry holds its line
      - as above
-     - 7,629 and 34,688
+     - 8,107 and 34,459
    * - ``SET_HOLD``
      - no set hold at the router and no set stall at the bank input
      - same-set read before the older tag write landed
-     - 255
+     - 176 and 187
    * - ``WRITE_SLOT``
      - no bank input stall for a tag write
      - read and tag write on the SRAM port in one cycle
-     - 1,217
+     - 1,380 and 2,585
    * - ``REPLAY_ORDER``
      - the bank input goes ahead of a waiting replay
      - younger operation read its set ahead of a replay
-     - 1,098
+     - 319 and 2,779
    * - ``REPLAY_SLOT``
      - one replay register
      - younger operation read its set ahead of a replay
-     - 149,920
+     - 1,105 and 8,579
    * - ``FILL_HOLD``
      - an entry whose fill write is in the hold register can still become
        the fill state write candidate
      - fill state write in the bank while its fill write is held
-     - 1,247,986
+     - 566,065 and 371,239
 
 At three lines all three message-model variants fail from the start with both
 ways enabled, so the victim-line checks are exercised by evictions at full
@@ -407,12 +424,6 @@ states. The following are still left out:
   input one edge after its candidate is loaded, where the RTL takes two, and
   a fill may arrive in the cycle after its entry's decode. Both only make
   the fill state write earlier than the RTL can.
-- The set hold as the RTL has it. The router there holds a request while an
-  entry of its set is ISSUED or FILL_ISSUED, which lasts until the decode,
-  and leaves an older operation without an entry (PROBE, UPDATE to a valid
-  state) to the bank input stall alone. The model holds every request
-  behind any operation of its set in the bank input, the SRAM read stage or
-  a replay slot, as the plan states.
 - An entry that stays after its fill state write until the write crossbar
   has read its sector, or until its victim sectors have left. The model
   frees it at the decode.

@@ -1,7 +1,8 @@
 # MODEL CHECKING
 
-# slice_messages_three_lines is slice_messages.m with THREE_LINES set.
-MODEL_RUNS := slice_messages slice_messages_three_lines bank_pipeline
+# slice_messages_three_lines is slice_messages.m with THREE_LINES set, and
+# bank_pipeline_rtl_hold is bank_pipeline.m with RTL_SET_HOLD set.
+MODEL_RUNS := slice_messages slice_messages_three_lines bank_pipeline bank_pipeline_rtl_hold
 MODEL_WORK ?= build/model
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
@@ -17,10 +18,13 @@ model:
 	@mkdir -p $(MODEL_WORK)
 	@status=0; \
 	for name in $(MODEL_RUNS); do \
-	  source=model/murphi/$${name%_three_lines}.m; \
-	  copy=$(MODEL_WORK)/$$name.m; \
 	  size=''; \
-	  if [ "$$name" != "$${name%_three_lines}" ]; then size='s/^\( *THREE_LINES :\) false;/\1 true;/'; fi; \
+	  case $$name in \
+	    *_three_lines) source=model/murphi/$${name%_three_lines}.m; size='s/^\( *THREE_LINES :\) false;/\1 true;/' ;; \
+	    *_rtl_hold) source=model/murphi/$${name%_rtl_hold}.m; size='s/^\( *RTL_SET_HOLD :\) false;/\1 true;/' ;; \
+	    *) source=model/murphi/$$name.m ;; \
+	  esac; \
+	  copy=$(MODEL_WORK)/$$name.m; \
 	  sed -e "$$size" -e 's/^\( *BROKEN_$(MODEL_BROKEN) :\) false;/\1 true;/' $$source > $$copy; \
 	  rumur --colour off --pack-state off --threads $(MODEL_THREADS) $$copy -o $(MODEL_WORK)/$$name.c || { echo "model: $$name: rumur failed"; status=1; continue; }; \
 	  cc -O2 -mcx16 -o $(MODEL_WORK)/$$name $(MODEL_WORK)/$$name.c -lpthread || { echo "model: $$name: C compile failed"; status=1; continue; }; \

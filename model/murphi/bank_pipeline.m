@@ -11,6 +11,11 @@ const
   FILL_SPACING : 2;
   REPLAY_SLOTS : 2;
 
+  -- With RTL_SET_HOLD the router holds a request as the RTL does: behind an
+  -- entry of its set until that entry's decode, and not behind an operation
+  -- that has no entry. Otherwise it holds as the plan states.
+  RTL_SET_HOLD : false;
+
   -- BROKEN VARIANTS
   -- Set one to true to see the checks fail. BROKEN_SET_HOLD drops the set
   -- hold at the router and the set hazard stall at the bank input.
@@ -198,6 +203,30 @@ end;
 
 -- ROUTER
 
+-- UPDATE to I holds an entry in the RTL, which the model leaves out.
+function UpdateIn(op : Op; s : SetId) : boolean;
+begin
+  if op.valid then
+    if op.kind = UPDATE then
+      return op.set = s;
+    endif;
+  endif;
+  return false;
+end;
+
+function EntryHold(s : SetId) : boolean;
+begin
+  for e : Entry do
+    if entries[e].phase = ISSUED | entries[e].phase = FILL_ISSUED then
+      if entries[e].set = s then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return UpdateIn(input, s) | UpdateIn(read, s) | UpdateIn(result, s) | UpdateIn(response, s)
+         | exists k : 0..REPLAY_SLOTS-1 do UpdateIn(replay[k], s) endexists;
+end;
+
 -- Requests leave one queue place free for the fill write hold register.
 function RouterGo() : boolean;
 begin
@@ -205,7 +234,11 @@ begin
     return false;
   endif;
   if !BROKEN_SET_HOLD then
-    if Same(input, router.set) | Same(read, router.set) | ReplaySet(router.set) then
+    if RTL_SET_HOLD then
+      if EntryHold(router.set) then
+        return false;
+      endif;
+    elsif Same(input, router.set) | Same(read, router.set) | ReplaySet(router.set) then
       return false;
     endif;
   endif;
@@ -631,7 +664,9 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
         replay_owed[result.set] := true;
       elsif result.kind != PROBE then
         next := result;
-        undefine next.set;
+        if !RTL_SET_HOLD | next.kind != UPDATE then
+          undefine next.set;
+        endif;
         undefine next.replay;
         undefine next.scrub;
         undefine next.writes;
