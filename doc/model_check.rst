@@ -343,6 +343,13 @@ further fault. The testbench case ``directed_waiter_eviction`` drives its
 main collision in the RTL, a waiter whose dirty line is evicted by another
 request after the entry ahead of it retired.
 
+Bringing the pipeline model up to the registered result and the hold
+register (DR-20) found no further fault, with the plan's set hold or the
+RTL's. The sequence that DR-20 found in the RTL is what ``FILL_HOLD`` fails
+on, a fill state write reaching the bank while two decoded results in a row
+keep its fill write in the hold register, and ``directed_hold_stream``
+drives it in the testbench.
+
 Decisions
 ---------
 
@@ -408,8 +415,8 @@ follows the READ miss path in the bank), UPDATE to a valid state,
 uncorrectable errors, and the request port register, which only delays
 requests by one edge. It spaces victim reads and fill writes two cycles apart
 in place of four, has one way and one channel queue, and has no line check or
-waiters (those are in the message model). Response and hit-data timing are
-not modelled.
+waiters (those are in the message model). The response port and the
+hit-data timing are not modelled.
 
 Bringing the model up to the registered result (DR-20) added the response
 unit's result register, the decode at edge 7, the pass of a read through an
