@@ -203,7 +203,8 @@ end;
 
 -- ROUTER
 
--- UPDATE to I holds an entry in the RTL, which the model leaves out.
+-- The model's UPDATE (to I) has no entry, so it holds its set here as its
+-- entry does in the RTL.
 function UpdateIn(op : Op; s : SetId) : boolean;
 begin
   if op.valid then
