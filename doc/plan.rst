@@ -298,8 +298,12 @@ mask"). They were chosen so that no hazard needs a bypass.
    line as the victim line, until that sector has left, so a later READ of
    the line cannot fetch stale data from memory.
 #. Set conflict. The router holds a request whose bank and set match an
-   older request that has not yet written its tag word (at most four cycles),
-   because the older request's victim is not known before edge 5. READ and
+   older request with a miss-queue entry (READ, WRITE or UPDATE to I) that is
+   in a router register or a bank, or a fill state write there, until that
+   result has been decoded at edge 7, because the older request's victim is
+   not known before then. A PROBE or an UPDATE to a valid state takes no entry
+   and holds nothing, since the bank's own set stall orders its tag write.
+   READ and
    WRITE issue only while the outstanding entries of their set are fewer than
    the enabled ways, so the bank always finds a victim.
 #. Victim room. READ and WRITE reserve four victim-buffer sectors at the
