@@ -53,4 +53,15 @@ bars 0.072 um wide, except the first one, which had the 1.9 um corner block
 below it. ``scripts/bond_box_views.tcl`` now gives the outermost pins on both
 edges a bar and an open slot like the others, and the top's floorplan hash
 now includes the views, so the placement was rebuilt as run 7 with the new
-abstract (:doc:`top_07_routed`).
+abstract (commit 2fb55d3 and later, :doc:`top_07_placed`).
+
+That was not the cause. Run 7 stopped at the same four pins. In tests on
+its clock-tree database the error stays with every obstruction of the
+bond-box master deleted (M4 only, M5 only, and all layers), and with
+``pin_access -min_access_points 1``. With ``up_data[0]`` taken off its net,
+the same error moves to ``up_data[1]``: it is always the lowest connected
+input on the box's west edge, in every orientation. Nothing of the top's
+grid, rows or tracks lies near those pins (M4 tracks every 48 nm from
+12 nm, the pins on them). The cause is not found, so the top is not routed
+in this run. The next step is to reproduce it on a small block with one box
+and try a different pin pitch or layer for the box inputs.

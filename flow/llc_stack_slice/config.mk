@@ -84,7 +84,6 @@ export CTS_SETUP_REPAIR = 0
 export CTS_HOLD_REPAIR = 0
 
 # ROUTING
-export PIN_ACCESS_SKIP = u_box*/up_data[0]
 export GRT_SETUP_REPAIR = 0
 export GRT_HOLD_REPAIR = 0
 export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -76,17 +76,4 @@ if { ![design_is_routed] } {
 }
 report_design_area
 
-# The pins left off for routing go back on their nets.
-set skipped [open $::env(RESULTS_DIR)/5_grt.skipped]
-foreach line [split [string trim [read $skipped]] "\n"] {
-  if { $line == "" } {
-    continue
-  }
-  lassign $line inst_name pin_name net_name
-  set block [ord::get_db_block]
-  [[$block findInst $inst_name] findITerm $pin_name] connect [$block findNet $net_name]
-  puts "left unrouted: $inst_name/$pin_name on $net_name"
-}
-close $skipped
-
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -16,23 +16,6 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(ROUTING_LAYER_ADJUSTMENT)
 
 # GLOBAL ROUTE
-# PINS WITHOUT ACCESS
-# The router finds no access point on the first input of each bond box
-# (DRT-0073), even with every obstruction of the box taken away. Those pins
-# are taken off their nets for routing, listed, and put back after detailed
-# routing, where they stay as opens until the cause is found.
-set skipped [open $::env(RESULTS_DIR)/5_grt.skipped w]
-set patterns [expr {[info exists ::env(PIN_ACCESS_SKIP)] ? $::env(PIN_ACCESS_SKIP) : {}}]
-foreach pattern $patterns {
-  foreach pin [get_pins -quiet $pattern] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if { [$iterm getNet] != "NULL" } {
-      puts $skipped "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]"
-      $iterm disconnect
-    }
-  }
-}
-close $skipped
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
