@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one flow run that decided something. Timing is setup in
-``func_aged`` at SS with ideal clocks and placement parasitics, hold is at FF
-with ideal clocks, and area is the standard-cell area. Overflow and DRC wait
-for global and detailed routing.
+``func_aged`` at SS and hold at FF. Up to repair it is with ideal clocks and
+placement parasitics, after the tree with propagated clocks, and for routed
+runs with extracted parasitics. Area is the standard-cell area. Overflow and
+DRC are from global and detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +90,14 @@ for global and detailed routing.
      - 0
      - 0
      - 2,042
+   * - :doc:`bank_07_eco`, rebuilt from the tree; ECO reroute crashed
+     - GDS, views, full ``signoff``; 7 slew misses
+     - +15
+     - 0
+     - +10
+     - 0
+     - 0
+     - 2,042
    * - :doc:`top_01_first_placement`, six core scan chains
      - global placement (timing repair stopped)
      - -1,732
@@ -137,6 +146,22 @@ for global and detailed routing.
      - not run
      - not run
      - 8,116
+   * - :doc:`top_06_first_tree`, run 6
+     - clock tree (repair stopped), global route (pin access)
+     - -402 after the tree
+     - not reached
+     - -125 after the tree
+     - not reached
+     - not reached
+     - not counted
+   * - :doc:`top_07_placed`
+     - clock tree, global route stopped at pin access
+     - -450 after the tree, no repair
+     - -133,890
+     - -111
+     - not reached
+     - not reached
+     - 8,520
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
 drawn from each level's repaired database by ``flow/scripts/layout_picture.tcl``
