@@ -190,7 +190,9 @@ Findings
      - minor
      - Larger gated groups get a buffer tree below the gate, inside the
        insertion budget.
-     - clock-tree run (open until the clock tree is built)
+     - clock-tree runs: the bank has no clock gate and 29.4 ps of clock slew
+       (runs/bank_07); the top's gated groups have their own subtrees, and
+       its clock slew waits for a routed top (runs/top_07)
    * - DR-15
      - The compare budget left out about 25 ps of clock-path OCV.
      - minor
