@@ -164,7 +164,9 @@ DRC are from global and detailed routing.
      - 8,520
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
-drawn from each level's repaired database by ``flow/scripts/layout_picture.tcl``
-(``make runs/LEVEL_placed.png``). Macros are blue (banks), grey (SRAMs) and
-orange (bond boxes), standard cells are coloured by the top-level instance
-that holds them, and pins are black.
+drawn from the repaired databases of bank run 7 and top run 7 by
+``flow/scripts/layout_picture.tcl`` (``make runs/LEVEL_placed.png``). Macros
+are blue (banks), grey (SRAMs) and orange (bond boxes), standard cells are
+coloured by the top-level instance that holds them, and pins are black.
+``signoff.csv`` holds the figures that ``signoff`` compares in its record
+check, written by ``signoff run --record``.

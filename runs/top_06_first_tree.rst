@@ -59,8 +59,11 @@ That was not the cause. Run 7 stopped at the same four pins. In tests on
 its clock-tree database the error stays with every obstruction of the
 bond-box master deleted (M4 only, M5 only, and all layers), and with
 ``pin_access -min_access_points 1``. With ``up_data[0]`` taken off its net,
-the same error moves to ``up_data[1]``: it is always the lowest connected
-input on the box's west edge, in every orientation. Nothing of the top's
+the same error moves to ``up_data[1]``, with ``up_data[0]`` to ``[3]`` off
+it moves to ``up_data[4]``, and with only ``up_data[1]`` off it stays on
+``up_data[0]``: it is always the lowest connected input on the box's west
+edge, in every orientation. Lengthening that pin to 0.384 and 0.768 um
+changed nothing. Nothing of the top's
 grid, rows or tracks lies near those pins (M4 tracks every 48 nm from
 12 nm, the pins on them). The cause is not found, so the top is not routed
 in this run. The next step is to reproduce it on a small block with one box
