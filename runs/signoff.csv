@@ -1,4 +1,8 @@
 name,figure,value
+llc_stack_slice,bench_cycles,3178
+llc_stack_slice,bench_hit_sector_rate_pct,100
+llc_stack_slice,bench_lookup_rate_pct,100
+llc_stack_slice,synth_cells,37541
 tag_bank,bench_cycles,3178
 tag_bank,bench_hit_sector_rate_pct,100
 tag_bank,bench_lookup_rate_pct,100
