@@ -231,6 +231,13 @@ module llc_stack_slice_tb;
       if ($isunknown({req_ready, fill_ready, rsp_valid, hit_valid, victim_valid}))
         model.error("control output unknown after reset");
 
+      // A core reset drops every fill in flight, so no sector may be written to the upper die
+      // until a fill comes after it.
+      if (core_phase == RELEASED && core_phase_edges == 1)
+        bond_box_pkg::writes_barred = 1;
+      if (fill_valid_pin && fill_ready)
+        bond_box_pkg::writes_barred = 0;
+
       if (core_phase == RELEASED) begin
         if (req_ready && req_rise_edges == 0) begin
           req_rise_edges = core_phase_edges;

@@ -110,6 +110,8 @@ module bond_box (
       if (channel >= 0 && (int'(cmd_address[5:2]) + int'(cmd_address[1:0])) % 4 != channel)
         fail($sformatf("command for way %0d sector %0d on the wrong channel",
                        cmd_address[5:2], cmd_address[1:0]));
+      if (cmd_write && writes_barred)
+        fail("write command after a core reset and before any fill");
       if (cmd_write) begin
         if (edge_count - last_write < COMMAND_SPACING)
           fail($sformatf("write %0d cycles after the previous write", edge_count - last_write));

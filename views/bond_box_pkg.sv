@@ -14,6 +14,7 @@ package bond_box_pkg;
   realtime core_origin = 0.0;  // a rising edge of core_clk, set by the testbench
   realtime core_period = 0.0;
   bit commands_on = 0;         // set by the testbench once the first core reset has taken effect
+  bit writes_barred = 0;       // set by the testbench from a core reset until the first fill after it
 
   // Drop records older than the window the testbench can still ask about.
   function automatic void trim(realtime oldest);
