@@ -226,6 +226,30 @@ check-flat-timing-faults: llc_stack_slice-scan-netlist
 	grep -q "^FAIL ESTIMATE func_aged slow: core_clk skew .* to u_bank3/.* is above" $(C)/faults/flat_late_bank.log \
 	  || { echo "missed: skew through u_bank3"; exit 1; }
 
+# BOND-BOX ABSTRACT
+# The committed views against the stub, the tracks and the timing sheet, and
+# the detailed router's pin access on four boxes, one an orientation. These
+# read only committed files, so CI runs them.
+.PHONY: check-box-views check-box-views-faults
+check-box-views:
+	tclsh scripts/check_bond_box_views.tcl views
+	@mkdir -p $(CHECKS)/box_access
+	BOX_LEF=views/bond_box.lef CHECK_DIR=$(CHECKS)/box_access $(openroad_check) scripts/check_box_access.tcl \
+	  > $(CHECKS)/box_access/check.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|ERROR" $(CHECKS)/box_access/check.log; exit $$status
+
+# Bad input: the abstract generated with the earlier 48 nm clearance between
+# a pin and the obstruction bars beside it, which the router cannot reach.
+check-box-views-faults:
+	@mkdir -p $(CHECKS)/faults/box_views
+	sed 's/^set keep 0.072 /set keep 0.048 /' scripts/bond_box_views.tcl > $(CHECKS)/faults/box_views/generator.tcl
+	grep -q "^set keep 0.048 " $(CHECKS)/faults/box_views/generator.tcl || { echo "fault not made"; exit 1; }
+	tclsh $(CHECKS)/faults/box_views/generator.tcl $(CHECKS)/faults/box_views
+	! BOX_LEF=$(CHECKS)/faults/box_views/bond_box.lef CHECK_DIR=$(CHECKS)/faults/box_views $(openroad_check) \
+	  scripts/check_box_access.tcl > $(CHECKS)/faults/box_views/check.log 2>&1
+	grep "^FAIL" $(CHECKS)/faults/box_views/check.log
+	grep -q "^FAIL pin access on the bond boxes: DRT-0073" $(CHECKS)/faults/box_views/check.log \
+	  || { echo "missed: pin access at 48 nm clearance"; exit 1; }
+
 # ALL OWN CHECKS
 # Every check runs, whatever an earlier one gave, and the summary names the
 # ones that failed.

@@ -6,7 +6,10 @@ set generator "scripts/bond_box_views.tcl"
 # OUTLINE AND PINS
 set size 32.0
 set depth 0.192                          ;# pin length into the box
-set keep 0.048                           ;# obstruction clearance around a signal pin
+# The obstruction bars are wider than 24 nm, so the kit's M4 and M5 spacing
+# table asks 72 nm between them and a wire or via on the pin. At 48 nm the
+# router found no access point on any box pin (DRT-0073).
+set keep 0.072                           ;# obstruction clearance around a signal pin
 set track_pitch 0.048                    ;# M4 and M5 tracks of the platform
 
 # Pin centres sit 16 nm above a multiple of the 48 nm pitch, which a mirror
@@ -98,8 +101,8 @@ proc edge_obstruction {side centres} {
     }
     if {$last < $size} { lappend rects [list $last $size] }
 
-    # The router found no access point on a pin beside a wide block, so the
-    # outermost pins get a bar and an open slot beyond it, as the others do.
+    # The outermost pins get a bar and an open slot beyond it, as the others
+    # have, so that every pin sees the same neighbours.
     set bar [expr {[lindex $rects 1 1] - [lindex $rects 1 0]}]
     set slot [expr {$pin_width + 2 * $keep}]
     lassign [lindex $rects 0] low high
