@@ -70,7 +70,10 @@ export CTS_HOLD_REPAIR = 1
 export GRT_SETUP_REPAIR = 1
 export GRT_HOLD_REPAIR = 1
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-export REPAIR_SLEW_MARGIN = 25
+# At a margin of 25% seven long nets came out of extraction up to 106.9 ps
+# against the 100 ps limit (runs/bank_07_eco), so the global routes are
+# repaired to 60 ps.
+export REPAIR_SLEW_MARGIN = 40
 
 # DETAILED ROUTE
 # Fillers of every Vt, each matching the implant of its neighbours.
