@@ -26,6 +26,7 @@ export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/register_arrays.tcl
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
