@@ -72,7 +72,8 @@ After the fix the check passes on the synthesised netlist:
 The nine points that rest on random cycles are the ECC flags and the result
 bits that they gate, whose weight logic synthesis restructures.
 
-Not run: the later stages on the new netlist, so the bank's final layout still
-predates the fix and its own ``rtl`` check stands until the bank is rebuilt.
-The bench and ``gatesim`` were not rerun on the new netlist. The top level
-has no final netlist yet and was not changed.
+``gatesim`` also passes on the new netlist (22 of 22 items). The later
+stages were not run on it, so the bank's final layout still predates the fix
+and its own ``rtl`` check stands until the bank is rebuilt. The top level has
+register arrays of its own (the miss queue's) but no final netlist yet, and
+its synthesis was not changed.
