@@ -70,7 +70,7 @@ COMMON_TCL = flow/scripts/libraries.tcl flow/scripts/check_macros.tcl flow/scrip
 
 $(B)/%/.synth.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(if $(filter tag_bank,$*),$(BANK_RTL) $(BANK_SDC) flow/scripts/register_arrays.tcl,$(TOP_RTL) $(TOP_SDC)); \
+	@{ sha256sum $(if $(filter tag_bank,$*),$(BANK_RTL) $(BANK_SDC),$(TOP_RTL) $(TOP_SDC)) flow/scripts/register_arrays.tcl; \
 	   $(call config_section,$*,DESIGN); $(call config_section,$*,LIBRARIES); $(call config_section,$*,SYNTHESIS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 

@@ -33,6 +33,7 @@ export SYNTH_HIERARCHICAL = 1
 # black-boxed bank, which it does not have.
 export SYNTH_MINIMUM_KEEP_SIZE =
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/register_arrays.tcl
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
