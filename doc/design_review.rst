@@ -27,7 +27,10 @@ Testbench runs are selected by plusarg.
    * - ``+test=core_reset``, ``+test=fabric_reset``
      - each reset alone in mid-traffic, with an access in the first cycle
        after it ends, and requests and fill beats offered through a core
-       reset (DR-21)
+       reset (DR-21). Core resets of two and three edges, the shortest the
+       synchroniser takes, also fall in every cycle across a fill write, and
+       the box model fails on a write that reaches it after the fourth edge
+       and before the next fill.
    * - ``+test=ecc``
      - single- and double-bit injection and counter reads
    * - ``+test=sku8``

@@ -151,6 +151,7 @@ module llc_stack_slice_tb;
 
   reset_phase_t core_phase = IN_RESET;
   longint core_phase_edges = 0;
+  longint core_fall_edges = 0;  // edges since core_rst_n fell
   longint ready_rise_edges = 0;
   longint ready_rise_cycle = 0;
   longint req_rise_edges = 0;
@@ -205,6 +206,7 @@ module llc_stack_slice_tb;
       if (core_phase != IN_RESET) begin
         core_phase = IN_RESET;
         core_phase_edges = 0;
+        core_fall_edges = 0;
       end
       core_phase_edges++;
     end else if (core_phase == IN_RESET) begin
@@ -212,16 +214,24 @@ module llc_stack_slice_tb;
       core_phase_edges = 1;
     end else
       core_phase_edges++;
+    core_fall_edges++;
 
-    if (core_phase == IN_RESET) begin
-      if (core_phase_edges == 1)
+    // A core reset clears the command registers at its fourth edge, so from the fifth no
+    // sector may be written to the upper die until a fill comes.
+    if (core_fall_edges == 5)
+      bond_box_pkg::writes_barred = 1;
+
+    // A reset released after two or three edges has not yet reached the units, so the
+    // ports stay idle and unchecked until the fourth edge has cleared them.
+    if (core_phase == IN_RESET || core_fall_edges <= 4) begin
+      if (core_fall_edges == 1)
         forget_core_traffic();
       // The ports close from the synchroniser's output, before the units behind them enter reset.
-      if (core_phase_edges >= 4 && ((req_valid_pin && req_ready) || (fill_valid_pin && fill_ready)))
+      if (core_fall_edges >= 4 && ((req_valid_pin && req_ready) || (fill_valid_pin && fill_ready)))
         model.error($sformatf("transfer taken %0d edges into a core reset: request %b fill %b",
-                              core_phase_edges, req_valid_pin && req_ready, fill_valid_pin && fill_ready));
-      if (core_phase_edges >= 5 && (req_ready !== 1'b0 || fill_ready !== 1'b0 || rsp_valid !== 1'b0 ||
-                                    hit_valid !== 1'b0 || victim_valid !== 1'b0))
+                              core_fall_edges, req_valid_pin && req_ready, fill_valid_pin && fill_ready));
+      if (core_fall_edges >= 5 && (req_ready !== 1'b0 || fill_ready !== 1'b0 || rsp_valid !== 1'b0 ||
+                                   hit_valid !== 1'b0 || victim_valid !== 1'b0))
         model.error($sformatf("core reset held, but ready %b fill_ready %b rsp %b hit %b victim %b",
                               req_ready, fill_ready, rsp_valid, hit_valid, victim_valid));
       req_valid <= 1'b0;
@@ -231,10 +241,6 @@ module llc_stack_slice_tb;
       if ($isunknown({req_ready, fill_ready, rsp_valid, hit_valid, victim_valid}))
         model.error("control output unknown after reset");
 
-      // A core reset drops every fill in flight, so no sector may be written to the upper die
-      // until a fill comes after it.
-      if (core_phase == RELEASED && core_phase_edges == 1)
-        bond_box_pkg::writes_barred = 1;
       if (fill_valid_pin && fill_ready)
         bond_box_pkg::writes_barred = 0;
 
@@ -870,6 +876,7 @@ module llc_stack_slice_tb;
 
     reset_with_victims_owed();
     reset_offer();
+    short_resets_on_fill_write();
   endtask
 
   // core reset with victims owed
@@ -1661,12 +1668,12 @@ module llc_stack_slice_tb;
     directed_hold_stream();
   endtask
 
-  // Asserted and released between clock edges, held four cycles.
-  task automatic pulse_core_reset();
+  // Asserted and released between clock edges, held low over the given number of edges.
+  task automatic pulse_core_reset(int edges = 4);
     @(negedge core_clk);
     #(core_period * 0.2);
     core_rst_n = 1'b0;
-    cycles(4);
+    cycles(edges);
     @(negedge core_clk);
     #(core_period * 0.3);
     core_rst_n = 1'b1;
@@ -2392,6 +2399,76 @@ module llc_stack_slice_tb;
     core_rst_n = 1'b1;
     wait_ready();
     send(OP_PROBE, tag_of(2300), 8'd3, 2'd1, 2'd0);
+    drain();
+  endtask
+
+  // SHORT CORE RESETS ACROSS A FILL WRITE
+  // Resets held over two and three edges, the shortest the synchroniser takes, fall in every
+  // cycle from the last beat of a fill until its write has reached the box. A write still on
+  // its way at the fourth edge must be dropped, which the box check on writes after a reset
+  // watches. Each next WRITE is queued during the reset and taken when req_ready rises.
+  task automatic short_resets_on_fill_write();
+    localparam int OFFSETS = 12;
+    string reached [2:3];
+    int number = 0;
+    longint fills_before;
+    int unsigned writes_before;
+    logic [26:0] tag;
+    logic [7:0] set;
+    logic [1:0] bank;
+    logic [1:0] sector;
+
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    fill_random_order = 0;
+    request_gap_percent = 0;
+    victim_ready_percent = 100;
+    settle();
+
+    tag = tag_of(13000);
+    set = 8'd48;
+    bank = 2'd0;
+    sector = 2'd0;
+    planned_state[sector_address(tag, set, bank, sector)] = STATE_M;
+    send(OP_WRITE, tag, set, bank, sector);
+    for (int edges = 2; edges <= 3; edges++) begin
+      reached[edges] = "";
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        // falls 0.7 cycles after the edge that took the last fill beat, plus the offset
+        fills_before = fills_sent;
+        wait (fills_sent != fills_before);
+        writes_before = bond_box_pkg::writes;
+        cycles(offset);
+        pulse_core_reset(edges);
+
+        number++;
+        tag = tag_of(13000 + number);
+        set = 8'(48 + number);
+        bank = 2'(number);
+        sector = 2'(number / 4);
+        log_accepts = 1;
+        accepted_log.delete();
+        planned_state[sector_address(tag, set, bank, sector)] = STATE_M;
+        send(OP_WRITE, tag, set, bank, sector);
+        wait_ready();
+        reached[edges] = {reached[edges], bond_box_pkg::writes != writes_before ? "r" : "d"};
+        wait_answered();
+        if (accepted_log.size() < 1 || accepted_log[0].accept_cycle != ready_rise_cycle)
+          model.error($sformatf("WRITE queued during a core reset of %0d edges not taken when req_ready rose",
+                                edges));
+        log_accepts = 0;
+      end
+
+      // The sweep means something only if it starts before the write and ends after it.
+      $display("short core resets of %0d edges, offsets 0 to %0d: %s (d write dropped, r write reached the box)",
+               edges, OFFSETS - 1, reached[edges]);
+      if (reached[edges][0] != "d" || reached[edges][OFFSETS - 1] != "r")
+        model.error($sformatf("short core resets of %0d edges did not sweep across the fill write", edges));
+    end
+
+    // read back the last sector written
+    settle();
+    send(OP_READ, tag, set, bank, sector);
     drain();
   endtask
 

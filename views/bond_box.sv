@@ -116,6 +116,7 @@ module bond_box (
         if (edge_count - last_write < COMMAND_SPACING)
           fail($sformatf("write %0d cycles after the previous write", edge_count - last_write));
         last_write = edge_count;
+        writes++;
         writing = 1;
         write_beat = 0;
         write_edge = edge_count;
