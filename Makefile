@@ -13,6 +13,7 @@ help:
 	@echo "make check      lock, design, bench, mutant and coverage checks (the test command)"
 	@echo "make ci         what CI runs: check, the bank through global placement, early and floorplan checks"
 	@echo "make model      Murphi protocol models (outside CI)"
+	@echo "make model-broken every broken variant of the models, each of which must fail"
 	@echo "make LEVEL-synth | -floorplan | -place | -repair | -cts | -grt | -route | -final | -views | -handoff"
 	@echo "make signoff    every level to GDS with its views, then signoff and the own checks"
 	@echo "make own-checks scan shift, reset, Vt mix, clock layers and flat timing (CHECK_STAGE=final)"

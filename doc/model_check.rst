@@ -255,10 +255,13 @@ decoded result holds its fill write back 65,590 times (44,100). Its safety
 search takes 30 to 35 s of the run. The whole of ``make model`` took 574 s.
 
 Each model has switches that break one rule. ``make model
-MODEL_BROKEN=NAME`` runs the models with ``BROKEN_NAME`` set. Every variant
-failed, the message model's at both sizes and the pipeline model's with
-both set holds (the two counts are in that order). A search stops at its
-first error, so the state counts below vary with the thread count.
+MODEL_BROKEN=NAME`` runs the models that have ``BROKEN_NAME`` with it set,
+and passes only if each of those runs fails with the message that
+``mk/model.mk`` gives for the variant. ``make model-broken`` does this for
+every variant in turn. Every variant failed as it must, the message model's
+at both sizes and the pipeline model's with both set holds (the two counts
+are in that order). A search stops at its first error, so the state counts
+below vary with the thread count.
 
 .. list-table::
    :header-rows: 1
@@ -301,13 +304,26 @@ first error, so the state counts below vary with the thread count.
        the fill state write candidate
      - fill state write in the bank while its fill write is held
      - 566,065 and 371,239
+   * - ``HOLD_PLACE``
+     - requests issue while the queue and the credits leave one place, so
+       they take the place kept for the hold register
+     - channel queue overflow
+     - 1,468,508 and 2,310,182
+   * - ``HOLD_CREDITS``
+     - the hold register takes a fill write while the queue alone has a
+       place, without counting the credits of requests in flight
+     - channel queue and hold register over the queue depth
+     - 1,455,649 and 1,778,601
+
+The counts of the two credit variants are from a run with two threads.
 
 At three lines all three message-model variants fail from the start with both
 ways enabled, so the victim-line checks are exercised by evictions at full
 width as well as at one way.
 
 A failing run leaves the trace, reduced to the rules fired and the fields they
-changed, in ``build/model/NAME.trace``.
+changed, in ``build/model/NAME.trace``, where a variant's run is named after
+the model and the variant (``bank_pipeline_HOLD_CREDITS``).
 
 Findings
 --------
@@ -442,13 +458,32 @@ states. The following are still left out:
   in every cycle was tried and passed 9.7 million states in three minutes
   without finishing the safety search.
 
-The overflow check with the hold register counted holds, but it cannot be
-made to fail at this size. Two sectors of victim room limit the requests in
-flight to two, and one queue drains a command at least every second cycle.
-With both credit rules broken at once, so that requests take the place kept
-for the hold register and the hold register takes a fill write without a
-free place, the model still passed (2,676,858 states in 180 s). The check
-therefore rests on the credit arithmetic and has no failing variant.
+The two overflow checks cannot fail on the credit rules alone at this size.
+Two sectors of victim room limit the requests in flight to two, and one
+queue takes a command at least every second cycle, so it drains faster than
+it fills. With both credit rules broken at once and no stall, the model
+passed (2,676,858 states in 180 s). ``HOLD_PLACE`` and ``HOLD_CREDITS``
+therefore also let the pick stall in any cycle, which stands for the other
+three channels, and leave out correctable errors, which do not touch the
+queue, to finish within five minutes. Each then breaks one of the checks:
+
+- With ``HOLD_CREDITS`` the queue holds a victim read and the first fill
+  write after the pick has stalled for four cycles. The hold register takes
+  the second fill write in the cycle in which an UPDATE's victim read enters
+  the queue, because it did not count that UPDATE's credit.
+- With ``HOLD_PLACE`` an UPDATE issues into the place that the held fill
+  write needs. The fill write enters the queue in a cycle without a decoded
+  command, a READ's victim read fills the queue, and the UPDATE's victim
+  read finds it full.
+
+Both sequences are from the traces of our two-thread runs, and another
+thread count may report a different sequence of the same kind.
+
+The real model runs without the stall, because with it the safety search
+did not finish. The credit rules are therefore proved at this size only
+against the drain of one channel. Against a stalled channel they rest on
+their own count, in which the queue, the credits and the hold register
+together never exceed the queue depth.
 
 Neither model covers the reset behaviour, the way mask beyond one disabled
 way, or more than three miss-queue entries. The testbench covers those.

@@ -23,11 +23,17 @@ const
   -- lets the bank input go ahead of a waiting replay. BROKEN_REPLAY_SLOT keeps
   -- a single replay register. BROKEN_FILL_HOLD lets an entry whose fill write
   -- is still in the hold register become the fill state write candidate.
+  -- BROKEN_HOLD_PLACE lets requests take the queue place kept for the hold
+  -- register. BROKEN_HOLD_CREDITS lets the hold register take a fill write
+  -- without counting the credits of requests in flight.
   BROKEN_SET_HOLD : false;
   BROKEN_WRITE_SLOT : false;
   BROKEN_REPLAY_ORDER : false;
   BROKEN_REPLAY_SLOT : false;
   BROKEN_FILL_HOLD : false;
+  BROKEN_HOLD_PLACE : false;
+  BROKEN_HOLD_CREDITS : false;
+  CREDIT_VARIANT : BROKEN_HOLD_PLACE | BROKEN_HOLD_CREDITS;
 
 type
   SetId : scalarset(SET_COUNT);
@@ -251,7 +257,7 @@ begin
   if TakesRoom(router) & victims.count + victims.reserved >= VICTIM_ROOM then
     return false;
   endif;
-  if TakesCredit(router) & channel.count + promised > CHANNEL_DEPTH - 2 then
+  if TakesCredit(router) & channel.count + promised > CHANNEL_DEPTH - (BROKEN_HOLD_PLACE ? 1 : 2) then
     return false;
   endif;
   return true;
@@ -500,9 +506,15 @@ end;
 
 -- CLOCK EDGE
 
-ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : Way; victim_ready : boolean do
+-- A single channel drains faster than requests arrive, so its queue cannot
+-- fill whatever the credits allow. The two credit variants therefore also let
+-- the pick stall in any cycle, as the other three channels can make it. They
+-- leave out correctable errors, which do not touch the queue, to finish
+-- within five minutes.
+ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : Way; victim_ready : boolean; stall : boolean do
   rule "edge"
     step = EDGE & OutcomeFits(read, ecc, found, hit, dirty, pick)
+         & (!stall | CREDIT_VARIANT) & (!ecc | !CREDIT_VARIANT)
   ==>
   var write_now : boolean;
   var router_go : boolean;
@@ -555,7 +567,8 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
       pushed := response.command;
     endif;
     hold_push := hold.valid & pushed = NONE;
-    accept := write_candidate.valid & !hold.valid & channel.count + promised < CHANNEL_DEPTH;
+    accept := write_candidate.valid & !hold.valid
+              & channel.count + (BROKEN_HOLD_CREDITS ? 0 : promised) < CHANNEL_DEPTH;
 
     passing := false;
     front := NONE;
@@ -565,8 +578,8 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
       front := pushed;
       passing := true;
     endif;
-    take := (front = HIT_READ & hit_wait = 0) | (front = VICTIM_READ & victim_wait = 0)
-            | (front = FILL_WRITE & fill_wait = 0);
+    take := !stall & ((front = HIT_READ & hit_wait = 0) | (front = VICTIM_READ & victim_wait = 0)
+            | (front = FILL_WRITE & fill_wait = 0));
 
     -- Miss-queue candidates, loaded only while empty
     write_load := false;
