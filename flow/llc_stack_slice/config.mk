@@ -80,15 +80,30 @@ export CLOCK_CLUSTER_DIAMETER = 30
 export CLOCK_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_MACRO_LEVELS = 2
 export CLOCK_DETACHED_MASTERS = fakeram7_64x256
+# The tree is balanced after it is built: sinks more than 30 ps ahead of
+# the registers' median or 80 ps ahead of the latest get delay buffers, the
+# banks counted with the delay inside them (flow/scripts/clock_balance.tcl).
+# The 20 ps left of the skew limit are for routing. Clock gates whose
+# registers come more than 45 ps after the median are first moved one
+# buffer up the tree.
+export CLOCK_BALANCE = 1
+export CLOCK_BALANCE_CLOCKS = core_clk
+export CLOCK_BALANCE_WINDOW = 30
+export CLOCK_BALANCE_SPREAD = 80
+export CLOCK_BALANCE_LATE = 45
+export CLOCK_BALANCE_ROUNDS = 12
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export HOLD_MARGIN = 15
 export CTS_SETUP_REPAIR = 0
-export CTS_HOLD_REPAIR = 0
+export CTS_HOLD_REPAIR = 1
 
 # ROUTING
+# Setup repair stays off at the top until its control paths are near
+# closure (runs/top_06_first_tree). With a balanced tree, hold is repaired.
 export GRT_SETUP_REPAIR = 0
-export GRT_HOLD_REPAIR = 0
+export GRT_HOLD_REPAIR = 1
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-export REPAIR_SLEW_MARGIN = 25
+export REPAIR_SLEW_MARGIN = 40
 
 # DETAILED ROUTE
 # Fillers of every Vt, each matching the implant of its neighbours.

@@ -34,10 +34,18 @@ foreach inst [$block getInsts] {
 puts "macro clock pins detached: [llength $detached]"
 
 # TREE
+# With CLOCK_BALANCE the tree builder leaves the blocks' inner delay out,
+# since it answered that delay and its clock gates' subtrees with up to 14
+# delay buffers ahead of the whole register tree. The balance step below
+# delays the early sinks instead.
+set tree_args {}
+if { $::env(CLOCK_BALANCE) } {
+  lappend tree_args -no_insertion_delay
+}
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
-  -balance_levels
+  -balance_levels {*}$tree_args
 
 # CLOCK PORT BUFFERS
 # The tree leaves the wire from a clock port to its root buffer unbuffered,
@@ -103,6 +111,13 @@ foreach entry $detached {
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name clkbuf_macro_[$iterm getId] -net_name clknet_macro_[$iterm getId]
   puts [format "%s/%s buffered from %s, beside %s" $macro $pin [$branch getName] [[$nearest getInst] getName]]
+}
+
+if { $::env(CLOCK_BALANCE) } {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 }
 
 # TIMING WITH THE TREE

@@ -1,0 +1,238 @@
+# CLOCK BALANCE
+# The tree builder clocks hardened blocks on a macro tree without the delay
+# inside them, and leaves some leaf nets well ahead of the rest. Each sink
+# that is early gets delay buffers in front of it, one a round, until it
+# lies within CLOCK_BALANCE_WINDOW of the registers' median and within
+# CLOCK_BALANCE_SPREAD of the latest register. A block's clock pin counts
+# with the mean of its Liberty clock tree paths, so that its own registers
+# meet the others. Late sinks are left as they are.
+
+# Mean rising clock tree path of each block in the slow libraries.
+proc block_insertion { } {
+  set insertion {}
+  foreach file $::env(SLOW_LIB_FILES) {
+    if { [file extension $file] == ".gz" } {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if { ![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell] } {
+      continue
+    }
+    set paths {}
+    foreach kind {min max} {
+      set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+      if { [regexp $pattern $text -> value] } {
+        lappend paths $value
+      }
+    }
+    if { [llength $paths] == 2 } {
+      dict set insertion $cell [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+    }
+  }
+  return $insertion
+}
+
+proc arrival_of { pin } {
+  set value [get_property $pin arrival_max_rise]
+  if { $value == "INF" || $value == "-INF" || $value == "" } {
+    return ""
+  }
+  return $value
+}
+
+# Clock pins of hardened blocks and SRAMs, which all_registers leaves out
+# when their views have no register.
+proc block_clock_pins { clock } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "CLOCK" } {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if { [lsearch -exact [get_property $pin clocks] [get_clocks $clock]] >= 0 } {
+        lappend pins $pin
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The clock gate above a register, or none.
+proc gate_above { iterm } {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 12 && $net != "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set net "NULL"
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+        set net [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# A gate whose registers come late is moved one buffer up the tree: its
+# clock pin joins the net that feeds its present driver.
+proc raise_late_gates { clock } {
+  estimate_parasitics -placement
+  set arrivals {}
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  foreach pin $pins {
+    set arrival [arrival_of $pin]
+    if { $arrival != "" } {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set limit [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] + $::env(CLOCK_BALANCE_LATE)}]
+  set gates {}
+  foreach pin $pins {
+    set arrival [arrival_of $pin]
+    if { $arrival == "" || $arrival <= $limit } {
+      continue
+    }
+    set gate [gate_above [sta::sta_to_db_pin $pin]]
+    if { $gate != "" } {
+      dict set gates $gate 1
+    }
+  }
+  foreach gate [dict keys $gates] {
+    set clock_pin ""
+    foreach iterm [$gate getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+        set clock_pin $iterm
+      }
+    }
+    if { $clock_pin == "" } {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set parent "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+        set parent [$input getNet]
+      }
+    }
+    if { $parent == "NULL" } {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    puts "clock balance: [$gate getName] raised to [$parent getName]"
+  }
+}
+
+proc balance_clock { clock insertion } {
+  set block [ord::get_db_block]
+  set window $::env(CLOCK_BALANCE_WINDOW)
+  set added 0
+  for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+
+    # Median of the registers; blocks and SRAMs are sinks but not counted.
+    set registers {}
+    set sinks {}
+    foreach pin [concat [all_registers -clock [get_clocks $clock] -clock_pins] [block_clock_pins $clock]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set arrival [arrival_of $pin]
+      if { $arrival == "" } {
+        continue
+      }
+      # Clock gates are nodes of the tree, not sinks.
+      set gate 0
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" && [[$output getNet] getSigType] == "CLOCK" } {
+          set gate 1
+        }
+      }
+      if { $gate } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [$master isBlock] } {
+        set inside [expr {[dict exists $insertion [$master getName]] ? [dict get $insertion [$master getName]] : 0.0}]
+        set arrival [expr {$arrival + $inside}]
+      } else {
+        lappend registers $arrival
+      }
+      lappend sinks [list $iterm $arrival]
+    }
+    set registers [lsort -real $registers]
+    set median [lindex $registers [expr {[llength $registers] / 2}]]
+    set latest [lindex $registers end]
+    set floor [expr {max($median - $window, $latest - $::env(CLOCK_BALANCE_SPREAD))}]
+
+    # Early sinks by net: a net whose loads are all early sinks is delayed
+    # as a whole, otherwise only its early pins.
+    set early {}
+    foreach sink $sinks {
+      lassign $sink iterm arrival
+      if { $arrival < $floor } {
+        dict lappend early [$iterm getNet] $iterm
+      }
+    }
+    puts [format "clock balance %s round %d: median %.1f ps, latest %.1f ps, %d early nets" $clock $round $median \
+      $latest [dict size $early]]
+    if { ![dict size $early] } {
+      break
+    }
+    dict for {net iterms} $early {
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      set count [llength $iterms]
+      set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+      set name clkbal_[$net getId]_$round
+      set loads 0
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] } {
+          incr loads
+        }
+      }
+      if { $loads != $count || [$net getBTerms] != "" } {
+        set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [$net getName] -load_pins $pins \
+          -location $location -buffer_name $name -net_name ${name}_net
+      } else {
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [$net getName] \
+          -location $location -buffer_name $name -net_name ${name}_net
+      }
+      incr added
+    }
+  }
+  puts "clock balance $clock: $added delay buffers"
+}
+
+set insertion [block_insertion]
+dict for {cell value} $insertion {
+  puts [format "clock balance: %s counts %.1f ps inside" $cell $value]
+}
+foreach clock $::env(CLOCK_BALANCE_CLOCKS) {
+  raise_late_gates $clock
+  balance_clock $clock $insertion
+}
