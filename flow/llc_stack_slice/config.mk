@@ -87,7 +87,7 @@ export CLOCK_DETACHED_MASTERS = fakeram7_64x256
 # registers come more than 45 ps after the median are first moved one
 # buffer up the tree.
 export CLOCK_BALANCE = 1
-export CLOCK_BALANCE_CLOCKS = core_clk
+export CLOCK_BALANCE_CLOCKS = core_clk fabric_clk
 export CLOCK_BALANCE_WINDOW = 30
 export CLOCK_BALANCE_SPREAD = 80
 export CLOCK_BALANCE_LATE = 45
