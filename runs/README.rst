@@ -98,6 +98,14 @@ DRC are from global and detailed routing.
      - 0
      - 0
      - 2,042
+   * - :doc:`bank_08_rebuilt`, register arrays by RTL name, slew margin 40%
+     - GDS, views, full ``signoff`` (nothing open)
+     - +6
+     - 0
+     - +12
+     - 0
+     - 0
+     - 2,165
    * - :doc:`top_01_first_placement`, six core scan chains
      - global placement (timing repair stopped)
      - -1,732
