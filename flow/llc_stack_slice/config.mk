@@ -39,6 +39,11 @@ export ADDER_MAP_FILE =
 # FLOORPLAN
 export ASPECT_RATIO = 1.6
 export CHANNEL_WIDTH = 12.0
+# With 11.9 um margins the centre column was 104.7 um wide, and global
+# routing overflowed around the box cluster, which leaves it 28 um to pass
+# (runs/top_08_routed). 30 um margins give a 391.5 x 244.7 um die and a
+# 162.7 um column.
+export EDGE_CHANNEL_WIDTH = 30.0
 export BOX_GAP = 12.0
 export BOX_SRAM_GAP = 6.0
 export MESH_BAND_WIDTH = 40.0

@@ -35,18 +35,21 @@ proc instances_of { master_name } {
 # Two rows of banks with three channels across the die: the south margin, the
 # channel between the rows and the north margin, one for each mesh group. The
 # M4 and M6 tracks repeat together every 0.192 um, so the channels and the
-# bank rows are kept on that step and the bank pins stay on track.
+# bank rows are kept on that step and the bank pins stay on track. The
+# margins set the die's height, and with it, at the fixed aspect ratio, the
+# width of the centre column.
 set track_step 0.192
 lassign [size_of tag_bank] bank_width bank_height
 set channel [on_grid $::env(CHANNEL_WIDTH) $track_step]
-set die_height [expr {2 * $bank_height + 3 * $channel}]
+set edge_channel [on_grid $::env(EDGE_CHANNEL_WIDTH) $track_step]
+set die_height [expr {2 * $bank_height + $channel + 2 * $edge_channel}]
 set die_width [on_grid [expr {$::env(ASPECT_RATIO) * $die_height}] $track_step]
 set margin $::env(CORE_MARGIN)
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $::env(MAKE_TRACKS)
-puts [format "die %.3f x %.3f um, channels %.3f um" $die_width $die_height $channel]
+puts [format "die %.3f x %.3f um, channel %.3f um, margins %.3f um" $die_width $die_height $channel $edge_channel]
 
 set tielo [lindex $::env(TIELO_CELL_AND_PORT) 0]
 set tiehi [lindex $::env(TIEHI_CELL_AND_PORT) 0]
@@ -63,8 +66,8 @@ if { [llength $banks] != 4 } {
 }
 set west_x $margin
 set east_x [expr {$die_width - $margin - $bank_width}]
-set south_y $channel
-set north_y [expr {$channel + $bank_height + $channel}]
+set south_y $edge_channel
+set north_y [expr {$edge_channel + $bank_height + $channel}]
 foreach name $banks {
   set index [regsub {.*?(\d+)$} $name {\1}]
   set x [expr {$index & 1 ? $east_x : $west_x}]
