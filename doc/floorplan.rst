@@ -262,6 +262,43 @@ each joined in a grid of its own. The vias between M6 and M7 use a cut pitch
 of 0.078 um and those between M8 and M9 one of 0.114 um, because the default
 arrays break the kit's cut spacing.
 
+Clock trees
+-----------
+
+Both levels build their trees with ``clock_tree_synthesis`` (BUFx12f root
+and trunk, BUFx8 leaves, clusters of 20 within 30 um) and then change three
+things by script (``flow/scripts/cts.tcl``):
+
+- SRAM clock pins are taken off the clock before the tree and hung on a
+  BUFx12f of their own two levels above the leaf of the nearest register.
+- A buffer stands at each clock port, since the wire from the port to the
+  root buffer broke the 60 ps clock slew limit.
+- At the top, the tree is balanced after it is built
+  (``flow/scripts/clock_balance.tcl``).
+
+The top's tree needs the last step because the tree builder, given the
+banks' inner delay, put the banks, the bond boxes and the 120 clock gates
+on a macro tree and answered their delay with up to 14 delay buffers ahead
+of the whole register tree. The top's registers then arrived between 404
+and 557 ps at SS, and the banks' registers about 190 ps ahead of them. The
+tree is now built without the blocks' inner delay
+(``-no_insertion_delay``) and balanced in two steps:
+
+- A clock gate whose registers arrive more than 45 ps after the median is
+  moved one buffer up the tree.
+- Every sink more than 30 ps ahead of the median, or more than 80 ps ahead
+  of the latest register, gets a BUFx2 in front of it, one a round, until
+  none is. A bank's clock pin counts with the mean of the minimum and
+  maximum clock tree paths of its Liberty view (150 ps at SS), so that its
+  registers meet the top's.
+
+On placement parasitics at SS this gives the top's registers 329 to 402 ps
+(median 358 ps) on ``core_clk`` and puts the bank pins near 232 ps, so the
+banks' registers sit at about 345 to 420 ps (runs/top_08_routed). The
+remaining 20 ps of the 100 ps skew target are left for routing. Hold is
+repaired after the tree with a 5 ps margin, and the kit's delay cells
+(HB1xp67 to HB4xp67), which the platform bars, are freed for it.
+
 Floorplan check
 ---------------
 

@@ -65,7 +65,8 @@ if { [llength $banks] != 4 } {
   error "expected four tag_bank instances, found [llength $banks]"
 }
 set west_x $margin
-set east_x [expr {$die_width - $margin - $bank_width}]
+# The core's east edge lies on the site grid, a little inside the margin.
+set east_x [expr {[ord::dbu_to_microns [[$block getCoreArea] xMax]] - $bank_width}]
 set south_y $edge_channel
 set north_y [expr {$edge_channel + $bank_height + $channel}]
 foreach name $banks {
