@@ -170,9 +170,17 @@ DRC are from global and detailed routing.
      - not reached
      - not reached
      - 8,520
+   * - :doc:`top_08_routed`, box pins cleared, balanced tree
+     - global route (overflow 132,864 at adjustment 0.10)
+     - -316 after the tree and hold repair
+     - -297,907
+     - -6
+     - 132,864
+     - not reached
+     - 9,028
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
-drawn from the repaired databases of bank run 7 and top run 7 by
+drawn from the repaired databases of bank run 8 and top run 8 by
 ``flow/scripts/layout_picture.tcl`` (``make runs/LEVEL_placed.png``). Macros
 are blue (banks), grey (SRAMs) and orange (bond boxes), standard cells are
 coloured by the top-level instance that holds them, and pins are black.
