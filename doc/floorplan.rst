@@ -112,36 +112,52 @@ Outline
 Each mesh group of 192 bits enters and leaves in a channel of its own: the
 south margin, the channel between the bank rows, and the north margin. On the
 west and east edges such a channel needs 10.5 um for 192 pins at one pin
-every two tracks on M4 and M6 (192 / (1 / 0.096 + 1 / 0.128)). All three
-channels are therefore 11.904 um high, the largest multiple of 0.192 um not
-above the 12 um limit. The M4 and M6 tracks repeat together every 0.192 um, so
-with the bank rows on that step the bank pins stay on track.
+every two tracks on M4 and M6 (192 / (1 / 0.096 + 1 / 0.128)). The channel
+between the bank rows is 11.904 um high, the largest multiple of 0.192 um not
+above the 12 um limit. The M4 and M6 tracks repeat together every 0.192 um,
+so with the bank rows on that step the bank pins stay on track.
+
+The margins set the die's height, and the aspect ratio then sets its width
+and with it the centre column. With 11.904 um margins (run 8) the column was
+104.7 um wide, and global routing overflowed around the box cluster, which
+left 28 um beside it for the traffic between the north and south halves of
+the column (runs/top_08_routed). The margins are therefore 29.952 um, which
+brings the die close to the plan's first outline of about 380 x 238 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
-   * - die height, 2 x 86.4 + 3 x 11.904
+     - Run 8
+     - Run 9
+   * - die height, 2 x 86.4 + 11.904 + 2 x margin
      - 208.512 um
+     - 244.608 um
    * - die width, 1.6 x the height on the 0.192 um step
      - 333.504 um
+     - 391.296 um
    * - core, with a 2.16 um margin all round
      - 329.184 x 204.192 um
+     - 386.964 x 240.030 um
    * - two banks side by side (2 x 112.266)
+     - 224.532 um
      - 224.532 um
    * - centre column between the bank pin edges
      - 104.652 um
+     - 162.432 um
    * - macro area (4 banks, 4 boxes, 2 SRAMs)
+     - 46,007 um\ :sup:`2`
      - 46,007 um\ :sup:`2`
    * - core area less macros
      - 21,210 um\ :sup:`2`
+     - 46,876 um\ :sup:`2`
 
-The top's 8,160 um\ :sup:`2` of standard cells after placement and
-electrical repair (17,600 of the cells are repeaters on long wires) fill 38%
-of the free core, so the top has room for the clock tree and the hold
-buffers. The bank outline moves the column width, and a bank that grows
-by more than about 14 um leaves the box cluster no room.
+The top's 9,028 um\ :sup:`2` of standard cells after the clock tree and
+hold repair of run 8 (17,600 of the cells are repeaters on long wires and
+7,412 hold buffers) fill 43% of that run's free core and would fill 19% of
+run 9's. Cell area was never the limit: routing past the box cluster was.
+The bank outline moves the column width, and a bank that grows by more
+than about 14 um takes that much from the column.
 
 Placement
 ~~~~~~~~~

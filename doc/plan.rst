@@ -634,13 +634,13 @@ cells, which brackets 104,000, so ``MISS_ENTRIES`` stays at 16 until a routed
 run measures the final count.
 
 The split between the levels differs from the estimates, so the planned sizes
-are corrected to the measured split. At RTL freeze the routed bank has 16,086
-placed cells (13,363 synthesised), and the top's own logic 58,059 after its
-clock tree (37,541 synthesised), before any hold repair (runs/bank_07_eco,
-runs/top_07_placed). The slice therefore holds about 122,400 placed cells,
-and the planned size is corrected to that, with ``MISS_ENTRIES`` kept at 16.
-Both levels' synthesised counts stay under the locked ceilings. No logic was
-added or removed to reach them.
+are corrected to the measured split. The routed bank has 17,279 placed cells
+(13,259 synthesised), and the top's own logic 65,788 after its clock tree
+and hold repair (37,747 synthesised), 7,412 of them hold buffers
+(runs/bank_08_rebuilt, runs/top_08_routed). The slice therefore holds about
+134,900 placed cells, and the planned size is corrected to that, with
+``MISS_ENTRIES`` kept at 16. Both levels' synthesised counts stay under the
+locked ceilings. No logic was added or removed to reach them.
 
 Targets
 -------
