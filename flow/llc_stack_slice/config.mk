@@ -46,12 +46,19 @@ export CHANNEL_WIDTH = 12.0
 export EDGE_CHANNEL_WIDTH = 30.0
 export BOX_GAP = 12.0
 export BOX_SRAM_GAP = 6.0
-export MESH_BAND_WIDTH = 40.0
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.0
 export PIN_SCRIPT = top_pins.tcl
 
 # PLACEMENT
+# Mesh flops are drawn into a band on the centre line. In run 9 the middle
+# group's band lay on the box cluster, and its nets crossed the boxes
+# (runs/top_09_widened). Its cells now keep to the channel between the bank
+# rows, which passes between the rows of boxes, in a band as wide as the
+# centre column.
+export MESH_BAND_WIDTH = 40.0
+export MESH_MIDDLE_GROUP = u_mesh1
+export MESH_MIDDLE_BAND_WIDTH = 150.0
 export PLACE_DENSITY = 0.60
 # The routability pass diverged in the mesh regions of the first runs and
 # stopped (GPL-0307). The regions are gone, and the timing pass pulls the

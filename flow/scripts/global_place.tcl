@@ -35,19 +35,42 @@ if { [info exists ::env(MESH_BAND_WIDTH)] } {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-  set half [ord::microns_to_dbu [expr {$::env(MESH_BAND_WIDTH) / 2.0}]]
   set span [expr {double([$core xMax] - [$core xMin])}]
+
+  # The channel between the bank rows, which the middle group keeps to.
+  set row_tops {}
+  set row_bottoms {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "tag_bank" } {
+      lappend row_bottoms [[$inst getBBox] yMin]
+      lappend row_tops [[$inst getBBox] yMax]
+    }
+  }
+  set channel_bottom [tcl::mathfunc::min {*}$row_tops]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set channel_top [expr {[tcl::mathfunc::max {*}$row_bottoms] - $row_height}]
   set moved 0
   foreach inst [$block getInsts] {
     if { ![string match u_mesh*/* [$inst getName]] } {
       continue
     }
+    # The middle group's channel runs between the rows of the box cluster.
+    # Its cells are kept in that channel, in a band as wide as the column.
+    set width $::env(MESH_BAND_WIDTH)
+    set middle [string match $::env(MESH_MIDDLE_GROUP)/* [$inst getName]]
+    if { $middle } {
+      set width $::env(MESH_MIDDLE_BAND_WIDTH)
+    }
+    set half [ord::microns_to_dbu [expr {$width / 2.0}]]
     lassign [$inst getLocation] x y
+    if { $middle } {
+      set y [expr {min(max($y, $channel_bottom), $channel_top)}]
+    }
     set fraction [expr {($x - [$core xMin]) / $span}]
     $inst setLocation [expr {int($centre - $half + $fraction * 2 * $half)}] $y
     incr moved
   }
-  puts "mesh band: $moved cells within $::env(MESH_BAND_WIDTH) um of the centre line"
+  puts "mesh band: $moved cells drawn to the centre line"
 }
 
 # SCAN CHAINS
