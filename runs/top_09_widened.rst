@@ -56,3 +56,35 @@ be raised up the tree like a late clock gate. That is not yet done.
 The floorplan check passes on the placed database (channel between the
 bank rows 11.904 um, every box on its grid and orientation, pins in their
 channels).
+
+Global routing
+--------------
+
+Global routing passed pin access and ran its overflow iterations at 20 s
+to a minute each. It was stopped after 26 of 50, and the clock-tree
+database was routed again with three congestion iterations and the
+overflow allowed, at the flow's layer adjustment of 0.25::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1347454        549272           40.76%            14 /  2 / 20853
+    M3             1737577        482517           27.77%             1 / 14 / 22252
+    M4             1332000        325583           24.44%             9 /  2 / 11736
+    M5             1313584        233597           17.78%             1 /  7 / 13010
+    M6              878219        132134           15.05%             7 /  2 / 13120
+    M7              880615         61731            7.01%             1 /  8 / 4066
+    Total          7489449       1784834           23.83%            33 / 35 / 85037
+
+The column is now wide enough, and the overflow lies on the boxes
+themselves (``top_09_congestion.png``): of the congested cells inside the
+cluster, 10,586 have no capacity at all. The nets listed there are mostly
+those of ``u_mesh1``, the middle mesh group, then the read crossbar (its
+clock nets too), the response unit and the scheduler. The middle group's
+channel runs between the rows of boxes, but the mesh band of global
+placement moves its cells only across, onto the centre line, where the
+boxes stand above and below the channel. Legalisation then put them beside
+the boxes, and their nets cross the boxes to reach them.
+
+Run 10 keeps the middle group's cells inside the channel and spreads them
+over the width of the column (``MESH_MIDDLE_BAND_WIDTH``).
+
+Not run: detailed routing, finish and sign-off of this outline.
