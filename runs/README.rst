@@ -178,9 +178,18 @@ DRC are from global and detailed routing.
      - 132,864
      - not reached
      - 9,028
+   * - :doc:`top_09_widened`, 30 um margins, column 162.4 um
+     - global route (overflow 85,037 at adjustment 0.25)
+     - -43 after placement, -171 after the tree and hold repair
+     - -67,821
+     - -3
+     - 85,037
+     - not reached
+     - 9,293
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
-drawn from the repaired databases of bank run 8 and top run 8 by
+drawn from the repaired databases of bank run 8 and top run 9 (run 8 in
+``top_08_placed.png``) by
 ``flow/scripts/layout_picture.tcl`` (``make runs/LEVEL_placed.png``). Macros
 are blue (banks), grey (SRAMs) and orange (bond boxes), standard cells are
 coloured by the top-level instance that holds them, and pins are black.
