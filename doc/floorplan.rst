@@ -169,10 +169,10 @@ Placement
      - Place
      - Orientation
    * - ``u_bank0``, ``u_bank1``
-     - south row, west and east, lower edge at 11.904 um
+     - south row, west and east, lower edge at the south margin (29.952 um)
      - R0, MY
    * - ``u_bank2``, ``u_bank3``
-     - north row, west and east, lower edge at 110.208 um
+     - north row, west and east, 11.904 um above the south row
      - R0, MY
    * - ``u_box0``, ``u_box1``
      - south row of the cluster, top edge at most at the channel's lower edge
@@ -186,9 +186,13 @@ Placement
    * - victim SRAM
      - centre column, 6 um above the cluster
      - R0
-   * - ``u_mesh0``, ``u_mesh1``, ``u_mesh2``
-     - region of 40 um on the vertical centre line in the south margin, the
-       middle channel (between the boxes' keep-outs) and the north margin
+   * - ``u_mesh0``, ``u_mesh2``
+     - band of 40 um on the vertical centre line in the south and north
+       margins
+     - none
+   * - ``u_mesh1``
+     - the channel between the bank rows, in a band of 300 um across the
+       die, so that few of its cells stand between the box rows
      - none
 
 Bank k goes east when bit 0 of k is set and north when bit 1 is set, and the

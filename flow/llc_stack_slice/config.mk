@@ -54,11 +54,12 @@ export PIN_SCRIPT = top_pins.tcl
 # Mesh flops are drawn into a band on the centre line. In run 9 the middle
 # group's band lay on the box cluster, and its nets crossed the boxes
 # (runs/top_09_widened). Its cells now keep to the channel between the bank
-# rows, which passes between the rows of boxes, in a band as wide as the
-# centre column.
+# rows, which passes between the rows of boxes. In a band as wide as the
+# column (run 10) they crowded the gap between the box rows, so the band
+# spans most of the die.
 export MESH_BAND_WIDTH = 40.0
 export MESH_MIDDLE_GROUP = u_mesh1
-export MESH_MIDDLE_BAND_WIDTH = 150.0
+export MESH_MIDDLE_BAND_WIDTH = 300.0
 export PLACE_DENSITY = 0.60
 # The routability pass diverged in the mesh regions of the first runs and
 # stopped (GPL-0307). The regions are gone, and the timing pass pulls the

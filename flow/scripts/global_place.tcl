@@ -55,7 +55,7 @@ if { [info exists ::env(MESH_BAND_WIDTH)] } {
       continue
     }
     # The middle group's channel runs between the rows of the box cluster.
-    # Its cells are kept in that channel, in a band as wide as the column.
+    # Its cells are kept in that channel, in a band of their own width.
     set width $::env(MESH_BAND_WIDTH)
     set middle [string match $::env(MESH_MIDDLE_GROUP)/* [$inst getName]]
     if { $middle } {
