@@ -186,6 +186,22 @@ DRC are from global and detailed routing.
      - 85,037
      - not reached
      - 9,293
+   * - :doc:`top_10_mesh_channel`, run 10: middle mesh group in its channel
+     - placement, global route of the placed database
+     - -43 after placement
+     - -4,469
+     - -2
+     - 23,167
+     - not reached
+     - not counted
+   * - :doc:`top_10_mesh_channel`, run 11: the group over 300 um
+     - placement, global route of the placed database
+     - -43 after placement
+     - -4,441
+     - -2
+     - 23,488
+     - not reached
+     - not counted
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
 drawn from the repaired databases of bank run 8 and top run 9 (run 8 in
