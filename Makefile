@@ -11,7 +11,7 @@ include $(wildcard mk/*.mk)
 
 help:
 	@echo "make check      lock, design, bench, mutant and coverage checks (the test command)"
-	@echo "make ci         what CI runs: check, the bank through global placement, early and floorplan checks"
+	@echo "make ci         what CI runs: check, bond-box views, the bank through global placement, early and floorplan checks"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make model-broken every broken variant of the models, each of which must fail"
 	@echo "make LEVEL-synth | -floorplan | -place | -repair | -cts | -grt | -route | -final | -views | -handoff"
@@ -31,4 +31,4 @@ early: tag_bank-place llc_stack_slice-synth
 	signoff run signoff/tag_bank.toml --early $(B)/tag_bank/3_place.odb
 	signoff run signoff/llc_stack_slice.toml --early $(B)/llc_stack_slice/1_synth.v
 
-ci: check early check-floorplan check-floorplan-faults
+ci: check check-box-views check-box-views-faults early check-floorplan check-floorplan-faults
