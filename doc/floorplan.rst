@@ -175,10 +175,11 @@ Placement
      - north row, west and east, 11.904 um above the south row
      - R0, MY
    * - ``u_box0``, ``u_box1``
-     - south row of the cluster, top edge at most at the channel's lower edge
+     - south row of the cluster, 23.968 um apart, the cluster centred on the
+       channel between the bank rows
      - R0, MY
    * - ``u_box2``, ``u_box3``
-     - north row, 11.968 um above the south row
+     - north row, 23.968 um above the south row
      - MX, R180
    * - fill SRAM
      - centre column, 6 um below the cluster
@@ -203,8 +204,11 @@ and output edge (M5) face out of the cluster, towards the bond-channel
 registers. Each box has its lower-left corner 0.044 um above a multiple of
 0.096 um (:doc:`constraints`, "Bond box abstract"). A box is 32 um wide, which
 is not a whole number of 0.096 um steps, so the boxes of a row or column stand
-11.968 um apart, the largest such gap within 12 um. The box rows enclose the
-11.904 um channel, so that channel runs straight across the die. The boxes are placed in the database directly, because
+23.968 um apart, the largest such gap within ``BOX_GAP`` (24 um). The cluster
+is centred on the 11.904 um channel between the bank rows, so that channel
+runs straight across the die between the box rows. With the plan's first gap
+of 12 um, global routing overflowed in the gaps of the cluster
+(runs/top_12_box_gap). The boxes are placed in the database directly, because
 ``place_macro`` moves mirrored instances by 16 nm to its own grid. The SRAMs
 have their lower edge on a multiple of 0.048 um, so their M4 pins are on
 track, and their pins face west.

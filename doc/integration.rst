@@ -112,7 +112,7 @@ Bond-field boxes
 ----------------
 
 ``u_box0`` to ``u_box3`` are instances of the black box ``bond_box``, each
-32 x 32 um, in a 2 x 2 cluster with 12 um between boxes in the middle of the
+32 x 32 um, in a 2 x 2 cluster with 24 um between boxes in the middle of the
 centre column. Box k serves upper-die channel k. The box pins are listed in
 :doc:`interface` (section "Upper-die channels").
 

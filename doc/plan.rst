@@ -503,7 +503,7 @@ The banks sit in the four quadrants. The west banks are placed as drawn and
 the east banks mirrored (MY), so every interface strip faces the centre
 column.
 
-- centre column: the 2 x 2 box cluster is 32 + 12 + 32 = 76 um wide, and the
+- centre column: the 2 x 2 box cluster is 32 + 24 + 32 = 88 um wide, and the
   bond-channel registers (about 660 flops per box) line its outer pin edges
   in a strip of about 17 um on the west and east sides, so the column is
   about 110 um
@@ -515,11 +515,14 @@ column.
 Down the centre column, north to south, stand the victim output registers,
 the victim ``sram_64x256`` (33.25 x 46.8 um), the box cluster, the fill
 ``sram_64x256`` and the router, response and hit-data registers at the south
-edge. The SRAMs and the cluster take 46.8 + 76 + 46.8 = 170 um of the 238.
+edge. The SRAMs and the cluster take 46.8 + 88 + 46.8 = 182 um of the 238.
 
 The channel between the north and south banks is 12 um, the most the
-requirements allow, and it lines up with the 12 um gap between the two rows
-of boxes, so it runs straight across the die. It carries the middle group of
+requirements allow, and it runs straight across the die through the 24 um gap
+between the two rows of boxes. The boxes stand 24 um apart in both
+directions, because the read crossbar, the response unit and the bond
+channels cross the cluster east to west and north to south beside the middle
+mesh group, and a 12 um gap overflowed in global routing. It carries the middle group of
 192 mesh bits on M4 and M6. In 12 um there are 250 M4 tracks and 187 M6
 tracks. The group's 120 signals on M4 and 72 on M6 take 48% and 39% of
 them, and the rest is left for the top's straps and clock branches.

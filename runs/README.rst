@@ -202,6 +202,14 @@ DRC are from global and detailed routing.
      - 23,488
      - not reached
      - not counted
+   * - :doc:`top_12_box_gap`, run 12: boxes 24 um apart
+     - placement, global route of the placed database (ten iterations)
+     - -18 after placement
+     - -2,515
+     - -3
+     - 388 (run 11 again at ten iterations: 12,313)
+     - not reached
+     - 8,262
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
 drawn from the repaired databases of bank run 8 and top run 9 (run 8 in

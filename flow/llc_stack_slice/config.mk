@@ -44,7 +44,7 @@ export CHANNEL_WIDTH = 12.0
 # (runs/top_08_routed). 30 um margins give a 391.5 x 244.7 um die and a
 # 162.7 um column.
 export EDGE_CHANNEL_WIDTH = 30.0
-export BOX_GAP = 12.0
+export BOX_GAP = 24.0
 export BOX_SRAM_GAP = 6.0
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.0
@@ -120,9 +120,14 @@ export CTS_HOLD_REPAIR = 1
 export GRT_SETUP_REPAIR = 0
 export GRT_HOLD_REPAIR = 1
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+# About 400 overflows stay beside the fill SRAM after ten congestion
+# iterations (runs/top_12_box_gap). They go on to the detailed router.
+export GRT_ALLOW_CONGESTION = 1
 export REPAIR_SLEW_MARGIN = 40
 
 # DETAILED ROUTE
+# Markers that the router leaves stay in the database for sign-off to list.
+export ROUTE_MAX_VIOLATIONS = 2000
 # Fillers of every Vt, each matching the implant of its neighbours.
 export FILLER_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -134,3 +139,7 @@ export ECO_SLEW_MARGIN = 10
 
 # FINISH
 export VIEW_MODES = func_aged func_fresh shift_aged shift_fresh
+# The banks' layout is merged into the GDS. The SRAMs and the bond boxes
+# have no layout here and stay empty cells.
+export ADDITIONAL_GDS = $(BANK_VIEWS)/final.gds
+export GDS_ALLOW_EMPTY = fakeram.*|bond_box

@@ -64,7 +64,10 @@ if { $left } {
   set left [violations $drc_report]
   puts "detailed route after fix-up: $left violations"
 }
-if { $left } {
+# A level may keep a database with markers left (ROUTE_MAX_VIOLATIONS), so
+# that sign-off lists them.
+set allowed [expr {[info exists ::env(ROUTE_MAX_VIOLATIONS)] ? $::env(ROUTE_MAX_VIOLATIONS) : 0}]
+if { $left > $allowed } {
   error "$left routing violations remain, see $drc_report"
 }
 

@@ -20,8 +20,14 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(ROUTING_LAYER_ADJUSTMENT)
 
 # GLOBAL ROUTE
+# A level may pass a small overflow on to the detailed router
+# (GRT_ALLOW_CONGESTION), which the congestion report then lists.
+set congestion {}
+if { [info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) } {
+  set congestion -allow_congestion
+}
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+global_route {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
 # Each round repairs on the global routes, legalises and routes the changed

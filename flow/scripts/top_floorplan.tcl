@@ -81,8 +81,8 @@ set channel_bottom [expr {$south_y + $bank_height}]
 set channel_top [expr {$north_y}]
 
 # BOND BOXES
-# A 2 x 2 cluster around the channel between the bank rows, each box turned so
-# that its pin edges face out. Box pins are on track only with the lower-left
+# A 2 x 2 cluster centred on the channel between the bank rows, each box
+# turned so that its pin edges face out. Box pins are on track only with the lower-left
 # corner 0.044 um above a multiple of 0.096 um. The box is not a whole number
 # of those steps wide, so the gap is the largest one within BOX_GAP that keeps
 # both boxes of a row or column on the grid.
@@ -96,9 +96,10 @@ if { [llength $boxes] != 4 } {
   error "expected four bond_box instances, found [llength $boxes]"
 }
 set box_west [on_grid [expr {$column_centre - $gap / 2.0 - $box_width}] $box_pitch $box_offset]
-set box_south [on_grid [expr {$channel_bottom - $box_height}] $box_pitch $box_offset]
-if { $box_south + $box_height + $gap < $channel_top } {
-  error "box rows do not clear the channel between the bank rows"
+set channel_centre [expr {($channel_bottom + $channel_top) / 2.0}]
+set box_south [on_grid [expr {$channel_centre - $gap / 2.0 - $box_height}] $box_pitch $box_offset]
+if { $box_south + $box_height > $channel_bottom || $box_south + $box_height + $gap < $channel_top } {
+  error "the gap between the box rows does not contain the channel between the bank rows"
 }
 foreach name $boxes {
   set index [regsub {.*?(\d+)$} $name {\1}]

@@ -1,0 +1,63 @@
+Top run 12: the boxes 24 um apart
+=================================
+
+Runs 10 and 11 left global routing about 23,000 over capacity in the gaps of
+the box cluster (:doc:`top_10_mesh_channel`). Most of it lay on cells of no
+capacity: with the boxes owning M1 to M7, the router took wires straight
+across them because the 12 um gap between the box rows could not carry the
+middle mesh group together with the read crossbar, the response unit and the
+bond channels, which cross between the west and east halves of the column.
+The gap between the two box columns carried the north-south traffic between
+the boxes and the fill and victim SRAMs in the same way.
+
+The boxes now stand 24 um apart in both directions (``BOX_GAP``), and the
+cluster is centred on the channel between the bank rows, which stays
+11.904 um high as the requirements ask. The die is that of run 9
+(391.296 x 244.608 um). Two other outlines were tried on their placements
+alongside.
+
+Each placement was routed globally with ten congestion iterations at the
+flow's adjustment of 0.25, with the overflow allowed, so that the figures
+compare. Run 11's placement was routed again the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Box gap
+     - Box to SRAM
+     - Die (um)
+     - Overflow
+   * - run 11
+     - 12 um
+     - 6 um
+     - 391.296 x 244.608
+     - 12,313
+   * - run 12
+     - 24 um
+     - 6 um
+     - 391.296 x 244.608
+     - 388
+   * - trial, wider margins (36 um)
+     - 24 um
+     - 6 um
+     - 410.304 x 256.512
+     - 740
+   * - trial, SRAMs further out
+     - 24 um
+     - 12 um
+     - 391.296 x 244.608
+     - 677
+
+In run 12 what is left (H 334, V 54) lies in the 6 um gap between the fill
+SRAM and the south boxes, where the boxes' down data leaves their south
+edges next to the SRAM's pin edge (``top_12_congestion.png``). The nets
+there are ``box_down_data`` and those of the response unit and the router.
+Moving the SRAMs 6 um further out moved the overflow onto the SRAM's pin
+edge and raised it, and the larger die spread the column's logic and raised
+it too, so run 12's outline is kept.
+
+Setup after placement and repair, with ideal clocks, is -17.9 ps
+(TNS -2,515 ps), against -43.1 ps in run 9.
+
+Not run on the trials: repair, the clock tree and routing.
