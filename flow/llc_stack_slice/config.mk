@@ -112,13 +112,17 @@ export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export HOLD_MARGIN = 5
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export CTS_SETUP_REPAIR = 0
-export CTS_HOLD_REPAIR = 1
+# With the boxes 24 um apart, hold repair after the tree (5,733 endpoints,
+# setup at -254 ps) had reported no progress after an hour and was stopped
+# (runs/top_12_box_gap). The first routed pass leaves hold to sign-off's
+# list.
+export CTS_HOLD_REPAIR = 0
 
 # ROUTING
 # Setup repair stays off at the top until its control paths are near
-# closure (runs/top_06_first_tree). With a balanced tree, hold is repaired.
+# closure (runs/top_06_first_tree). Hold repair waits for that too.
 export GRT_SETUP_REPAIR = 0
-export GRT_HOLD_REPAIR = 1
+export GRT_HOLD_REPAIR = 0
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 # About 400 overflows stay beside the fill SRAM after ten congestion
 # iterations (runs/top_12_box_gap). They go on to the detailed router.
