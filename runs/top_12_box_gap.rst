@@ -61,3 +61,32 @@ Setup after placement and repair, with ideal clocks, is -17.9 ps
 (TNS -2,515 ps), against -43.1 ps in run 9.
 
 Not run on the trials: repair, the clock tree and routing.
+
+Clock tree and global routing
+-----------------------------
+
+The tree was built and balanced as in run 9 (1,027 delay buffers on
+``core_clk``, one on ``fabric_clk``). With placement parasitics, setup was
+-257.9 ps (TNS -82,292 ps) and hold -106.5 ps. Hold repair after the tree
+found 5,733 endpoints and had reported no progress after an hour, so it was
+stopped, and the routed pass leaves hold to sign-off's list
+(``CTS_HOLD_REPAIR`` and ``GRT_HOLD_REPAIR`` off). The top then holds 58,996
+cells (8,711 um\ :sup:`2`).
+
+The worst setup path runs from the response unit's lookup register through
+the miss queue and the response unit to a clock gate of the scheduler's
+queue entries (-280 ps). Its data path takes 954 ps, and the gate's clock
+arrives at 274 ps while the launching register, behind its own gate and a
+balance buffer, is clocked at 519 ps. ``core_clk`` sinks span 179 to 480 ps,
+the latest being the fill SRAM, which is hung on the register tree after
+it is built, and ``fabric_clk`` sinks span 111 to 279 ps across the middle
+mesh group's 300 um band.
+
+Global routing with the stock 50 congestion iterations ran for over 40
+minutes on the tree's database, dropping the tree's non-default rules a few
+nets at a time between rounds, and was stopped. The rules are now taken off
+before routing (``GRT_DROP_CLOCK_NDR``, 252 nets) and the router stops after
+ten iterations (``GRT_CONGESTION_ITERATIONS``), passing what is left to the
+detailed router. It then took 4.5 minutes and left an overflow of 1,221
+(``20 / 11`` at most on one cell, horizontal and vertical), and setup read
+-418.4 ps and hold -172.9 ps on the global routes.

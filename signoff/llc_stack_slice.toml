@@ -1,5 +1,8 @@
 include = ["signoff/llc_stack_slice.limits.toml", "signoff/llc_stack_slice.bumps.toml"]
 design = "designs/llc_stack_slice.json"
+# The top holds about 130,000 placed cells with its banks, so every tool gets
+# three times its time-out.
+patience = 3
 
 [files]
 synth = "build/llc_stack_slice/1_synth.v"

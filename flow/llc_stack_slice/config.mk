@@ -125,8 +125,19 @@ export GRT_SETUP_REPAIR = 0
 export GRT_HOLD_REPAIR = 0
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 # About 400 overflows stay beside the fill SRAM after ten congestion
-# iterations (runs/top_12_box_gap). They go on to the detailed router.
+# iterations (runs/top_12_box_gap). They go on to the detailed router. The
+# stock 50 iterations ran for over 40 minutes on the tree's database
+# without clearing them.
 export GRT_ALLOW_CONGESTION = 1
+export GRT_CONGESTION_ITERATIONS = 10
+# With the tree's double-spaced clock nets, each congestion iteration took
+# about three minutes, and the router dropped their rules a few nets at a
+# time between rounds. The rules are taken off before routing.
+export GRT_DROP_CLOCK_NDR = 1
+# The first repair on the global routes had not finished its first batch of
+# nets after 25 minutes, so the routed pass keeps the placement's and the
+# tree's repairs.
+export GRT_REPAIR_ROUNDS = 0
 export REPAIR_SLEW_MARGIN = 40
 
 # DETAILED ROUTE
@@ -135,7 +146,9 @@ export ROUTE_MAX_VIOLATIONS = 2000
 # Fillers of every Vt, each matching the implant of its neighbours.
 export FILLER_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-export ROUTE_ITERATIONS = 64
+# The first routed pass stops after 30 iterations, and what is left goes to
+# the fix-up and then to sign-off's list.
+export ROUTE_ITERATIONS = 30
 
 # ECO
 export ECO_REPAIR = 0

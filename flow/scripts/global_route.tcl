@@ -24,7 +24,20 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # (GRT_ALLOW_CONGESTION), which the congestion report then lists.
 set congestion {}
 if { [info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) } {
-  set congestion -allow_congestion
+  set congestion [list -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)]
+}
+# A level may take the tree's non-default rules off its clock nets
+# (GRT_DROP_CLOCK_NDR), which the router otherwise drops a few at a time
+# between rounds of congestion iterations.
+if { [info exists ::env(GRT_DROP_CLOCK_NDR)] && $::env(GRT_DROP_CLOCK_NDR) } {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  puts "non-default rules taken off $dropped nets"
 }
 pin_access
 global_route {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
@@ -32,7 +45,7 @@ global_route {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congesti
 # REPAIR ON ROUTED WIRES
 # Each round repairs on the global routes, legalises and routes the changed
 # nets again. The second round takes back what legalisation and rerouting
-# cost the first. Extracted wires load long nets more than global routes
+# cost the first. A level may run fewer rounds (GRT_REPAIR_ROUNDS). Extracted wires load long nets more than global routes
 # do, so slew is repaired with a wide margin, and again after the timing
 # repairs, which can leave long nets on small buffers.
 proc repair_round { } {
@@ -51,8 +64,10 @@ proc repair_round { } {
   detailed_placement -max_displacement {1000 200}
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 }
-repair_round
-repair_round
+set rounds [expr {[info exists ::env(GRT_REPAIR_ROUNDS)] ? $::env(GRT_REPAIR_ROUNDS) : 2}]
+for { set round 0 } { $round < $rounds } { incr round } {
+  repair_round
+}
 check_placement -verbose
 
 # ANTENNAS
