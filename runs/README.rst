@@ -210,6 +210,14 @@ DRC are from global and detailed routing.
      - 388 (run 11 again at ten iterations: 12,313)
      - not reached
      - 8,262
+   * - :doc:`top_12_box_gap`, run 12: tree without hold repair, routing
+     - detailed route, stopped in iteration 12
+     - -418 on the global routes
+     - -202,679
+     - -173
+     - 1,221
+     - 228 router markers after iteration 11
+     - 8,711
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
 drawn from the repaired databases of bank run 8 and top run 12 (run 8 in

@@ -90,3 +90,45 @@ ten iterations (``GRT_CONGESTION_ITERATIONS``), passing what is left to the
 detailed router. It then took 4.5 minutes and left an overflow of 1,221
 (``20 / 11`` at most on one cell, horizontal and vertical), and setup read
 -418.4 ps and hold -172.9 ps on the global routes.
+
+Detailed routing
+----------------
+
+Detailed routing started from that database with fillers in place, at
+twelve threads, and is stopped after 30 iterations (``ROUTE_ITERATIONS``).
+It used up to 35.5 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers
+     - Minutes
+   * - 0
+     - 24,912
+     - 12.8
+   * - 1
+     - 5,728
+     - 14.0
+   * - 2
+     - 3,807
+     - 7.4
+   * - 3
+     - 487
+     - 5.5
+   * - 4 to 7
+     - 388, 303, 298, 291
+     - 9.8
+   * - 8 to 11
+     - 286, 242, 241, 228
+     - 18.5
+
+Iteration 12 then ran on one worker for over 20 minutes at 70%. The run
+was stopped there, before routing ended, so run 12 has no routed
+database, GDS, extraction or sign-off run of the top. Its markers were not
+located, because the router writes its report only at the end. The two
+places that global routing left over capacity, the fill SRAM's pin edge and
+the 6 um gap under the south boxes, are the first suspects.
+
+Not run: the end of detailed routing, the fix-up, finish, GDS, views and the
+top's ``signoff`` run.
