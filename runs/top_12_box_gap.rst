@@ -57,6 +57,18 @@ Moving the SRAMs 6 um further out moved the overflow onto the SRAM's pin
 edge and raised it, and the larger die spread the column's logic and raised
 it too, so run 12's outline is kept.
 
+Of the nets listed in that gap, ``box_down_data`` gives 525 entries, 68 of
+its nets from ``u_box0`` and 73 from ``u_box1``. The down-data registers of
+``u_chan0`` and ``u_chan1`` (128 each) were placed at y 76 to 85 um, along
+the south boxes' lower edge and mostly in the gap between the two boxes
+(x 184 to 197 um for the nets listed), next to their loads in the read
+crossbar. The boxes' down data leaves their south edges and runs sideways
+through the 6 um gap above the fill SRAM to reach them. The north boxes'
+registers sit the same way above the cluster (y 160 to 169 um), where the
+victim SRAM leaves more room and little overflowed. The plan puts these
+registers beside each box's pin edges, so the next step is to keep each
+channel's registers along its own box's edges.
+
 Setup after placement and repair, with ideal clocks, is -17.9 ps
 (TNS -2,515 ps), against -43.1 ps in run 9.
 
