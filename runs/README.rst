@@ -210,6 +210,15 @@ DRC are from global and detailed routing.
      - 388 (run 11 again at ten iterations: 12,313)
      - not reached
      - 8,262
+   * - :doc:`top_12_box_gap`, trials on run 12: margins 36 um; SRAMs 12 um
+       from the boxes; channel registers in strips beside their boxes
+     - placement, global route of the placed database (ten iterations)
+     - not repaired
+     - not repaired
+     - not repaired
+     - 740; 677; 557
+     - not reached
+     - not counted
    * - :doc:`top_12_box_gap`, run 12: tree without hold repair, routing
      - detailed route, stopped in iteration 12
      - -418 on the global routes

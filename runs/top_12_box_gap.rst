@@ -66,8 +66,20 @@ crossbar. The boxes' down data leaves their south edges and runs sideways
 through the 6 um gap above the fill SRAM to reach them. The north boxes'
 registers sit the same way above the cluster (y 160 to 169 um), where the
 victim SRAM leaves more room and little overflowed. The plan puts these
-registers beside each box's pin edges, so the next step is to keep each
-channel's registers along its own box's edges.
+registers beside each box's pin edges.
+
+A trial drew each channel's cells (2,784 in all) after global placement
+into a 17 um strip beside its box's input edge, over the box's height, and
+legalised them there. Routed globally the same way, that placement
+overflowed by 557 (H 425, V 132) against run 12's 388. The gap above the
+fill SRAM still held the largest share (174 of the horizontal overflow),
+now with the response unit's and the router's nets and the channels'
+``down_data`` outputs on their way to the read crossbar, and new overflow
+appeared along the west strips. Setup after placement, before repair, read
+-339.5 ps against -295.8 ps. Moving the registers only moved the crossing
+traffic, so the trial was not kept. The traffic that meets at the fill
+SRAM's upper west corner (down data, response, router) is the next thing
+to place.
 
 Setup after placement and repair, with ideal clocks, is -17.9 ps
 (TNS -2,515 ps), against -43.1 ps in run 9.
