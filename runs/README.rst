@@ -220,12 +220,12 @@ DRC are from global and detailed routing.
      - not reached
      - not counted
    * - :doc:`top_12_box_gap`, run 12: tree without hold repair, routing
-     - detailed route, stopped in iteration 12
+     - detailed route, stopped after iteration 13
      - -418 on the global routes
      - -202,679
      - -173
      - 1,221
-     - 228 router markers after iteration 11
+     - 228 router markers after iterations 11 to 13
      - 8,711
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are

@@ -146,9 +146,13 @@ It used up to 35.5 GB.
    * - 8 to 11
      - 286, 242, 241, 228
      - 18.5
+   * - 12, 13
+     - 228, 228
+     - 22.9, 25.6
 
-Iteration 12 then ran on one worker for over 20 minutes at 70%. The run
-was stopped there, before routing ended, so run 12 has no routed
+Iterations 12 and 13 each spent about 20 minutes on a single worker at 70
+to 90% and removed no marker. The run was stopped at the start of
+iteration 14, before routing ended, so run 12 has no routed
 database, GDS, extraction or sign-off run of the top. Its markers were not
 located, because the router writes its report only at the end. The two
 places that global routing left over capacity, the fill SRAM's pin edge and
