@@ -146,9 +146,13 @@ export ROUTE_MAX_VIOLATIONS = 2000
 # Fillers of every Vt, each matching the implant of its neighbours.
 export FILLER_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-# The first routed pass stops after 30 iterations, and what is left goes to
-# the fix-up and then to sign-off's list.
-export ROUTE_ITERATIONS = 30
+# In run 12 the markers fell to 228 by iteration 11; iterations 12 and 13
+# each took over 20 minutes on one worker and removed none
+# (runs/top_12_box_gap). The first routed pass stops after iteration 11,
+# and what is left goes to sign-off's list. The fix-up, which routes the
+# marked nets again from iteration 0, is off at the top for the same reason.
+export ROUTE_ITERATIONS = 12
+export ROUTE_FIXUP = 0
 
 # ECO
 export ECO_REPAIR = 0

@@ -40,10 +40,11 @@ proc violations { report } {
 
 # FIX-UP
 # Nets that still carry a marker lose their wires and are routed again
-# once, on top of the rest.
+# once, on top of the rest, unless the level turns it off (ROUTE_FIXUP=0).
 set left [violations $drc_report]
 puts "detailed route: $left violations"
-if { $left } {
+set fixup [expr {[info exists ::env(ROUTE_FIXUP)] ? $::env(ROUTE_FIXUP) : 1}]
+if { $left && $fixup } {
   set nets {}
   set file [open $drc_report]
   foreach line [split [read $file] "\n"] {
