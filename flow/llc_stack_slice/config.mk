@@ -148,11 +148,17 @@ export FILLER_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # In run 12 the markers fell to 228 by iteration 11; iterations 12 and 13
 # each took over 20 minutes on one worker and removed none
-# (runs/top_12_box_gap). The first routed pass stops after iteration 11,
-# and what is left goes to sign-off's list. The fix-up, which routes the
-# marked nets again from iteration 0, is off at the top for the same reason.
-export ROUTE_ITERATIONS = 12
+# (runs/top_12_box_gap). The first routed pass stops after iteration 11
+# (the router runs iterations 0 to ROUTE_ITERATIONS), and what is left goes
+# to sign-off's list. The fix-up, which routes the marked nets again from
+# iteration 0, is off at the top for the same reason.
+export ROUTE_ITERATIONS = 11
 export ROUTE_FIXUP = 0
+# After detailed routing of run 12, 77 of the 1,424 trunk nets of the top
+# had 2 to 7 um on M3 or M4 beside their pins, where the global routes had
+# none. The first routed pass keeps the database and lists them; the
+# clock-layer report judges them on the final database.
+export ROUTE_CLOCK_LAYERS_FATAL = 0
 
 # ECO
 export ECO_REPAIR = 0

@@ -72,12 +72,27 @@ if { $left > $allowed } {
   error "$left routing violations remain, see $drc_report"
 }
 
+# The routed database is kept under a name of its own before the checks,
+# so that a failed check does not lose hours of routing. Only the checked
+# database is the stage's result.
+write_db $::env(RESULTS_DIR)/5_route_unchecked.odb
+
 # CHECKS
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.rpt
-source $::env(FLOW_SCRIPTS)/check_clock_layers.tcl
+# A level may list the clock nets off the trunk layers without stopping
+# (ROUTE_CLOCK_LAYERS_FATAL=0); the project's clock-layer report judges
+# them on the final database.
+if { [info exists ::env(ROUTE_CLOCK_LAYERS_FATAL)] && !$::env(ROUTE_CLOCK_LAYERS_FATAL) } {
+  if { [catch { source $::env(FLOW_SCRIPTS)/check_clock_layers.tcl } message] } {
+    puts "WARNING clock layers: $message (listed, not fatal at this level)"
+  }
+} else {
+  source $::env(FLOW_SCRIPTS)/check_clock_layers.tcl
+}
 if { ![design_is_routed] } {
   error "unrouted nets remain"
 }
 report_design_area
 
 write_db $::env(RESULTS_DIR)/5_route.odb
+file delete $::env(RESULTS_DIR)/5_route_unchecked.odb
