@@ -53,11 +53,9 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func_aged", "func_fresh"]
 reason = "asynchronous reset pins, each sampled by a two-flop reset_sync in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift_aged", "shift_fresh"]
-reason = "in scan shift every synchroniser flop takes its scan input, so the reset pins reach no register"
+# The shift modes have no entry: signoff searches no crossing in a mode that
+# only shifts the chains, and an entry for them matched nothing
+# (runs/top_12_routed).
 
 # SCAN
 [[inserted]]
@@ -65,6 +63,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "mux-D scan flops and their chains are put in after the floorplan, and the RTL ties scan_out low"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["req_data[72]", "req_data[73]", "req_data[74]", "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]"]
+reason = "payload bits 20 to 26 of a configuration request (req_data[78:72]) carry no field in either configuration request, so no logic reads them (doc/interface.rst, configuration payload)"
 
 # GENERATED VIEWS
 [[rebuilt]]

@@ -154,9 +154,8 @@ export FILLER_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75
 # iteration 0, is off at the top for the same reason.
 export ROUTE_ITERATIONS = 11
 export ROUTE_FIXUP = 0
-# After detailed routing of run 12, 77 of the 1,424 trunk nets of the top
-# had 2 to 7 um on M3 or M4 beside their pins, where the global routes had
-# none. The first routed pass keeps the database and lists them; the
+# After detailed routing of run 12, 38 of the 1,424 trunk nets of the top
+# had a piece of 2 to 7 um below M6, where the global routes had none. The first routed pass keeps the database and lists them; the
 # clock-layer report judges them on the final database.
 export ROUTE_CLOCK_LAYERS_FATAL = 0
 
@@ -170,3 +169,8 @@ export VIEW_MODES = func_aged func_fresh shift_aged shift_fresh
 # have no layout here and stay empty cells.
 export ADDITIONAL_GDS = $(BANK_VIEWS)/final.gds
 export GDS_ALLOW_EMPTY = fakeram.*|bond_box
+
+# VIEWS
+# The typical corner is read only when the hand-off views are written.
+export TYPICAL_LIB_FILES = $(call longlife,$(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib) \
+                           $(PROJECT_ROOT)/views/bond_box_typical.lib $(wildcard $(BANK_VIEWS)/tag_bank_typical.lib)
