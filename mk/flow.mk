@@ -192,9 +192,9 @@ $(foreach level,$(LEVELS),$(eval $(level)-repair: $(B)/$(level)/3_repair.odb))
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage hashes its script and its own section of the level's settings.
 $(B)/%/.cts.inputs: FORCE
-	$(call hash_settings,flow/scripts/cts.tcl,$*,CLOCK_TREE)
+	$(call hash_settings,flow/scripts/cts.tcl flow/scripts/hold_repair.tcl,$*,CLOCK_TREE)
 $(B)/%/.grt.inputs: FORCE
-	$(call hash_settings,flow/scripts/global_route.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,ROUTING)
+	$(call hash_settings,flow/scripts/global_route.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,ROUTING)
 $(B)/%/.route.inputs: FORCE
 	$(call hash_settings,flow/scripts/detail_route.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,DETAILED_ROUTE)
 $(B)/%/.eco.inputs: FORCE

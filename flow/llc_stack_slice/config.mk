@@ -46,6 +46,13 @@ export CHANNEL_WIDTH = 12.0
 export EDGE_CHANNEL_WIDTH = 30.0
 export BOX_GAP = 24.0
 export BOX_SRAM_GAP = 6.0
+# Run 12's global routes overflowed, and its detailed routing left 206 of
+# its 228 markers, in the pinch between the south-west box and the fill
+# SRAM's upper west corner, where the SRAM's pins meet the boxes' down data.
+# With the fill SRAM mirrored, its pins face east, and the placement's
+# overflow fell from 388 to 248 with setup before repair from -295.8 to
+# -256.9 ps (runs/top_12_routed).
+export FILL_SRAM_ORIENTATION = MY
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.0
 export PIN_SCRIPT = top_pins.tcl
@@ -114,9 +121,11 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 export CTS_SETUP_REPAIR = 0
 # With the boxes 24 um apart, hold repair after the tree (5,733 endpoints,
 # setup at -254 ps) had reported no progress after an hour and was stopped
-# (runs/top_12_box_gap). The first routed pass leaves hold to sign-off's
-# list.
-export CTS_HOLD_REPAIR = 0
+# (runs/top_12_box_gap). Allowed to lower failing setup slacks, it repaired
+# run 12's tree in 44 minutes at three threads with 6,416 buffers, hold
+# -120.4 to +5.0 ps, setup -257.9 to -296.9 ps (runs/top_12_routed).
+export CTS_HOLD_REPAIR = 1
+export HOLD_ALLOW_SETUP_VIOLATIONS = 1
 
 # ROUTING
 # Setup repair stays off at the top until its control paths are near

@@ -1,5 +1,6 @@
 source $::env(PLATFORM_TCL)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/hold_repair.tcl
 read_db $::env(RESULTS_DIR)/3_repair.odb
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
@@ -148,7 +149,7 @@ if { $::env(CTS_SETUP_REPAIR) } {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap
 }
 if { $::env(CTS_HOLD_REPAIR) } {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+  repair_hold
 }
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring

@@ -1,5 +1,6 @@
 source $::env(PLATFORM_TCL)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/hold_repair.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -57,7 +58,7 @@ proc repair_round { } {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap
   }
   if { $::env(GRT_HOLD_REPAIR) } {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+    repair_hold
   }
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin 10
   global_route -start_incremental

@@ -118,20 +118,25 @@ set cluster_north [expr {$box_south + 2 * $box_height + $gap}]
 
 # SECTOR SRAMS
 # The fill SRAM stands south of the box cluster and the victim SRAM north of
-# it, both centred on the column with their pins to the west. Their pins are on
-# the M4 tracks when the lower edge is on a multiple of 0.048 um.
+# it, both centred on the column. The victim SRAM has its pins to the west;
+# the fill SRAM's side is FILL_SRAM_ORIENTATION (R0 west, MY east). Their
+# pins are on the M4 tracks when the lower edge is on a multiple of 0.048 um.
 lassign [size_of fakeram7_64x256] sram_width sram_height
 set sram_x [on_grid [expr {$column_centre - $sram_width / 2.0}] 0.048]
 set sram_gap $::env(BOX_SRAM_GAP)
 foreach name [instances_of fakeram7_64x256] {
+  set orientation R0
   if { [string match u_fill_buffer/* $name] } {
     set y [on_grid [expr {$cluster_south - $sram_gap - $sram_height}] 0.048]
+    if { [info exists ::env(FILL_SRAM_ORIENTATION)] } {
+      set orientation $::env(FILL_SRAM_ORIENTATION)
+    }
   } elseif { [string match u_victim_buffer/* $name] } {
     set y [expr {ceil(($cluster_north + $sram_gap) / 0.048 - 1e-6) * 0.048}]
   } else {
     error "no place for SRAM $name"
   }
-  place_macro -macro_name $name -location [list $sram_x $y] -orientation R0
+  place_macro -macro_name $name -location [list $sram_x $y] -orientation $orientation
 }
 
 # ROWS AND TAPS
