@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     }
     set clocks [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] clocks]
     if { [llength $clocks] } {
-      lappend detached [list $iterm $clocks]
+      lappend detached [list $iterm $clocks [[$iterm getNet] getName]]
       $iterm disconnect
     }
   }
@@ -76,8 +76,37 @@ foreach clock [all_clocks] {
 # CLOCK_MACRO_LEVELS levels above the leaf of the nearest register on its
 # clock, which brings the macro's clock close to the registers' that it
 # talks to.
+# Only registers on the same clock net as the macro pin had, through
+# buffers and no clock gate, may lend it their branch: a branch behind
+# another unit's gate would clock the macro only when that gate opens.
+proc buffered_nets { name } {
+  set block [ord::get_db_block]
+  set nets [dict create $name 1]
+  set queue [list $name]
+  while { [llength $queue] } {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if { ![$load isInputSignal] || ![regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          set next [[$output getNet] getName]
+          if { ![dict exists $nets $next] } {
+            dict set nets $next 1
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
 foreach entry $detached {
-  lassign $entry iterm clocks
+  lassign $entry iterm clocks source
+  set allowed [buffered_nets $source]
   set pin_x [[$iterm getBBox] xCenter]
   set pin_y [[$iterm getBBox] yCenter]
   set nearest ""
@@ -85,6 +114,9 @@ foreach entry $detached {
   foreach clock_pin [all_registers -edge_triggered -clock $clocks -clock_pins] {
     set register [sta::sta_to_db_pin $clock_pin]
     if { [[[$register getInst] getMaster] isBlock] || [$register getNet] == "NULL" } {
+      continue
+    }
+    if { ![dict exists $allowed [[$register getNet] getName]] } {
       continue
     }
     set box [$register getBBox]
@@ -95,7 +127,7 @@ foreach entry $detached {
     }
   }
   if { $nearest == "" } {
-    error "no register on [get_name $clocks] for [[$iterm getInst] getName]"
+    error "no register on [get_name $clocks] behind $source for [[$iterm getInst] getName]"
   }
   set branch [$nearest getNet]
   for {set level 0} {$level < $::env(CLOCK_MACRO_LEVELS)} {incr level} {
@@ -103,11 +135,16 @@ foreach entry $detached {
     if { $driver == "NULL" } {
       break
     }
+    set parent ""
     foreach input [[$driver getInst] getITerms] {
       if { [$input isInputSignal] && [$input getNet] != "NULL" } {
-        set branch [$input getNet]
+        set parent [$input getNet]
       }
     }
+    if { $parent == "" || ![dict exists $allowed [$parent getName]] } {
+      break
+    }
+    set branch $parent
   }
   set macro [[$iterm getInst] getName]
   set pin [[$iterm getMTerm] getName]
@@ -115,7 +152,8 @@ foreach entry $detached {
   insert_buffer -buffer_cell $::env(CLOCK_MACRO_BUFFER) -net [$branch getName] -load_pins [get_pins $macro/$pin] \
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name clkbuf_macro_[$iterm getId] -net_name clknet_macro_[$iterm getId]
-  puts [format "%s/%s buffered from %s, beside %s" $macro $pin [$branch getName] [[$nearest getInst] getName]]
+  puts [format "%s/%s buffered from %s, beside %s, behind %s" $macro $pin [$branch getName] \
+    [[$nearest getInst] getName] $source]
 }
 
 if { $::env(CLOCK_BALANCE) } {
