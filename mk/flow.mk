@@ -192,7 +192,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-repair: $(B)/$(level)/3_repair.odb))
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage hashes its script and its own section of the level's settings.
 $(B)/%/.cts.inputs: FORCE
-	$(call hash_settings,flow/scripts/cts.tcl flow/scripts/hold_repair.tcl,$*,CLOCK_TREE)
+	$(call hash_settings,flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/hold_repair.tcl,$*,CLOCK_TREE)
 $(B)/%/.grt.inputs: FORCE
 	$(call hash_settings,flow/scripts/global_route.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,ROUTING)
 $(B)/%/.route.inputs: FORCE

@@ -134,9 +134,18 @@ proc raise_late_gates { clock } {
     if { $parent == "NULL" } {
       continue
     }
+    set left [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $parent
     puts "clock balance: [$gate getName] raised to [$parent getName]"
+    # A buffer left with no load is taken out with its net, or it would
+    # stay in the tree driving nothing.
+    if { [llength [$left getITerms]] == 1 } {
+      set buffer [$driver getInst]
+      puts "clock balance: [$buffer getName] drives nothing now and is removed"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $left
+    }
   }
 }
 
