@@ -183,7 +183,9 @@ Placement
      - MX, R180
    * - fill SRAM
      - centre column, 6 um below the cluster
-     - R0
+     - MY from run 13, pins to the east (R0 to run 12; in run 12 its
+       west pins met the boxes' down data at the south-west box's corner,
+       runs/top_12_routed)
    * - victim SRAM
      - centre column, 6 um above the cluster
      - R0
