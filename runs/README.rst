@@ -227,6 +227,32 @@ DRC are from global and detailed routing.
      - 1,221
      - 228 router markers after iterations 11 to 13
      - 8,711
+   * - :doc:`top_12_routed`, run 12 routed to GDS, whole ``signoff`` run
+     - GDS, views, ``signoff``
+     - -346 (extracted)
+     - -161,243
+     - -130 at SS, -98 at FF (flat)
+     - 1,221
+     - 228 router markers; 15 DRC markers (200 windows), 13 LVS shorts
+     - 8,711
+   * - :doc:`top_12_routed`, trials on run 12's placement: soft blockages;
+       fill SRAM mirrored
+     - placement, global route of the placed database (ten iterations)
+     - not repaired
+     - not repaired
+     - not repaired
+     - 462; 248
+     - not reached
+     - not counted
+   * - :doc:`top_12_routed`, run 13: fill SRAM mirrored, hold repair after
+       the tree, SRAM clocks on their own net
+     - global route (the tree built a second time after the balance fix)
+     - -269 on the global routes
+     - -141,573
+     - -111
+     - 466
+     - not reached
+     - 9,153
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
 drawn from the repaired databases of bank run 8 and top run 12 (run 8 in

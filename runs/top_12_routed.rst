@@ -157,8 +157,9 @@ The other results:
    * - sdc, constrained, exceptions
      - pass (their pending rows held nothing and were removed)
    * - levels
-     - the bank's stored report was an earlier failing run; the bank's
-       whole run was repeated (see the README)
+     - read the bank's stored report, an earlier failing run of the bank;
+       the bank's whole run was then repeated on bank run 8 and gives
+       SIGNOFF PASS (28 passed, six not applicable)
    * - record
      - the top's figures are not yet in ``runs/signoff.csv``
    * - goals
@@ -203,3 +204,43 @@ Own checks on the routed databases
        ``shift_aged``; ``core_clk`` skew 116.7 ps and insertion 497.7 ps at
        SS over 14,175 flops, ``fabric_clk`` skew 48.7 ps and insertion
        243.6 ps; 2,618 slew misses at SS
+
+Run 13: tree and global routing
+-------------------------------
+
+Run 13 takes the fill SRAM mirrored (``FILL_SRAM_ORIENTATION = MY``), hold
+repair after the tree allowed to lower failing setup slacks
+(``HOLD_ALLOW_SETUP_VIOLATIONS``), the SRAM clock pins kept on their own
+clock net, and, after a first attempt, the balance step's clean-up: that
+attempt's global-route stage stopped at its clock-layer check on
+``clkbuf_leaf_23_core_clk``, a leaf buffer left with no load when the
+balance step raised the clock gates below it one level. The balance step
+now takes such a buffer out, and the tree was built again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Other
+   * - placement and repair
+     - -55.6
+     - -15.7
+     -
+   * - tree, balance, hold repair (placement parasitics)
+     - -201.1 (-199.9 before hold repair)
+     - -13.6 (-80.5 before)
+     - 7,984 hold buffers; both SRAMs hung on ``clknet_2_2_0_core_clk``,
+       behind ``core_clk`` alone
+   * - global routes (ten congestion iterations)
+     - -268.5 (TNS -141,573)
+     - -111.2
+     - overflow 466 (run 12: 1,221); 9,153 um\ :sup:`2` of cells
+
+In the global router's own report the overflow beside the fill SRAM's
+upper west corner fell from 336 to 89 (of 632 and 172 in all); what is
+left there is still the boxes' down data with the response unit's, the
+router's and the scheduler's nets. Hold on the global routes reads
+-111.2 ps after a repair to +5 ps margin on placement parasitics; the paths
+were not read. Detailed routing of run 13 has not run.
