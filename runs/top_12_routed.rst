@@ -1,6 +1,11 @@
 Top run 12, routed
 ==================
 
+Commits: detailed routing, finish, GDS, the views and both ``signoff``
+runs at 6042002 (the flow of run 12 with the route stage's changes below);
+the trials on the placement at 6042002 with trial settings that were not
+kept; run 13's tree and global routes at c7997ef.
+
 Run 12's global routes (:doc:`top_12_box_gap`) were taken through detailed
 routing again, this time to a database, and on to finish, GDS, the views
 and the top's first whole ``signoff`` run. Nothing before detailed routing
