@@ -1,8 +1,9 @@
 Top run 12, routed
 ==================
 
-Commits: detailed routing, finish, GDS, the views and both ``signoff``
-runs at 6042002 (the flow of run 12 with the route stage's changes below);
+Commits: detailed routing, finish, GDS, the views and the top's
+``signoff`` run at 6042002 (the flow of run 12 with the route stage's
+changes below); the bank's repeated ``signoff`` run at 11c734e;
 the trials on the placement at 6042002 with trial settings that were not
 kept; run 13's tree and global routes at c7997ef.
 
