@@ -248,5 +248,13 @@ In the global router's own report the overflow beside the fill SRAM's
 upper west corner fell from 336 to 89 (of 632 and 172 in all); what is
 left there is still the boxes' down data with the response unit's, the
 router's and the scheduler's nets. Hold on the global routes reads
--111.2 ps after a repair to +5 ps margin on placement parasitics; the paths
-were not read. Detailed routing of run 13 has not run.
+-111.2 ps in the stage's report (with ``scan_en`` free) after a repair to
++5 ps margin on placement parasitics. Read again on the global routes with
+the mode's case analysis, the worst hold path is -90.5 ps at FF, from
+``u_chan3``'s down-data register through one hold buffer to the victim
+buffer's ``pipe_last`` register: the data takes 57 ps, but the capturing
+register's clock arrives at 356.6 ps against the launching register's
+211.3 ps. The miss is clock skew that the routed clock wires bring to the
+victim buffer's gated registers, not a short data path; the tree was
+balanced on estimated wires. ``fabric_clk``'s worst is -19.7 ps on
+``u_mesh0`` scan inputs. Detailed routing of run 13 has not run.
