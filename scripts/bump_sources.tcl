@@ -16,26 +16,41 @@ set pitch 40.0
 set pad 16.0
 set step 2.0
 
-proc strap_centres {net_name} {
+# Each M9 strap of a net as {x bottom top}, in um. The straps end a little
+# inside the die, so a pad near an edge may overhang its strap; only points
+# on the strap's metal feed it.
+proc straps {net_name} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set net [$block findNet $net_name]
   if { $net == "NULL" } {
     error "supply net $net_name not found"
   }
-  set centres {}
+  set extent {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if { [$box isVia] || [[$box getTechLayer] getName] != "M9" } {
         continue
       }
-      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set x [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+      set bottom [expr {[$box yMin] / double($dbu)}]
+      set top [expr {[$box yMax] / double($dbu)}]
+      if { [dict exists $extent $x] } {
+        lassign [dict get $extent $x] old_bottom old_top
+        set bottom [expr {min($bottom, $old_bottom)}]
+        set top [expr {max($top, $old_top)}]
+      }
+      dict set extent $x [list $bottom $top]
     }
   }
-  if { [llength $centres] == 0 } {
+  if { [dict size $extent] == 0 } {
     error "no M9 straps on $net_name"
   }
-  return [lsort -real -unique $centres]
+  set result {}
+  foreach x [lsort -real [dict keys $extent]] {
+    lappend result [concat $x [dict get $extent $x]]
+  }
+  return $result
 }
 
 # Bump columns sit on every second strap of the net, which gives the 40 um
@@ -45,14 +60,19 @@ proc bump_points {net_name first_x first_y} {
   global pitch pad step die_right die_top
   set points {}
   set last_x -1e9
-  foreach x [strap_centres $net_name] {
+  foreach strap [straps $net_name] {
+    lassign $strap x bottom top
     if { $x - $pad / 2 < $first_x || $x + $pad / 2 > $die_right || $x - $last_x < $pitch - 1.0 } {
       continue
     }
     set last_x $x
     for {set y $first_y} {$y + $pad / 2 <= $die_top} {set y [expr {$y + $pitch}]} {
       for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        set point_y [expr {$y + $offset}]
+        if { $point_y < $bottom || $point_y > $top } {
+          continue
+        }
+        lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
       }
     }
   }
@@ -62,7 +82,7 @@ proc bump_points {net_name first_x first_y} {
   return $points
 }
 
-set vdd_first [lindex [strap_centres VDD] 0]
+set vdd_first [lindex [straps VDD] 0 0]
 set vdd_points [bump_points VDD $die_left [expr {$die_bottom + $pad / 2 + 2.0}]]
 set vss_points [bump_points VSS [expr {$vdd_first + $pitch / 4 - $pad / 2}] \
   [expr {$die_bottom + $pad / 2 + 2.0 + $pitch / 2}]]
