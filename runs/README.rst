@@ -253,9 +253,25 @@ DRC are from global and detailed routing.
      - 466
      - not reached
      - 9,153
+   * - :doc:`top_13_routed`, run 13 routed to GDS, whole ``signoff`` run
+     - GDS, views, ``signoff``
+     - -238 (extracted)
+     - -114,769
+     - -62 at FF (flat)
+     - 466
+     - 1 router marker; no DRC marker (200 windows), LVS clean
+     - 9,153
+   * - :doc:`top_13_routed`, probe: slew repair on run 13's global routes
+     - global route, repaired, not kept
+     - -352 after legalisation
+     - -182,821
+     - -67
+     - not counted
+     - not reached
+     - +1.2%
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
-drawn from the repaired databases of bank run 8 and top run 12 (run 8 in
+drawn from the repaired databases of bank run 8 and top run 13 (run 8 in
 ``top_08_placed.png``) by
 ``flow/scripts/layout_picture.tcl`` (``make runs/LEVEL_placed.png``). Macros
 are blue (banks), grey (SRAMs) and orange (bond boxes), standard cells are

@@ -257,4 +257,4 @@ register's clock arrives at 356.6 ps against the launching register's
 211.3 ps. The miss is clock skew that the routed clock wires bring to the
 victim buffer's gated registers, not a short data path; the tree was
 balanced on estimated wires. ``fabric_clk``'s worst is -19.7 ps on
-``u_mesh0`` scan inputs. Detailed routing of run 13 has not run.
+``u_mesh0`` scan inputs. Run 13 is routed in :doc:`top_13_routed`.

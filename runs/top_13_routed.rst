@@ -1,0 +1,216 @@
+Top run 13, routed
+==================
+
+Commits: run 13's tree and global routes at c7997ef; detailed routing,
+ECO pass-through, finish, GDS, the views, the top's whole ``signoff`` run
+and the own checks at 388e452 (the flow of c7997ef; the commits between
+change the run record, the README, the pending list, a comment and the
+views' typical Liberty list in the top's configuration, and the top's
+``signoff`` configuration). The bank is bank run 8 throughout.
+
+Run 13's global routes (:doc:`top_12_routed`, last section: fill SRAM
+mirrored, hold repair after the tree, SRAM clocks on their own net) were
+taken through detailed routing, finish, GDS, the views, a whole ``signoff``
+run and the own checks. Nothing before detailed routing changed.
+
+Detailed routing
+----------------
+
+Twelve threads, iterations 0 to 11 as in run 12, 40 minutes 42 seconds,
+35.5 GB at its peak. The router's markers after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7 to 11
+   * - Run 12
+     - 24,912
+     - 5,728
+     - 3,807
+     - 487
+     - 388
+     - 303
+     - 298
+     - 291 to 228
+   * - Run 13
+     - 24,375
+     - 4,682
+     - 3,405
+     - 252
+     - 65
+     - 53
+     - 53
+     - 1
+
+The one marker left is an M3 spacing of 18 x 15 nm on
+``box_down_data[500]`` at the south edge of ``u_box0`` (178.09, 78.27 um),
+in the corner where the pinch of run 12 was. With the fill SRAM's pins on
+its east edge, the pinch that held 206 of run 12's 228 markers routes
+clean. After routing, 21 of the top's 863 trunk nets have a piece of
+2 to 5 um below M6 (listed by the stage, not fatal at this level).
+
+Finish
+------
+
+The ECO stage passed the routed database on unchanged (``ECO_REPAIR`` is
+off at the top). Finish's own report on the extracted parasitics: setup
+-238.0 ps (TNS -114,769 ps), hold -62.3 ps; ``core_clk`` sinks from
+180.7 ps to 502.1 ps (``u_box1/clk`` last), ``fabric_clk`` from 118.7 ps to
+278.1 ps. The GDS merges the bank's GDS and leaves the SRAMs and bond boxes
+as empty cells, and the hand-off views (Liberty at three corners, each in a
+session of its own, LEF, netlist, SPEF, the four modes' SDC) were written.
+
+Sign-off
+--------
+
+``signoff run signoff/llc_stack_slice.toml``, every check, twelve cores.
+
+The verdict line of the run::
+
+    SIGNOFF FAIL llc_stack_slice (not signed off): 17 passed; failed: gatesim,
+    equiv, rtl, power, drc, lvs; open: routing, ir, slack, clocks,
+    electrical, levels, record; not applicable: lock, frozen, antenna,
+    faults
+
+``gatesim``, ``equiv``, ``rtl``, ``power``, ``drc`` and ``lvs`` failed only
+because their pending rows, written for run 12, held nothing: every
+gate-level test passes on the final netlist (24 items), the SRAM clock
+pins match the RTL, LVS is clean, and the DRC deck found no marker in its
+200 windows. Those rows are removed. (``lock`` had nothing to compare in
+the working copy the run used; the lock is compared in the project's own
+checkout.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, coverage, mutants, size, structure, design, crossings
+     - pass
+   * - placement, grid, macros, parasitics, corners, sdc, constrained,
+       exceptions, goals
+     - pass
+   * - power
+     - 52.7 mW over the workload (3,178.5 ns), 31.7 mW of it the macros'
+       given powers, so an estimate
+   * - ir
+     - the run stopped at its first VDD feed point, (10.36, 2.0) um on M9,
+       which lies on no wire: the M9 straps start 2.151 um above the die's
+       edge, and the bump generator put the lowest point of each VDD column
+       at 2.0 um. The generator now keeps only points on a strap's metal
+       (530 VDD points, was 540). ``signoff run --only ir,rebuilt`` at
+       0ea470e then gives 1.489% (10.4 mV) from the bumps, against 2.0%:
+       static, with the plan's macro powers, an estimate
+   * - routing
+     - one marker, M3 spacing on ``box_down_data[500]`` at ``u_box0``;
+       wire 848 mm, 742,783 vias
+   * - slack
+     - setup -238.0 ps at SS ``func_aged`` (-171.4 ps ``func_fresh``),
+       from ``u_miss_queue`` entry 6's ``entry_victim_own`` register to
+       entry 11's request-gate enable, 1,389 of 20,130 endpoints; output
+       setup -111.6 ps to ``scan_out[19]``; hold -30.7 ps at SS, -49.8 ps
+       at TT, -62.3 ps at FF (248 endpoints), the victim buffer's read
+       pointer to its pipe registers; setup passes at TT and FF
+   * - clocks
+     - clock slew up to 281.0 ps at TT against 60 ps on 642 of 9,257 clock
+       pins (run 12: 170.2 ps on 1,810), ``u_victim_buffer/pipe_last``
+       worst; port-register skew 50.9 ps against 50 ps on 26 of 1,028
+       port registers at SS
+   * - electrical
+     - 2,076 pins over the slew limit at SS, 1,089 at TT, 880 at FF (worst
+       924 ps on the router's ``op`` register inputs: each ``load_op`` net
+       is one AO21x1 driving four registers apart); no pin over its
+       capacitance limit
+   * - levels
+     - the run's working copy had no report of the bank's own run for
+       this GDS (the bank's report was in the project's own build). The
+       bank's whole run was repeated there (SIGNOFF PASS, 27 passed), and
+       ``signoff run --only levels`` then passes; its pending row is
+       removed
+   * - record
+     - the top's figures were not in ``runs/signoff.csv``; RECORD_RESULT
+
+
+Own checks
+----------
+
+``make own-checks`` (three threads) on routed run 13 and bank run 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - passes: bank 4 chains; top 28 chains on the top's final netlist,
+       chains 0 to 15 through the banks
+   * - reset (Icarus, four-state)
+     - passes: 21 control signals known in every cycle on the RTL and the
+       synthesised netlists
+   * - Vt mix
+     - passes: bank SLVT 16.0% of 17,279 cells, top 13.1% of 65,750
+   * - clock-layer report
+     - fails: bank 4 faults (the port stub); top 695 faults over 874 nets
+       above the leaf level (run 12: 1,123 over 1,435): 538 nets with no
+       wire on M6 or M7 (leaf-level buffers' inputs, balance buffers and
+       gated branches, most a few um long), 157 pieces below M6 away from
+       the pins, among them ``clknet_2_1_0_fabric_clk`` with 93 to 108 um
+       on each of M2, M3 and M4
+   * - flat timing (both netlists, both levels' SPEF, four modes, SS and FF)
+     - fails: setup -238.0 ps at SS ``func_aged`` (-171.4 ps
+       ``func_fresh``), hold -62.3 ps at FF ``func_aged`` (-56.6 ps
+       ``func_fresh``, -19.2 ps ``shift_aged``, -12.5 ps
+       ``shift_fresh``); ``core_clk`` skew 143.3 ps at SS (106.0 ps at FF)
+       over 14,175 flops, from ``u_victim_buffer`` ``slot_sector`` registers
+       (369.6 ps) to the bank's registers behind ``u_bank2`` (512.8 ps);
+       insertion 512.8 ps at SS passes (limit 595 ps); ``fabric_clk`` skew
+       61.9 ps, insertion 278.1 ps; 2,076 slew misses at SS, 880 at FF
+
+Probes on the global routes
+---------------------------
+
+The top's global-route stage repairs nothing (``GRT_REPAIR_ROUNDS`` = 0).
+Two probes read run 13's global-route database, estimated the global
+routes' parasitics and ran ``repair_design`` with the stage's margins
+(slew 40, capacitance 10). Neither database was kept.
+
+The first, at three threads, repaired without legalising: 1,667 pins over
+their slew limit before; 3,696 slew violations found with the margin,
+6,416 buffers on 3,260 nets and 1,250 cells resized in 27 minutes; 244
+pins over after. Setup fell from -240.4 ps to -356.2 ps and hold from
+-90.5 ps to -95.7 ps; cell area rose 1.2%.
+
+The second, at eight threads, made the same repair, then legalised and
+routed the changed nets again as the stage's repair round does: setup
+-352.1 ps (TNS -107,683 ps before, -182,821 ps after), hold -66.9 ps,
+502 pins over their slew limit. The slew repair costs setup, so a setup
+repair has to follow it. ``repair_timing -setup`` then ran on that
+database: PROBE_RESULT
+
+What run 14 needs
+-----------------
+
+- Data slew: repair on the global routes (the probe above) with setup
+  repair after it, or an ECO on the routed database with an incremental
+  reroute (the bank's trial of that reroute crashed, :doc:`bank_07_eco`).
+- Skew across the hierarchy: the balance step sees the banks' pin latency
+  from their Liberty views and the top's sinks on estimated wires; routed,
+  ``u_victim_buffer``'s registers come 143 ps before the banks' registers.
+- Hold at FF (-62.3 ps, ``u_victim_buffer`` read pointer to its pipe
+  registers): the data takes 81 ps, but the capture clock reaches
+  ``pipe_address[1]`` at 324.0 ps against the launch's 187.0 ps. The last
+  net of the gated pipe branch, ``clknet_2_3_0_u_victim_buffer/pipe_clk``,
+  runs from its buffer at (165.8, 132.0) um to eleven registers in two
+  groups near x 172 um and x 221 um, y 170 to 187 um, and adds 93 ps of
+  wire delay at 280 ps slew on the last pin. The tree placed that buffer
+  40 um south of its registers.
+- Setup (-238 ps, a miss-queue entry's register to another entry's clock
+  gate enable) and clock slew at the gated branches.
