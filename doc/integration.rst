@@ -175,8 +175,9 @@ bump-sources``): each bump is a 16 um pad centred on every second M9 strap
 of its net, fed at points 2 um apart along the pad where the strap has
 metal. The straps start 2.151 um above the die's lower edge and end
 2.409 um below its upper edge, so the lowest pad of each VDD column has
-eight points, not nine. With these points routed run 13 drops 1.49%
-(10.4 mV) from the bumps, an estimate resting on the given macro powers
+eight points, not nine. With these points and each bank drawing its own
+run's 25.37 mW, routed run 13 drops 2.14% on VDD and 2.72% on VSS from the
+bumps, over the 2.0% share, an estimate resting on the given macro powers
 (runs/top_13_routed).
 
 Hand-off views

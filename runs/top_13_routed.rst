@@ -100,15 +100,22 @@ checkout.)
      - pass
    * - power
      - 52.7 mW over the workload (3,178.5 ns), 31.7 mW of it the macros'
-       given powers, so an estimate
+       given powers, so an estimate. The banks counted only with what
+       their Liberty states, since the run's working copy had no report of
+       the bank's own run; with that report (below), each bank counts with
+       its own run's 25.37 mW, and the slice draws 154.2 mW
    * - ir
      - the run stopped at its first VDD feed point, (10.36, 2.0) um on M9,
        which lies on no wire: the M9 straps start 2.151 um above the die's
        edge, and the bump generator put the lowest point of each VDD column
        at 2.0 um. The generator now keeps only points on a strap's metal
        (530 VDD points, was 540). ``signoff run --only ir,rebuilt`` at
-       0ea470e then gives 1.489% (10.4 mV) from the bumps, against 2.0%:
-       static, with the plan's macro powers, an estimate
+       0ea470e then gives 1.489% (10.4 mV) from the bumps, with the banks
+       drawing only what their Liberty states. Run again after the bank's
+       own run was repeated in that working copy, so that each bank draws
+       its 25.37 mW, it fails: VDD 2.137% (15 mV at ``u_bank0``), VSS
+       2.716% (19 mV at ``u_bank1``) against 2.0%; static, on the plan's
+       macro powers, an estimate
    * - routing
      - one marker, M3 spacing on ``box_down_data[500]`` at ``u_box0``;
        wire 848 mm, 742,783 vias
@@ -136,7 +143,12 @@ checkout.)
        ``signoff run --only levels`` then passes; its pending row is
        removed
    * - record
-     - the top's figures were not in ``runs/signoff.csv``; RECORD_RESULT
+     - the top's figures were not in ``runs/signoff.csv``. They were
+       written by ``signoff run --only size,placement,routing,power,slack,
+       constrained,exceptions --record`` at 0ea470e on the same databases,
+       after the bank's own run was repeated in that working copy, so its
+       power is 154.2 mW with the banks; the other figures equal the whole
+       run's. The record row of the pending list is removed
 
 
 Own checks
@@ -192,15 +204,19 @@ The second, at eight threads, made the same repair, then legalised and
 routed the changed nets again as the stage's repair round does: setup
 -352.1 ps (TNS -107,683 ps before, -182,821 ps after), hold -66.9 ps,
 502 pins over their slew limit. The slew repair costs setup, so a setup
-repair has to follow it. ``repair_timing -setup`` then ran on that
-database: PROBE_RESULT
+repair has to follow it. ``repair_timing -setup`` (margin 0, all failing
+endpoints) then ran on that database and had not finished its first pass
+about 50 minutes later, when it was stopped; the slew repair
+itself took 25.7 minutes at eight threads (27 at three).
 
 What run 14 needs
 -----------------
 
-- Data slew: repair on the global routes (the probe above) with setup
-  repair after it, or an ECO on the routed database with an incremental
-  reroute (the bank's trial of that reroute crashed, :doc:`bank_07_eco`).
+- Data slew: repair on the global routes (the probes above) with a setup
+  repair after it that finishes in the stage's time (a full
+  ``repair_timing -setup`` did not finish one pass in 50 minutes), or an
+  ECO on the routed database with an incremental reroute (the bank's trial
+  of that reroute crashed, :doc:`bank_07_eco`).
 - Skew across the hierarchy: the balance step sees the banks' pin latency
   from their Liberty views and the top's sinks on estimated wires; routed,
   ``u_victim_buffer``'s registers come 143 ps before the banks' registers.
