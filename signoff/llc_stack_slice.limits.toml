@@ -87,3 +87,15 @@ min = 95
 [[goal]]
 figure = "bench_hit_sector_rate_pct"
 min = 95
+
+# Outline at RTL freeze: four banks, the 11.904 um channel between the bank
+# rows, the mesh channels in the margins, 391.296 x 244.608 um at 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 95715
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.584
+max = 1.616

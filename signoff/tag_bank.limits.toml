@@ -26,3 +26,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 2.5
+
+# Outline at RTL freeze: 54% standard-cell utilisation of the core less the
+# four SRAMs, 112.266 x 86.400 um.
+[[goal]]
+figure = "die_area_um2"
+max = 9700
