@@ -382,7 +382,10 @@ module miss_queue
 
     assign allocate_here = allocate && free_select[entry];
     assign result_here = result_select[entry];
-    assign request_write = allocate_here;
+    // The lowest free entry takes the port's fields every cycle, so its
+    // gate enable does not wait for the line check. A free entry's fields
+    // are never read.
+    assign request_write = free_select[entry];
     assign result_write = result_here && !result_done && !result_is_fill && !result_conflict;
 
     always_ff @(posedge core_clk) begin

@@ -100,6 +100,19 @@ export CLOCK_CLUSTER_DIAMETER = 30
 export CLOCK_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_MACRO_LEVELS = 2
 export CLOCK_DETACHED_MASTERS = fakeram7_64x256
+# The banks' clock pins are tapped from the tree ahead of the registers by
+# the banks' own insertion and one buffer (flow/scripts/cts.tcl).
+export CLOCK_TAPPED_MASTERS = tag_bank
+export CLOCK_TAP_LEAD = 25
+# Each clock gate drives its registers directly, cloned per cluster of at
+# most 16 registers within 25 um. In run 13 the tree put buffers behind the
+# gates, which clocked each gate about 100 ps ahead of its registers and
+# took that from its enable path (setup -238 ps at a gate enable), and one
+# gated leaf net ran 57 um from its buffer (hold -62 ps).
+export CLOCK_GATE_CLUSTER_SIZE = 16
+export CLOCK_GATE_CLUSTER_DIAMETER = 25
+export CLOCK_GATE_WEAK_SINKS = 6
+export CLOCK_GATE_STRONG = ICGx4_ASAP7_75t_R
 # The tree is balanced after it is built: sinks more than 30 ps ahead of
 # the registers' median or 80 ps ahead of the latest get delay buffers, the
 # banks counted with the delay inside them (flow/scripts/clock_balance.tcl).

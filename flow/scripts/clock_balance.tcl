@@ -237,11 +237,13 @@ proc balance_clock { clock insertion } {
   puts "clock balance $clock: $added delay buffers"
 }
 
-set insertion [block_insertion]
-dict for {cell value} $insertion {
-  puts [format "clock balance: %s counts %.1f ps inside" $cell $value]
-}
-foreach clock $::env(CLOCK_BALANCE_CLOCKS) {
-  raise_late_gates $clock
-  balance_clock $clock $insertion
+proc balance_clocks { } {
+  set insertion [block_insertion]
+  dict for {cell value} $insertion {
+    puts [format "clock balance: %s counts %.1f ps inside" $cell $value]
+  }
+  foreach clock $::env(CLOCK_BALANCE_CLOCKS) {
+    raise_late_gates $clock
+    balance_clock $clock $insertion
+  }
 }

@@ -20,9 +20,14 @@ set block [ord::get_db_block]
 # The tree builder gives macro clock pins a tree of their own, which clocks
 # them well ahead of the registers. They are taken off the clock here and
 # joined to the register tree once it is built.
+# A level may also tap its hardened blocks' clock pins from the tree
+# (CLOCK_TAPPED_MASTERS), further below.
+set tapped_masters [expr {[info exists ::env(CLOCK_TAPPED_MASTERS)] ? $::env(CLOCK_TAPPED_MASTERS) : {}}]
 set detached {}
+set tapped {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ni $::env(CLOCK_DETACHED_MASTERS) } {
+  set master_name [[$inst getMaster] getName]
+  if { $master_name ni [concat $::env(CLOCK_DETACHED_MASTERS) $tapped_masters] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -31,12 +36,23 @@ foreach inst [$block getInsts] {
     }
     set clocks [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] clocks]
     if { [llength $clocks] } {
-      lappend detached [list $iterm $clocks [[$iterm getNet] getName]]
+      if { $master_name in $tapped_masters } {
+        lappend tapped [list $iterm $clocks [[$iterm getNet] getName]]
+      } else {
+        lappend detached [list $iterm $clocks [[$iterm getNet] getName]]
+      }
       $iterm disconnect
     }
   }
 }
-puts "macro clock pins detached: [llength $detached]"
+puts "macro clock pins detached: [llength $detached], block clock pins to tap: [llength $tapped]"
+
+# CLOCK GATES
+if { [info exists ::env(CLOCK_GATE_CLUSTER_SIZE)] } {
+  source $::env(FLOW_SCRIPTS)/clock_gates.tcl
+  set_cts_config -skip_nets $gated_nets
+  detailed_placement -max_displacement {1000 200}
+}
 
 # TREE
 # With CLOCK_BALANCE the tree builder leaves the blocks' inner delay out,
@@ -104,9 +120,7 @@ proc buffered_nets { name } {
   }
   return $nets
 }
-foreach entry $detached {
-  lassign $entry iterm clocks source
-  set allowed [buffered_nets $source]
+proc nearest_register { iterm clocks allowed } {
   set pin_x [[$iterm getBBox] xCenter]
   set pin_y [[$iterm getBBox] yCenter]
   set nearest ""
@@ -127,40 +141,101 @@ foreach entry $detached {
     }
   }
   if { $nearest == "" } {
-    error "no register on [get_name $clocks] behind $source for [[$iterm getInst] getName]"
+    error "no register on [get_name $clocks] for [[$iterm getInst] getName]"
   }
+  return $nearest
+}
+
+proc parent_net { net allowed } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return ""
+  }
+  foreach input [[$driver getInst] getITerms] {
+    if { [$input isInputSignal] && [$input getNet] != "NULL" && [dict exists $allowed [[$input getNet] getName]] } {
+      return [$input getNet]
+    }
+  }
+  return ""
+}
+
+proc buffer_macro_pin { iterm branch } {
+  set macro [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  set box [$iterm getBBox]
+  $iterm connect $branch
+  insert_buffer -buffer_cell $::env(CLOCK_MACRO_BUFFER) -net [$branch getName] -load_pins [get_pins $macro/$pin] \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+    -buffer_name clkbuf_macro_[$iterm getId] -net_name clknet_macro_[$iterm getId]
+}
+
+foreach entry $detached {
+  lassign $entry iterm clocks source
+  set allowed [buffered_nets $source]
+  set nearest [nearest_register $iterm $clocks $allowed]
   set branch [$nearest getNet]
   for {set level 0} {$level < $::env(CLOCK_MACRO_LEVELS)} {incr level} {
-    set driver [$branch getFirstOutput]
-    if { $driver == "NULL" } {
-      break
-    }
-    set parent ""
-    foreach input [[$driver getInst] getITerms] {
-      if { [$input isInputSignal] && [$input getNet] != "NULL" } {
-        set parent [$input getNet]
-      }
-    }
-    if { $parent == "" || ![dict exists $allowed [$parent getName]] } {
+    set parent [parent_net $branch $allowed]
+    if { $parent == "" } {
       break
     }
     set branch $parent
   }
-  set macro [[$iterm getInst] getName]
-  set pin [[$iterm getMTerm] getName]
-  $iterm connect $branch
-  insert_buffer -buffer_cell $::env(CLOCK_MACRO_BUFFER) -net [$branch getName] -load_pins [get_pins $macro/$pin] \
-    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-    -buffer_name clkbuf_macro_[$iterm getId] -net_name clknet_macro_[$iterm getId]
-  puts [format "%s/%s buffered from %s, beside %s, behind %s" $macro $pin [$branch getName] \
+  buffer_macro_pin $iterm $branch
+  puts [format "%s buffered from %s, beside %s, behind %s" [$iterm getName] [$branch getName] \
     [[$nearest getInst] getName] $source]
+}
+
+# BLOCK CLOCK PINS
+# A block's registers sit behind its own tree, whose delay its Liberty gives
+# as clock tree paths. Its clock pin is tapped from the register tree where
+# the clock arrives that much, and one buffer's delay (CLOCK_TAP_LEAD), ahead
+# of the registers' median, walking up from the nearest register's branch.
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+if { [llength $tapped] } {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  set insertion [block_insertion]
+}
+foreach entry $tapped {
+  lassign $entry iterm clocks source
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach clock_pin [all_registers -edge_triggered -clock $clocks -clock_pins] {
+    set arrival [arrival_of $clock_pin]
+    if { $arrival != "" } {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set inside [dict get $insertion [[[$iterm getInst] getMaster] getName]]
+  set target [expr {$median - $inside - $::env(CLOCK_TAP_LEAD)}]
+  set allowed [buffered_nets $source]
+  set branch [[nearest_register $iterm $clocks $allowed] getNet]
+  while { 1 } {
+    set driver [$branch getFirstOutput]
+    set arrival 0.0
+    if { $driver != "NULL" } {
+      set arrival [arrival_of [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    }
+    set parent [parent_net $branch $allowed]
+    if { $arrival == "" || $arrival <= $target || $parent == "" } {
+      break
+    }
+    set branch $parent
+  }
+  buffer_macro_pin $iterm $branch
+  puts [format "%s tapped from %s at %.1f ps (median %.1f, inside %.1f, target %.1f)" [$iterm getName] \
+    [$branch getName] $arrival $median $inside $target]
 }
 
 if { $::env(CLOCK_BALANCE) } {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
-  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+  balance_clocks
 }
 
 # TIMING WITH THE TREE

@@ -53,12 +53,22 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [string match victim_* $name] } {
     lappend north $name
-  } elseif { ![string match mesh_* $name] } {
+  } elseif { ![string match mesh_* $name] && $name ni {core_clk fabric_clk} } {
     lappend south $name
   }
 }
 set_io_pin_constraint -pin_names $south -region bottom:$column
 set_io_pin_constraint -pin_names $north -region top:$column
+
+# CLOCKS
+# Both clock pins sit at the foot of the centre line, where the trunks start.
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+proc span { centre from to } {
+  return [format "%.3f-%.3f" [ord::dbu_to_microns [expr {$centre + [ord::microns_to_dbu $from]}]] \
+    [ord::dbu_to_microns [expr {$centre + [ord::microns_to_dbu $to]}]]]
+}
+set_io_pin_constraint -pin_names core_clk -region bottom:[span $centre -4 -1]
+set_io_pin_constraint -pin_names fabric_clk -region bottom:[span $centre 1 4]
 
 # MESH
 foreach span $channels first {0 192 384} {
