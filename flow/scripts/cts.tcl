@@ -159,14 +159,20 @@ proc parent_net { net allowed } {
   return ""
 }
 
+# The buffer is made in the database rather than by insert_buffer, which
+# stops with an inconsistent parasitics state after a timing update.
 proc buffer_macro_pin { iterm branch } {
-  set macro [[$iterm getInst] getName]
-  set pin [[$iterm getMTerm] getName]
+  set block [ord::get_db_block]
   set box [$iterm getBBox]
-  $iterm connect $branch
-  insert_buffer -buffer_cell $::env(CLOCK_MACRO_BUFFER) -net [$branch getName] -load_pins [get_pins $macro/$pin] \
-    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
-    -buffer_name clkbuf_macro_[$iterm getId] -net_name clknet_macro_[$iterm getId]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)] \
+    clkbuf_macro_[$iterm getId]]
+  set net [odb::dbNet_create $block clknet_macro_[$iterm getId]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
 }
 
 foreach entry $detached {
@@ -192,15 +198,16 @@ foreach entry $detached {
 # the clock arrives that much, and one buffer's delay (CLOCK_TAP_LEAD), ahead
 # of the registers' median, walking up from the nearest register's branch.
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+set taps {}
 if { [llength $tapped] } {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
   set insertion [block_insertion]
 }
 foreach entry $tapped {
   lassign $entry iterm clocks source
-  estimate_parasitics -placement
   set arrivals {}
   foreach clock_pin [all_registers -edge_triggered -clock $clocks -clock_pins] {
     set arrival [arrival_of $clock_pin]
@@ -226,9 +233,12 @@ foreach entry $tapped {
     }
     set branch $parent
   }
-  buffer_macro_pin $iterm $branch
+  lappend taps [list $iterm $branch]
   puts [format "%s tapped from %s at %.1f ps (median %.1f, inside %.1f, target %.1f)" [$iterm getName] \
     [$branch getName] $arrival $median $inside $target]
+}
+foreach tap $taps {
+  buffer_macro_pin {*}$tap
 }
 
 if { $::env(CLOCK_BALANCE) } {
