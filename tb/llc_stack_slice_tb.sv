@@ -2178,7 +2178,13 @@ module llc_stack_slice_tb;
         logic [26:0] other = from_port ? tag_of(2300 + variants) : tag_of(first);
         sector_address_t address = sector_address(line, set, bank, 2'd0);
         sector_address_t other_address = sector_address(other, set, bank, 2'd0);
-        int reserving = 11 - (kind % 2) - (from_port ? 0 : 1);
+        // Every request but a Y from the port holds an entry while the fills are held (the UPDATE
+        // until its write-back leaves), so the reserving READs stop at what MISS_ENTRIES leaves.
+        // A set that is not fully reserved keeps more than X's way free, and Y's victim pick then
+        // lands on X only some of the time.
+        int wanted = 11 - (kind % 2) - (from_port ? 0 : 1);
+        int room = MISS_ENTRIES - (from_port ? 2 : 4);
+        int reserving = wanted < room ? wanted : room;
         int total = reserving + 4 - (from_port ? 1 : 0);
         request_record grant;
         request_record waiter;
