@@ -3,7 +3,7 @@
 package llc_stack_pkg;
 
   // SIZING
-  parameter int MISS_ENTRIES = 16;  // planned 16, allowed 12 to 32; kept at 16 by the first cell count
+  parameter int MISS_ENTRIES = 12;  // planned 16, allowed 12 to 32
   parameter int ENTRY_BITS = 5;
   parameter int COUNT_BITS = $clog2(MISS_ENTRIES + 1);
   parameter int WAYS = 12;
