@@ -235,6 +235,18 @@ whatever its orientation. The M7 supply stripes are centred on multiples of
 32 nm from the box origin and then lie 4 nm off the M7 tracks. The top's
 vias from M8 land on the 0.544 um stripes wherever the straps cross them.
 
+The abstract obstructs M1 to M3 over the whole outline, and the top's M2 and
+M3 tracks do not repeat with the box grid. A track whose centre lies 27 to
+32 nm outside a box edge can take a wire (half width 9 nm and spacing 18 nm)
+but not a ``VIA23``, because the via's pad reaches 14 nm along the track and
+then stands closer than 18 nm to the box. Run 13 left its one router marker
+on such an M2 track, 29 nm below ``u_box0``. The top floorplan therefore
+steps the box cluster south and west on the 96 nm grid until no M2 track
+next to a box row edge and no M3 track next to a box column edge lies in
+that band. The vias from M3 upwards have pads of their own that reach
+further along a track, and they are not stepped for. Run 13 left no marker
+at them.
+
 ``scripts/check_bond_box_views.tcl`` holds the views to these rules. It
 compares the pins of the abstract, the three Liberty files and the RTL stub,
 places every signal pin in the four orientations on that grid against the

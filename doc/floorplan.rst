@@ -208,8 +208,11 @@ registers. Each box has its lower-left corner 0.044 um above a multiple of
 is not a whole number of 0.096 um steps, so the boxes of a row or column stand
 23.968 um apart, the largest such gap within ``BOX_GAP`` (24 um). The cluster
 is centred on the 11.904 um channel between the bank rows, so that channel
-runs straight across the die between the box rows. With the plan's first gap
-of 12 um, global routing overflowed in the gaps of the cluster
+runs straight across the die between the box rows, and is then moved south
+and west by whole 96 nm steps until no M2 or M3 track beside a box edge can
+take a wire but not a via (:doc:`constraints`, "Bond box abstract"). On the
+current die that is one step each way, to (151.532, 78.188) um. With the
+plan's first gap of 12 um, global routing overflowed in the gaps of the cluster
 (runs/top_12_box_gap). The boxes are placed in the database directly, because
 ``place_macro`` moves mirrored instances by 16 nm to its own grid. The SRAMs
 have their lower edge on a multiple of 0.048 um, so their M4 pins are on

@@ -57,6 +57,45 @@ its east edge, the pinch that held 206 of run 12's 228 markers routes
 clean. After routing, 21 of the top's 863 trunk nets have a piece of
 2 to 5 um below M6 (listed by the stage, not fatal at this level).
 
+The marker is the ``VIA23`` where the net leaves M2 for M3 below the box::
+
+    NEW M3 ( 178101 78156 ) ( * 78255 )
+    NEW M2 ( 178101 78255 ) ( 183825 * )
+    NEW M2 ( 178101 78255 ) VIA23
+
+The M2 track at y 78.255 um lies 29 nm below the box's edge at 78.284 um. A
+wire on it keeps the 18 nm spacing to the box's M3 obstruction, but the
+via's M3 pad reaches 14 nm up to 78.269 um and leaves 15 nm. The pin itself
+(M5, x 177.792 to 177.816 um) is on its track. The box pitch of 96 nm and
+the M2 track pattern (270 nm) do not repeat together, so the band from
+27 to 32 nm is hit or missed by where the cluster lands. The top floorplan
+now steps the cluster by 96 nm until no M2 or M3 track lies in that band
+beside any box edge. The next floorplan puts it at (151.532, 78.188) um,
+one step south and west (the M3 track 29 nm east of ``u_box1`` went too):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Run 13: M2 below and above, M3 west and east (nm)
+     - Stepped cluster (nm)
+   * - ``u_box0`` (R0)
+     - 29, 29, 23, 17
+     - 5, 17, 35, 5
+   * - ``u_box1`` (MY)
+     - 29, 29, 11, 29
+     - 5, 17, 23, 17
+   * - ``u_box2`` (MX)
+     - 17, 23, 23, 17
+     - 11, 11, 35, 5
+   * - ``u_box3`` (R180)
+     - 17, 23, 11, 29
+     - 11, 11, 23, 17
+
+Only the floorplan and the power grid were run with this, so it is not yet
+routed. The grid's three warnings of run 13 about vias removed between M2
+and M5 at y 77.212 um, under the south box row, are gone from it.
+
 Finish
 ------
 

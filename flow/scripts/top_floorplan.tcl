@@ -98,6 +98,64 @@ if { [llength $boxes] != 4 } {
 set box_west [on_grid [expr {$column_centre - $gap / 2.0 - $box_width}] $box_pitch $box_offset]
 set channel_centre [expr {($channel_bottom + $channel_top) / 2.0}]
 set box_south [on_grid [expr {$channel_centre - $gap / 2.0 - $box_height}] $box_pitch $box_offset]
+
+# The boxes obstruct M1 to M3 over their whole outline. A top M2 track that
+# lies 27 to 32 nm outside a box row's edge takes a wire but no via, because
+# the via's M3 pad then stands closer than the M3 spacing to the box. Run 13
+# left its one router marker on such a track, 29 nm below u_box0. An M3 track
+# beside a box column has the same band with the via's M2 pad. The cluster is
+# therefore stepped south, and west, on its grid until no track lies in a band.
+proc via_band { track_layer pad_layer pad_reach } {
+  set tech [ord::get_db_tech]
+  set track_layer [$tech findLayer $track_layer]
+  set pad_layer [$tech findLayer $pad_layer]
+  set wire [expr {[$track_layer getWidth] / 2 + [$track_layer getSpacing]}]
+  return [list $wire [expr {$pad_reach + [$pad_layer getSpacing]}]]
+}
+
+proc clear_of_tracks { spans tracks band } {
+  lassign $band wire via
+  foreach span $spans {
+    lassign [lmap edge $span {ord::microns_to_dbu $edge}] low high
+    set below [lindex $tracks [lsearch -sorted -integer -bisect $tracks $low]]
+    set above [lindex $tracks [expr {[lsearch -sorted -integer -bisect $tracks [expr {$high - 1}]] + 1}]]
+    foreach distance [list [expr {$low - $below}] [expr {$above - $high}]] {
+      if { $distance >= $wire && $distance < $via } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set tech [ord::get_db_tech]
+foreach shape [[$tech findVia VIA23] getBoxes] {
+  set via_pad([[$shape getTechLayer] getName]) $shape
+}
+set row_tracks [lsort -integer -unique [[$block findTrackGrid [$tech findLayer M2]] getGridY]]
+set row_band [via_band M2 M3 [$via_pad(M3) yMax]]
+set column_tracks [lsort -integer -unique [[$block findTrackGrid [$tech findLayer M3]] getGridX]]
+set column_band [via_band M3 M2 [$via_pad(M2) xMax]]
+set steps 0
+while { ![clear_of_tracks [list [list $box_south [expr {$box_south + $box_height}]] \
+           [list [expr {$box_south + $box_height + $gap}] [expr {$box_south + 2 * $box_height + $gap}]]] \
+           $row_tracks $row_band] } {
+  set box_south [expr {$box_south - $box_pitch}]
+  if { [incr steps] > 45 } {                 ;# 45 steps of 96 nm span the 270 nm M2 pattern
+    error "no box row position clear of the M2 via band"
+  }
+}
+set steps 0
+while { ![clear_of_tracks [list [list $box_west [expr {$box_west + $box_width}]] \
+           [list [expr {$box_west + $box_width + $gap}] [expr {$box_west + 2 * $box_width + $gap}]]] \
+           $column_tracks $column_band] } {
+  set box_west [expr {$box_west - $box_pitch}]
+  if { [incr steps] > 45 } {
+    error "no box column position clear of the M3 via band"
+  }
+}
+puts [format "box cluster at (%.3f, %.3f) um" $box_west $box_south]
+
 if { $box_south + $box_height > $channel_bottom || $box_south + $box_height + $gap < $channel_top } {
   error "the gap between the box rows does not contain the channel between the bank rows"
 }
