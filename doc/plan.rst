@@ -433,7 +433,9 @@ Scan and clock gating
 Flops are replaced by mux-D scan flops (ASAP7 ``SDFH``, inverting) by an odb
 script after synthesis and stitched in placement order. Each chain has one
 clock, no chain is longer than 1,200 flops, and none ends on the first stage
-of a synchroniser.
+of a synchroniser. A chain takes a vertical slice of its clock's flops and
+ends at the flop of that slice nearest its ``scan_out`` port, because the
+port is timed in the functional modes too.
 
 .. list-table::
    :header-rows: 1

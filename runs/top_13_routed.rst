@@ -96,6 +96,101 @@ Only the floorplan and the power grid were run with this, so it is not yet
 routed. The grid's three warnings of run 13 about vias removed between M2
 and M5 at y 77.212 um, under the south box row, are gone from it.
 
+Scan outputs
+------------
+
+Sign-off's worst output setup, -111.6 ps to ``scan_out[19]``, comes from
+the chain order. Each chain snaked up and down 10 um columns of its slice
+from west to east, so it ended at the top or the bottom of its east column,
+wherever the parity of that column put it. ``scan_out[19]`` was driven from
+``u_victim_buffer/victim_address[15]`` at (166.3, 213.7) um through 17
+buffers to the south edge. The stitch now ends every chain at the flop of
+its slice nearest its port, walks that flop's column last and towards the
+port, and takes the columns east of it first. The slices are unchanged.
+
+Placement was run again on run 13's ``2_pdn.odb`` with only this change
+(four threads). Distances are from the last flop to the port, Manhattan, on
+the placed database, and slacks are ``func_aged`` at SS with ideal clocks
+and placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Run 13 (um)
+     - Now (um)
+     - Run 13 slack (ps)
+     - Now slack (ps)
+   * - 16
+     - 157.0
+     - 56.1
+     - 124.6
+     - 344.1
+   * - 17
+     - 144.5
+     - 24.9
+     - 156.3
+     - 427.9
+   * - 18
+     - 27.1
+     - 26.5
+     - 425.3
+     - 426.2
+   * - 19
+     - 213.8
+     - 16.0
+     - -49.7
+     - 442.6
+   * - 20
+     - 8.7
+     - 4.7
+     - 450.4
+     - 457.4
+   * - 21
+     - 186.6
+     - 16.5
+     - 21.8
+     - 438.2
+   * - 22
+     - 27.8
+     - 27.8
+     - 400.5
+     - 400.5
+   * - 23
+     - 47.6
+     - 36.8
+     - 363.8
+     - 383.0
+   * - 24
+     - 239.5
+     - 56.3
+     - -75.7
+     - 345.7
+   * - 25
+     - 144.8
+     - 128.0
+     - 153.4
+     - 192.4
+   * - 26
+     - 64.4
+     - 64.4
+     - 543.4
+     - 540.3
+   * - 27
+     - 217.6
+     - 66.3
+     - 205.8
+     - 577.2
+
+The ports stay where the pin placement put them, all between x 160 and
+174 um, so chains 24 to 27, whose slices lie east of x 210 um, still end
+50 to 130 um from their ports. The floorplan check passes on the new
+placement (``check_floorplan: llc_stack_slice passes``, 12 chains traced
+from ``scan_in`` to ``scan_out``). Placement slack is unchanged (-256.9 ps,
+TNS -226,512 ps, was -226,515 ps). The tree, routing and sign-off were not
+run with this order, and the bank, which uses the same stitch, was not
+placed again here.
+
 Finish
 ------
 

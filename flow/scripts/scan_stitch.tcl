@@ -2,7 +2,9 @@
 # SCAN_CHAINS lists clock:first:last, the scan_in and scan_out bits that the
 # flops of one clock share. Those flops are cut into that many chains of
 # equal length by vertical slices of the placement, and each chain runs up
-# and down columns of the slice, so that SI wires stay short.
+# and down columns of the slice, so that SI wires stay short. Each chain ends
+# at the flop of its slice nearest its scan_out port, so that the last hop to
+# the port is short.
 set block [ord::get_db_block]
 set column_width [ord::microns_to_dbu 10.0]
 
@@ -22,6 +24,14 @@ proc output_net { block inst pin } {
     $iterm connect $net
   }
   return $net
+}
+
+proc port_centre { bterm } {
+  if { [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED} } {
+    error "[$bterm getName] is not placed"
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # FLOPS BY CLOCK
@@ -65,17 +75,45 @@ foreach spec $::env(SCAN_CHAINS) {
     set bit [expr {$first + $chain}]
 
     # SNAKE ORDER
-    set keyed {}
+    # The flop nearest the port ends the chain, and its column is walked
+    # last, towards the port. Columns east of it come first, from the east,
+    # and the chain then starts again at the west end of the slice.
+    set scan_out [scan_port $block "scan_out\[$bit\]"]
+    lassign [port_centre $scan_out] port_x port_y
+    set nearest {}
     foreach item $slice {
       lassign $item x y inst
-      set column [expr {$x / $column_width}]
-      set key [expr {$column % 2 ? -$y : $y}]
-      lappend keyed [list $column $key $inst]
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if { $nearest == {} || $distance < [lindex $nearest 0] } {
+        set nearest [list $distance $x $inst]
+      }
     }
+    lassign $nearest distance end_x last
+    set end_column [expr {$end_x / $column_width}]
+
+    set columns [dict create]
+    foreach item $slice {
+      lassign $item x y inst
+      dict lappend columns [expr {$x / $column_width}] [list [expr {abs($y - $port_y)}] $inst]
+    }
+    set walk {}
+    foreach column [dict keys $columns] {
+      if { $column > $end_column } {
+        lappend walk [list 0 [expr {-$column}] $column]
+      } else {
+        lappend walk [list 1 $column $column]
+      }
+    }
+    set walk [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $walk]] {lindex $item 2}]
     set order {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order [lindex $item 2]
+    set towards [expr {[llength $walk] % 2}]
+    foreach column $walk {
+      set flops [lsort -integer -index 0 [expr {$towards ? "-decreasing" : "-increasing"}] [dict get $columns $column]]
+      lappend order {*}[lmap item $flops {lindex $item 1}]
+      set towards [expr {!$towards}]
     }
+    set index [lsearch -exact $order $last]
+    set order [concat [lreplace $order $index $index] [list $last]]
 
     # A chain must not end on the first stage of a synchroniser.
     if { $sync_pattern != "" && [string match $sync_pattern [[lindex $order end] getName]] } {
@@ -107,7 +145,6 @@ foreach spec $::env(SCAN_CHAINS) {
     }
 
     # The scan output leaves its tie cell for the last flop's output.
-    set scan_out [scan_port $block "scan_out\[$bit\]"]
     set old [$scan_out getNet]
     if { $old != "NULL" } {
       $scan_out disconnect
