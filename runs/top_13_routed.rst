@@ -100,7 +100,7 @@ Scan outputs
 ------------
 
 Sign-off's worst output setup, -111.6 ps to ``scan_out[19]``, comes from
-the chain order. Each chain snaked up and down 10 um columns of its slice
+the chain's long last hop. Each chain snaked up and down 10 um columns of its slice
 from west to east, so it ended at the top or the bottom of its east column,
 wherever the parity of that column put it. ``scan_out[19]`` was driven from
 ``u_victim_buffer/victim_address[15]`` at (166.3, 213.7) um through 17
@@ -186,8 +186,11 @@ The ports stay where the pin placement put them, all between x 160 and
 174 um, so chains 24 to 27, whose slices lie east of x 210 um, still end
 50 to 130 um from their ports. The floorplan check passes on the new
 placement (``check_floorplan: llc_stack_slice passes``, 12 chains traced
-from ``scan_in`` to ``scan_out``). Placement slack is unchanged (-256.9 ps,
-TNS -226,512 ps, was -226,515 ps). The tree, routing and sign-off were not
+from ``scan_in`` to ``scan_out``). The placement's own report gives WNS
+-256.88 ps (was -256.87 ps) and TNS -226,512 ps (was -224,828 ps). The
+12 scan outputs gained, so the 0.7% of TNS lost lies on other endpoints,
+from the repair and legalisation around the changed SI nets or from the
+thread count, which was not separated. The tree, routing and sign-off were not
 run with this order, and the bank, which uses the same stitch, was not
 placed again here.
 
