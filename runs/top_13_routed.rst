@@ -190,9 +190,12 @@ from ``scan_in`` to ``scan_out``). The placement's own report gives WNS
 -256.88 ps (was -256.87 ps) and TNS -226,512 ps (was -224,828 ps). The
 12 scan outputs gained, so the 0.7% of TNS lost lies on other endpoints,
 from the repair and legalisation around the changed SI nets or from the
-thread count, which was not separated. The tree, routing and sign-off were not
-run with this order, and the bank, which uses the same stitch, was not
-placed again here.
+thread count, which was not separated. The bank uses the same stitch. Placed again from its own ``2_pdn.odb``,
+its four chains end 45.3, 14.1, 7.8 and 2.7 um from their ports (were
+114.5, 16.7, 84.9 and 86.2 um), placement WNS stays at -93.29 ps and TNS
+goes from -1,081.9 to -998.0 ps, and its floorplan check and that check's
+fault test pass. The tree, routing and sign-off were not run with this
+order at either level.
 
 Finish
 ------
