@@ -92,9 +92,14 @@ one step south and west (the M3 track 29 nm east of ``u_box1`` went too):
      - 17, 23, 11, 29
      - 11, 11, 23, 17
 
-Only the floorplan and the power grid were run with this, so it is not yet
-routed. The grid's three warnings of run 13 about vias removed between M2
-and M5 at y 77.212 um, under the south box row, are gone from it.
+The floorplan, the power grid and placement (with the scan order below)
+were run with this, and the floorplan check passes on the placement. It is
+not yet routed. The grid's three warnings of run 13 about vias removed
+between M2 and M5 at y 77.212 um, under the south box row, are gone. The
+placement's own report gives WNS -270.11 ps and TNS -247,672 ps, against
+-256.87 ps and -224,828 ps on run 13's floorplan. The boxes and both
+sector SRAMs moved by 96 nm, and the cause of that change was not looked
+into.
 
 Scan outputs
 ------------
