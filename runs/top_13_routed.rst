@@ -57,6 +57,151 @@ its east edge, the pinch that held 206 of run 12's 228 markers routes
 clean. After routing, 21 of the top's 863 trunk nets have a piece of
 2 to 5 um below M6 (listed by the stage, not fatal at this level).
 
+The marker is the ``VIA23`` where the net leaves M2 for M3 below the box::
+
+    NEW M3 ( 178101 78156 ) ( * 78255 )
+    NEW M2 ( 178101 78255 ) ( 183825 * )
+    NEW M2 ( 178101 78255 ) VIA23
+
+The M2 track at y 78.255 um lies 29 nm below the box's edge at 78.284 um. A
+wire on it keeps the 18 nm spacing to the box's M3 obstruction, but the
+via's M3 pad reaches 14 nm up to 78.269 um and leaves 15 nm. The pin itself
+(M5, x 177.792 to 177.816 um) is on its track. The box pitch of 96 nm and
+the M2 track pattern (270 nm) do not repeat together, so the band from
+27 to 32 nm is hit or missed by where the cluster lands. The top floorplan
+now steps the cluster by 96 nm until no M2 or M3 track lies in that band
+beside any box edge. The next floorplan puts it at (151.532, 78.188) um,
+one step south and west (the M3 track 29 nm east of ``u_box1`` went too):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Run 13: M2 below and above, M3 west and east (nm)
+     - Stepped cluster (nm)
+   * - ``u_box0`` (R0)
+     - 29, 29, 23, 17
+     - 5, 17, 35, 5
+   * - ``u_box1`` (MY)
+     - 29, 29, 11, 29
+     - 5, 17, 23, 17
+   * - ``u_box2`` (MX)
+     - 17, 23, 23, 17
+     - 11, 11, 35, 5
+   * - ``u_box3`` (R180)
+     - 17, 23, 11, 29
+     - 11, 11, 23, 17
+
+The floorplan, the power grid and placement (with the scan order below)
+were run with this, and the floorplan check passes on the placement. It is
+not yet routed. The grid's three warnings of run 13 about vias removed
+between M2 and M5 at y 77.212 um, under the south box row, are gone. The
+placement's own report gives WNS -270.11 ps and TNS -247,672 ps, against
+-256.87 ps and -224,828 ps on run 13's floorplan. The boxes and both
+sector SRAMs moved by 96 nm, and the cause of that change was not looked
+into.
+
+Scan outputs
+------------
+
+Sign-off's worst output setup, -111.6 ps to ``scan_out[19]``, comes from
+the chain's long last hop. Each chain snaked up and down 10 um columns of its slice
+from west to east, so it ended at the top or the bottom of its east column,
+wherever the parity of that column put it. ``scan_out[19]`` was driven from
+``u_victim_buffer/victim_address[15]`` at (166.3, 213.7) um through 17
+buffers to the south edge. The stitch now ends every chain at the flop of
+its slice nearest its port, walks that flop's column last and towards the
+port, and takes the columns east of it first. The slices are unchanged.
+
+Placement was run again on run 13's ``2_pdn.odb`` with only this change
+(four threads). Distances are from the last flop to the port, Manhattan, on
+the placed database, and slacks are ``func_aged`` at SS with ideal clocks
+and placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Run 13 (um)
+     - Now (um)
+     - Run 13 slack (ps)
+     - Now slack (ps)
+   * - 16
+     - 157.0
+     - 56.1
+     - 124.6
+     - 344.1
+   * - 17
+     - 144.5
+     - 24.9
+     - 156.3
+     - 427.9
+   * - 18
+     - 27.1
+     - 26.5
+     - 425.3
+     - 426.2
+   * - 19
+     - 213.8
+     - 16.0
+     - -49.7
+     - 442.6
+   * - 20
+     - 8.7
+     - 4.7
+     - 450.4
+     - 457.4
+   * - 21
+     - 186.6
+     - 16.5
+     - 21.8
+     - 438.2
+   * - 22
+     - 27.8
+     - 27.8
+     - 400.5
+     - 400.5
+   * - 23
+     - 47.6
+     - 36.8
+     - 363.8
+     - 383.0
+   * - 24
+     - 239.5
+     - 56.3
+     - -75.7
+     - 345.7
+   * - 25
+     - 144.8
+     - 128.0
+     - 153.4
+     - 192.4
+   * - 26
+     - 64.4
+     - 64.4
+     - 543.4
+     - 540.3
+   * - 27
+     - 217.6
+     - 66.3
+     - 205.8
+     - 577.2
+
+The ports stay where the pin placement put them, all between x 160 and
+174 um, so chains 24 to 27, whose slices lie east of x 210 um, still end
+50 to 130 um from their ports. The floorplan check passes on the new
+placement (``check_floorplan: llc_stack_slice passes``, 12 chains traced
+from ``scan_in`` to ``scan_out``). The placement's own report gives WNS
+-256.88 ps (was -256.87 ps) and TNS -226,512 ps (was -224,828 ps). The
+12 scan outputs gained, so the 0.7% of TNS lost lies on other endpoints,
+from the repair and legalisation around the changed SI nets or from the
+thread count, which was not separated. The bank uses the same stitch. Placed again from its own ``2_pdn.odb``,
+its four chains end 45.3, 14.1, 7.8 and 2.7 um from their ports (were
+114.5, 16.7, 84.9 and 86.2 um), placement WNS stays at -93.29 ps and TNS
+goes from -1,081.9 to -998.0 ps, and its floorplan check and that check's
+fault test pass. The tree, routing and sign-off were not run with this
+order at either level.
+
 Finish
 ------
 
