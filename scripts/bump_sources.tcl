@@ -8,17 +8,19 @@ set die_bottom [expr {[$die yMin] / double($dbu)}]
 set die_top [expr {[$die yMax] / double($dbu)}]
 
 # BUMP PLAN
-# VDD and VSS bumps each sit on a 40 um grid, the VSS grid offset by half a
-# pitch in both directions. A bump is a 16 um pad over the M9 strap of its
-# net, and feeds that strap at points 2 um apart over the pad's height, since
-# a single point per bump overstates the drop in the thin M9.
+# Bump sites lie on a 20 um lattice centred on the die, VDD where both
+# indices are even and VSS where both are odd, so each net is on a 40 um grid
+# and the VSS grid is offset by half a pitch in both directions. A bump is a
+# 16 um pad that meets every M9 strap of its net lying wholly under it, and
+# feeds each at points 2 um apart over the pad's height, since a single point
+# per bump overstates the drop in the thin M9.
 set pitch 40.0
 set pad 16.0
 set step 2.0
 
-# Each M9 strap of a net as {x bottom top}, in um. The straps end a little
-# inside the die, so a pad near an edge may overhang its strap; only points
-# on the strap's metal feed it.
+# Each M9 strap of a net as {x half_width bottom top}, in um. The straps end
+# a little inside the die, so a pad near an edge may overhang its straps;
+# only points on a strap's metal feed it.
 proc straps {net_name} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -33,14 +35,15 @@ proc straps {net_name} {
         continue
       }
       set x [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+      set half_width [expr {([$box xMax] - [$box xMin]) / 2.0 / $dbu}]
       set bottom [expr {[$box yMin] / double($dbu)}]
       set top [expr {[$box yMax] / double($dbu)}]
       if { [dict exists $extent $x] } {
-        lassign [dict get $extent $x] old_bottom old_top
+        lassign [dict get $extent $x] half_width old_bottom old_top
         set bottom [expr {min($bottom, $old_bottom)}]
         set top [expr {max($top, $old_top)}]
       }
-      dict set extent $x [list $bottom $top]
+      dict set extent $x [list $half_width $bottom $top]
     }
   }
   if { [dict size $extent] == 0 } {
@@ -53,39 +56,56 @@ proc straps {net_name} {
   return $result
 }
 
-# Bump columns sit on every second strap of the net, which gives the 40 um
-# pitch with straps 20 um apart. The VSS columns start half a pitch after
-# the first VDD column.
-proc bump_points {net_name first_x first_y} {
-  global pitch pad step die_right die_top
+# Lattice positions along one axis: as many as fit between low and high,
+# half a net pitch apart and centred between them.
+proc sites {low high} {
+  global pitch
+  set count [expr {int(floor(($high - $low) / ($pitch / 2))) + 1}]
+  set first [expr {($low + $high) / 2 - ($count - 1) * $pitch / 4}]
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend result [expr {$first + $index * $pitch / 2}]
+  }
+  return $result
+}
+
+set columns [sites [expr {$die_left + $pad / 2}] [expr {$die_right - $pad / 2}]]
+set rows [sites [expr {$die_bottom + $pad / 2 + 2.0}] [expr {$die_top - $pad / 2}]]
+
+# Feed points of the net's bumps, on the lattice sites of the given parity.
+proc bump_points {net_name parity} {
+  global pad step columns rows
+  set net_straps [straps $net_name]
   set points {}
-  set last_x -1e9
-  foreach strap [straps $net_name] {
-    lassign $strap x bottom top
-    if { $x - $pad / 2 < $first_x || $x + $pad / 2 > $die_right || $x - $last_x < $pitch - 1.0 } {
-      continue
-    }
-    set last_x $x
-    for {set y $first_y} {$y + $pad / 2 <= $die_top} {set y [expr {$y + $pitch}]} {
-      for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
-        set point_y [expr {$y + $offset}]
-        if { $point_y < $bottom || $point_y > $top } {
+  for {set i $parity} {$i < [llength $columns]} {incr i 2} {
+    set bump_x [lindex $columns $i]
+    for {set j $parity} {$j < [llength $rows]} {incr j 2} {
+      set bump_y [lindex $rows $j]
+      set covered 0
+      foreach strap $net_straps {
+        lassign $strap x half_width bottom top
+        if { abs($x - $bump_x) + $half_width > $pad / 2 } {
           continue
         }
-        lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+        incr covered
+        for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
+          set point_y [expr {$bump_y + $offset}]
+          if { $point_y < $bottom || $point_y > $top } {
+            continue
+          }
+          lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+        }
+      }
+      if { $covered == 0 } {
+        error [format "no $net_name strap lies under the bump at (%.3f, %.3f)" $bump_x $bump_y]
       }
     }
-  }
-  if { [llength $points] == 0 } {
-    error "no bump fits on the $net_name straps"
   }
   return $points
 }
 
-set vdd_first [lindex [straps VDD] 0 0]
-set vdd_points [bump_points VDD $die_left [expr {$die_bottom + $pad / 2 + 2.0}]]
-set vss_points [bump_points VSS [expr {$vdd_first + $pitch / 4 - $pad / 2}] \
-  [expr {$die_bottom + $pad / 2 + 2.0 + $pitch / 2}]]
+set vdd_points [bump_points VDD 0]
+set vss_points [bump_points VSS 1]
 
 # OUTPUT
 set file [open $::env(BUMP_FILE) w]
