@@ -278,7 +278,7 @@ Power
      - whole die except the boxes
    * - M8, M9
      - 1.6
-     - 20.0
+     - 6.4
      - whole die, the grid's pins on M9
 
 pdngen drops the M1 to M6 shapes over the banks and boxes, which block those
@@ -287,6 +287,16 @@ boxes' M7 supply stripes, and the M5 straps cross the sector SRAMs' M4 bars,
 each joined in a grid of its own. The vias between M6 and M7 use a cut pitch
 of 0.078 um and those between M8 and M9 one of 0.114 um, because the default
 arrays break the kit's cut spacing.
+
+The M8/M9 mesh carries all of the banks' current from the bumps, so its pitch
+is set by the static drop. Both layers have 0.401 ohm per square in the kit
+and a maximum width of 2 um, so the mesh can only be made denser. With 1.6 um
+straps every 6.4 um, each net covers a quarter of each layer, and the mesh
+of one net has 0.401 x 6.4 / 1.6 = 1.6 ohm per square on each layer. At the
+first pitch of 20 um this was 5.0 ohm per square, and the banks, which draw
+25.37 mW each, dropped up to 2.72% from the bumps against the 2.0% share
+(runs/top_13_ir_grid). Nothing changes on M7 or below, so no placement
+site or signal track is lost.
 
 Clock trees
 -----------

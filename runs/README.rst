@@ -269,6 +269,15 @@ DRC are from global and detailed routing.
      - not counted
      - not reached
      - +1.2%
+   * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
+       database, IR check only
+     - ``signoff --only ir``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9,153
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
 drawn from the repaired databases of bank run 8 and top run 13 (run 8 in
