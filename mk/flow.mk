@@ -191,8 +191,12 @@ $(foreach level,$(LEVELS),$(eval $(level)-repair: $(B)/$(level)/3_repair.odb))
 
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage hashes its script and its own section of the level's settings.
+# The bank neither clusters its clock gates nor balances its tree, so the
+# scripts for those are inputs of the top's tree alone.
+CTS_SCRIPTS_tag_bank := flow/scripts/cts.tcl flow/scripts/hold_repair.tcl
+CTS_SCRIPTS_llc_stack_slice := $(CTS_SCRIPTS_tag_bank) flow/scripts/clock_balance.tcl flow/scripts/clock_gates.tcl
 $(B)/%/.cts.inputs: FORCE
-	$(call hash_settings,flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/hold_repair.tcl,$*,CLOCK_TREE)
+	$(call hash_settings,$(CTS_SCRIPTS_$*),$*,CLOCK_TREE)
 $(B)/%/.grt.inputs: FORCE
 	$(call hash_settings,flow/scripts/global_route.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,ROUTING)
 $(B)/%/.route.inputs: FORCE

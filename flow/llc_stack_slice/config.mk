@@ -116,14 +116,15 @@ export CLOCK_GATE_STRONG = ICGx4_ASAP7_75t_R
 # The tree is balanced after it is built: sinks more than 30 ps ahead of
 # the registers' median or 80 ps ahead of the latest get delay buffers, the
 # banks counted with the delay inside them (flow/scripts/clock_balance.tcl).
-# The 20 ps left of the skew limit are for routing. Clock gates whose
-# registers come more than 45 ps after the median are first moved one
-# buffer up the tree.
+# The 20 ps left of the skew limit are for routing. Late clock gates are
+# not moved up the tree (CLOCK_BALANCE_LATE unset): with a gate copy per
+# cluster, a probe on run 13's placement moved dozens of copies onto one
+# leaf net, whose slew rose to 625 ps, and the balance floor then delayed
+# the whole tree behind their registers (1,733 delay buffers, skew 277 ps).
 export CLOCK_BALANCE = 1
 export CLOCK_BALANCE_CLOCKS = core_clk fabric_clk
 export CLOCK_BALANCE_WINDOW = 30
 export CLOCK_BALANCE_SPREAD = 80
-export CLOCK_BALANCE_LATE = 45
 export CLOCK_BALANCE_ROUNDS = 12
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 # Hold repair after the balanced tree found 7,700 endpoints under a 15 ps

@@ -5,7 +5,8 @@
 # lies within CLOCK_BALANCE_WINDOW of the registers' median and within
 # CLOCK_BALANCE_SPREAD of the latest register. A block's clock pin counts
 # with the mean of its Liberty clock tree paths, so that its own registers
-# meet the others. Late sinks are left as they are.
+# meet the others. Late sinks are left as they are, or with
+# CLOCK_BALANCE_LATE their clock gates are first moved up the tree.
 
 # Mean rising clock tree path of each block in the slow libraries.
 proc block_insertion { } {
@@ -243,7 +244,9 @@ proc balance_clocks { } {
     puts [format "clock balance: %s counts %.1f ps inside" $cell $value]
   }
   foreach clock $::env(CLOCK_BALANCE_CLOCKS) {
-    raise_late_gates $clock
+    if { [info exists ::env(CLOCK_BALANCE_LATE)] } {
+      raise_late_gates $clock
+    }
     balance_clock $clock $insertion
   }
 }

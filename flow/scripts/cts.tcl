@@ -197,7 +197,9 @@ foreach entry $detached {
 # as clock tree paths. Its clock pin is tapped from the register tree where
 # the clock arrives that much, and one buffer's delay (CLOCK_TAP_LEAD), ahead
 # of the registers' median, walking up from the nearest register's branch.
-source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+if { [llength $tapped] || $::env(CLOCK_BALANCE) } {
+  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+}
 set taps {}
 if { [llength $tapped] } {
   set ::clock_tree_built 1
