@@ -182,12 +182,12 @@ Placement
      - north row, 23.968 um above the south row
      - MX, R180
    * - fill SRAM
-     - centre column, 6 um below the cluster
+     - centre column, 12 um below the cluster (6 um to run 14)
      - MY from run 13, pins to the east (R0 to run 12; in run 12 its
        west pins met the boxes' down data at the south-west box's corner,
        runs/top_12_routed)
    * - victim SRAM
-     - centre column, 6 um above the cluster
+     - centre column, 12 um above the cluster (6 um to run 14)
      - R0
    * - ``u_mesh0``, ``u_mesh2``
      - band of 40 um on the vertical centre line in the south and north
@@ -216,7 +216,12 @@ plan's first gap of 12 um, global routing overflowed in the gaps of the cluster
 (runs/top_12_box_gap). The boxes are placed in the database directly, because
 ``place_macro`` moves mirrored instances by 16 nm to its own grid. The SRAMs
 have their lower edge on a multiple of 0.048 um, so their M4 pins are on
-track, and their pins face west.
+track. The victim SRAM's pins face west and the fill SRAM's face east
+(``FILL_SRAM_ORIENTATION``). With the SRAMs 6 um off the cluster, the fill
+SRAM's top edge stood 6.044 um below the south box row, and run 13's global
+routes had 89 overflows in that strip, so the gap is 12 um from run 15. The
+floorplan check fails on an SRAM turned from its orientation or closer to
+the cluster than ``BOX_SRAM_GAP``.
 
 The mesh groups are inclusive regions: their flops must stay inside, other
 cells may use the room. The router, response and hit-data registers and the

@@ -150,6 +150,7 @@ FAULT_LAYER_llc_stack_slice := M8
 FAULTS_tag_bank := "u_sram0/u_macro is placed R0, not MY" "pin op_valid is on the north edge" \
   "chain 2 breaks after 0 flops" "signal layers end at M7"
 FAULTS_llc_stack_slice := "u_bank1 is placed R0, not MY" "channel between the bank rows is 12.864 um" \
+  "u_fill_buffer/u_fill_sram/u_macro is placed R0, not MY" \
   "pin mesh_in\[0\] is on the north edge" "chain 16 breaks after 0 flops" "signal layers end at M8"
 
 define floorplan_checks

@@ -352,14 +352,36 @@ if { $level == "llc_stack_slice" } {
   }
 
   # SECTOR SRAMS
+  # Each stands BOX_SRAM_GAP from the box cluster, less the 0.048 um grid of
+  # its lower edge, the victim SRAM at R0 and the fill SRAM as its setting.
+  set cluster_south [$die yMax]
+  set cluster_north [$die yMin]
+  foreach macro $boxes {
+    set cluster_south [expr {min($cluster_south, [[$macro getBBox] yMin])}]
+    set cluster_north [expr {max($cluster_north, [[$macro getBBox] yMax])}]
+  }
+  set sram_gap [expr {$::env(BOX_SRAM_GAP) - 0.048}]
   foreach macro [masters fakeram7_64x256] {
     set box [$macro getBBox]
     if { [$box xMin] < $column_west || [$box xMax] > $column_east } {
       fault "[$macro getName] is outside the centre column"
     }
+    set victim [string match u_victim_buffer/* [$macro getName]]
     set north [expr {[$box yMin] > $north_bottom}]
-    if { [string match u_victim_buffer/* [$macro getName]] != $north } {
+    if { $victim != $north } {
       fault "[$macro getName] is on the wrong side of the box cluster"
+    }
+    set orientation R0
+    if { !$victim && [info exists ::env(FILL_SRAM_ORIENTATION)] } {
+      set orientation $::env(FILL_SRAM_ORIENTATION)
+    }
+    if { [$macro getOrient] != $orientation } {
+      fault "[$macro getName] is placed [$macro getOrient], not $orientation"
+    }
+    set gap [um [expr {$victim ? [$box yMin] - $cluster_north : $cluster_south - [$box yMax]}]]
+    puts [format "%s %.3f um from the box cluster" [$macro getName] $gap]
+    if { $gap < $sram_gap } {
+      fault [format "%s is %.3f um from the box cluster, not at least %.3f" [$macro getName] $gap $sram_gap]
     }
   }
 

@@ -45,7 +45,10 @@ export CHANNEL_WIDTH = 12.0
 # 162.7 um column.
 export EDGE_CHANNEL_WIDTH = 30.0
 export BOX_GAP = 24.0
-export BOX_SRAM_GAP = 6.0
+# A 6 um gap left the fill SRAM's top 6.044 um below the south box row, and
+# run 13's global routes had 89 overflows in that strip, where the boxes'
+# down data meets the SRAM's corner. The SRAMs stand 12 um off the cluster.
+export BOX_SRAM_GAP = 12.0
 # Run 12's global routes overflowed, and its detailed routing left 206 of
 # its 228 markers, in the pinch between the south-west box and the fill
 # SRAM's upper west corner, where the SRAM's pins meet the boxes' down data.

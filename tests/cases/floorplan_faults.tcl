@@ -56,6 +56,9 @@ if { [$block findInst u_bank0] == "NULL" } {
     $bank setPlacementStatus LOCKED
   }
 
+  # fill SRAM turned back to R0
+  turn [$block findInst u_fill_buffer/u_fill_sram/u_macro] R0
+
   # mesh_in[0] moved to the north edge
   move_pin {mesh_in[0]} [$die xCenter] [$die yMax]
 
