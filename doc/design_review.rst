@@ -299,3 +299,90 @@ Findings
        them over that time.
      - gate-level runs of ``signoff`` (``gatesim``), in which the box model
        checks commands only after the first core reset
+
+Floorplan and clock-tree review
+-------------------------------
+
+The 24 um box gap, the mirrored fill SRAM, the 30 um edge channels and the
+designed top clock tree (clock-gate copies per cluster, bank clock pins
+tapped from the tree by their own insertion, a balance step after the tree)
+were reviewed against the requirements, :doc:`plan` and :doc:`floorplan`,
+before the runs that build them. Findings were kept only with a failing case
+in numbers, from run 13's databases, the kit's Liberty or the bank's view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1
+     - An ``ICGx1`` copy meets the 60 ps clock slew limit at SS with only
+       about eight register clock pins, and the delay of a copy changes by
+       82 ps between a light and a full cluster of 16, which is skew the
+       balance step has to remove again.
+     - serious
+     - A copy with more than ``CLOCK_GATE_WEAK_SINKS`` (6) sinks is swapped
+       to ``ICGx4`` (``CLOCK_GATE_STRONG``), and clusters hold at most 16
+       registers within 25 um, so the copies' loads stay close.
+     - run 15's tree: clock slew on every clock pin and the flat skew
+       (``check-flat-timing``)
+   * - CR-2
+     - The bank's Liberty gives clock tree paths of 112.6 ps (min) and
+       187.4 ps (max) at SS, 71.2 and 124.8 ps at FF. Its own registers
+       therefore spread by up to 43.1 ps inside the bank (bank run 8), which
+       leaves about 57 ps of the 100 ps flat skew limit to the top.
+     - serious
+     - Each bank pin is tapped at the registers' median less the mean of the
+       two paths and one buffer (``CLOCK_TAP_LEAD``, 25 ps). The balance
+       step keeps sinks within 30 ps below the median, counting the bank
+       pins with the mean inside. The 57 ps share is met or missed only in
+       the flat timing across the hierarchy.
+     - run 15's flat timing (``check-flat-timing``, every corner)
+   * - CR-3
+     - Each clock-gate copy adds a net above the leaf level, so a gate with
+       several copies gives short nets between the gate's driver and the
+       copies that the router puts on M2 to M4. The clock-layer report
+       counts every one as a fault, and ``ROUTE_CLOCK_LAYERS_FATAL`` is 0 at
+       the top, so routing goes on with them.
+     - minor
+     - None yet. The top's clock-layer check stays open in
+       ``signoff/pending`` with its count until the short nets are routed
+       on the trunk layers or counted as leaf nets by a written rule.
+     - run 15's clock-layer report (``check-clock-layers``)
+   * - CR-4
+     - With each bank drawing its own run's power, the top's IR drop was
+       2.14% on VDD and 2.72% on VSS at ``u_bank1`` against the 2.0% share.
+     - serious
+     - M8 and M9 straps of 1.6 um on a 6.4 um pitch and bumps on a 20 um
+       lattice centred on the die. On run 13's routed database this gives
+       1.23% on VDD and 1.61% on VSS (runs/top_13_ir_grid).
+     - run 15's ``signoff`` IR check
+   * - CR-5
+     - The fill SRAM's top edge stood 6.044 um below the south box row
+       (``BOX_SRAM_GAP`` 6 um), and run 13's global routes had 89
+       overflows in that strip, where the boxes' down data meets the SRAM.
+     - serious
+     - ``BOX_SRAM_GAP`` is 12 um, for both sector SRAMs.
+     - run 15's global routes (overflow map)
+   * - CR-6
+     - The floorplan check did not look at the sector SRAMs' orientation,
+       so a fill SRAM turned back to R0 passed it, and :doc:`floorplan`
+       said in one place that both SRAMs' pins face west.
+     - minor
+     - The check fails on a sector SRAM turned from its orientation or
+       closer to the cluster than ``BOX_SRAM_GAP``, with a fault case for
+       the fill SRAM, and the floorplan notes give each SRAM's side.
+     - ``make llc_stack_slice-check-floorplan`` and
+       ``llc_stack_slice-check-floorplan-faults`` on run 15
+   * - CR-7
+     - The clock pins stood far from the centre column's axis, so the
+       ``core_clk`` trunk began with a long horizontal run below M6 to reach
+       the column.
+     - minor
+     - ``core_clk`` is placed 1 to 4 um west of the centre of the south
+       edge and ``fabric_clk`` 1 to 4 um east of it (``top_pins.tcl``).
+     - run 15's floorplan and the floorplan check
