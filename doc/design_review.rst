@@ -379,9 +379,9 @@ in numbers, from run 13's databases, the kit's Liberty or the bank's view.
      - ``make llc_stack_slice-check-floorplan`` and
        ``llc_stack_slice-check-floorplan-faults`` on run 15
    * - CR-7
-     - The clock pins stood far from the centre column's axis, so the
-       ``core_clk`` trunk began with a long horizontal run below M6 to reach
-       the column.
+     - The clock pins were free anywhere in the centre column's span of the
+       south edge with the other south pins, so the trunk planned up the
+       centre line could start up to about 80 um from its pin.
      - minor
      - ``core_clk`` is placed 1 to 4 um west of the centre of the south
        edge and ``fabric_clk`` 1 to 4 um east of it (``top_pins.tcl``).
