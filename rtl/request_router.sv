@@ -298,10 +298,15 @@ module request_router
   assign load_bank = fill_go ? fill_op_bank : candidate_bank;
 
   // The pass bit is set here rather than in the candidate, whose tag feeds
-  // the line check.
+  // the line check. Entry bits above the queue's size are tied off here,
+  // because the miss queue's constant bit would otherwise reach the four
+  // banks' operation registers through one cell that repair skips.
+  localparam logic [ENTRY_BITS-1:0] ENTRY_MASK = ENTRY_BITS'((1 << $clog2(MISS_ENTRIES)) - 1);
+
   always_comb begin
     load_op = fill_go ? fill_op : candidate;
     load_op.pass = !fill_go && !reissue_try && line_pending;
+    load_op.entry = load_op.entry & ENTRY_MASK;
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
