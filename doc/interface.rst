@@ -504,6 +504,12 @@ Each box input has a setup time of 400 ps and each output a clock-to-output
 time of 400 ps. A channel carries at most one read and one write command every
 four cycles, and a read's four beats are never stalled.
 
+While ``cmd_valid`` is low, ``cmd_write`` and ``cmd_address`` keep the values
+of the last command, so the command pins across the bond field switch only
+when a command is issued. The one exception is the edge at which a core reset
+clears the command registers, where they may take the values of a command
+that the reset drops.
+
 At power-up the command registers hold arbitrary values until the first core
 reset has reached them, four ``core_clk`` edges after ``core_rst_n`` falls, so
 ``cmd_valid`` means nothing before then. The upper die must ignore its

@@ -221,6 +221,10 @@ module llc_stack_slice_tb;
     if (core_fall_edges == 5)
       bond_box_pkg::writes_barred = 1;
 
+    // The command registers may load a dropped command at the fourth edge of a core reset,
+    // which the boxes see at the fifth, so the boxes check that their pins hold from the sixth.
+    bond_box_pkg::hold_checked = bond_box_pkg::commands_on && core_fall_edges >= 6;
+
     // A reset released after two or three edges has not yet reached the units, so the
     // ports stay idle and unchecked until the fourth edge has cleared them.
     if (core_phase == IN_RESET || core_fall_edges <= 4) begin

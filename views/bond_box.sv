@@ -38,6 +38,9 @@ module bond_box (
   longint write_edge = 0;
   logic [15:0] write_address = '0;
   logic [511:0] write_sector = '0;
+  bit held_known = 0;
+  logic held_write;
+  logic [15:0] held_address;
 
   initial begin
     string path;
@@ -134,6 +137,14 @@ module bond_box (
                             data: sector[128 * beat +: 128], address: cmd_address, sector: sector});
       end
     end
+
+    // PINS BETWEEN COMMANDS
+    if (cmd_valid === 1'b0 && held_known && hold_checked && (cmd_write !== held_write || cmd_address !== held_address))
+      fail($sformatf("write flag or address changed from %b %h to %b %h without a command",
+                     held_write, held_address, cmd_write, cmd_address));
+    held_known = hold_checked;
+    held_write = cmd_write;
+    held_address = cmd_address;
 
     // READ BEATS
     while (beats.size() > 0 && beats[0].due < edge_count)

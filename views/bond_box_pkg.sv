@@ -15,6 +15,7 @@ package bond_box_pkg;
   realtime core_period = 0.0;
   bit commands_on = 0;         // set by the testbench once the first core reset has taken effect
   bit writes_barred = 0;       // set by the testbench from a core reset until the first fill after it
+  bit hold_checked = 0;        // set by the testbench while no core reset can load the command registers
   int unsigned writes = 0;     // write commands taken by all boxes
 
   // Drop records older than the window the testbench can still ask about.
