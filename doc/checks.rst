@@ -312,6 +312,41 @@ and M5 asks 72 nm between such a shape and a wire or via on the pin. With
 48 nm no box pin had an access point, which stopped the top's global route
 (runs/top_08_routed).
 
+Testbench mutants
+-----------------
+
+``signoff`` draws the mutants itself and judges the testbench on them
+(``make check``). Its figures are in the README. We keep here the mutants
+that needed a test of their own or that survive, because a survivor is
+answered with a better test and the reason it still lives must be written
+down. Each mutant below was run on every one of the twelve testbench runs
+with the testbench of the commit named, and every run passes without it.
+
+.. list-table:: Mutants killed by a directed test
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Mutant
+     - Failing runs and test
+     - First message
+   * - write crossbar's reset stage stuck at 0 (``reset_stage.sv:8``,
+       ``u_write_crossbar_reset.reset_out``)
+     - ``core_reset`` alone, in ``short_resets_on_fill_write`` (commit
+       3c85ba6)
+     - ``bond_box channel 3``: write command after a core reset and before
+       any fill
+
+The write crossbar keeps its launch pipeline through a core reset when its
+reset stage is stuck, so a fill write launched in the last cycles before the
+reset reaches the units still goes to the box after the channel registers
+have left reset. :doc:`interface` (Resets, Upper-die channels) drops every
+fill in flight with the reset and leaves the command registers without a
+command, and the box model fails on any write from the fifth edge of a core
+reset until the next fill. Only a reset of two or three edges shows it,
+because a longer one holds the channel registers in reset until the
+pipeline has drained, so the test sweeps such resets across every cycle of a
+fill write.
+
 Bad inputs
 ----------
 
