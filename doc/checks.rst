@@ -335,6 +335,12 @@ with the testbench of the commit named, and every run passes without it.
        3c85ba6)
      - ``bond_box channel 3``: write command after a core reset and before
        any fill
+   * - idle box address reload, channel 3's ``read_load`` stuck at 1 in
+       the load of ``box_cmd_address`` (``bond_channel.sv:40``)
+     - all twelve, in the box model's check of the command pins (commit
+       498a627)
+     - ``bond_box channel 3``: write flag or address changed without a
+       command
 
 The write crossbar keeps its launch pipeline through a core reset when its
 reset stage is stuck, so a fill write launched in the last cycles before the
@@ -346,6 +352,35 @@ reset until the next fill. Only a reset of two or three edges shows it,
 because a longer one holds the channel registers in reset until the
 pipeline has drained, so the test sweeps such resets across every cycle of a
 fill write.
+
+The command register of a channel loads only with a command, and
+:doc:`interface` now says that ``cmd_write`` and ``cmd_address`` hold while
+``cmd_valid`` is low. The box model checks this from the sixth edge after a
+core reset falls, so the reload of the address in every cycle fails in the
+first idle cycles of every run.
+
+One mutant survives, and we know of no test that can kill it:
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no port or register shows it
+   * - ``core_clk`` inverted at the ``CLK`` pin of the clock gate of the
+       channel scheduler's queue 3, entry 9
+       (``u_scheduler.g_queue[3].g_entry[9].u_entry_gate``)
+     - The gate then opens on the falling edge, with the enable latched in
+       the high phase, so the entry register takes the same command half a
+       cycle early. An entry is written only at its queue's tail and read only
+       as the head of a queue that holds commands. The two meet only in a
+       full queue, which the credits never let a command enter, and an empty
+       queue hands a new command on directly. In zero-delay simulation no
+       register samples the entry in that half cycle, and every output comes
+       from a register, so every run passes.
+
+On silicon the half cycle would show as a timing fault on the entry
+register, which is for timing sign-off to find.
 
 Bad inputs
 ----------
