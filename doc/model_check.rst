@@ -90,6 +90,9 @@ buffer) falls one version behind when the LLC slice writes the sector again.
        inside the slice
    * - order
      - requests to one line are served in arrival order
+   * - room
+     - the channel queue never overflows, and no victim read starts without
+       reserved room
    * - progress
      - every request is answered and every write-back leaves, from every
        reachable state
@@ -196,8 +199,8 @@ reservation table allows. The checks are:
        or a replay slot) while its fill write is in the hold register
    * - room and slots
      - no victim read starts without reserved room, the channel queue never
-       overflows, and the queue with the hold register counted never holds
-       more than its depth
+       overflows, the queue with the hold register counted never holds
+       more than its depth, and a replay never finds both replay slots full
    * - progress
      - from every reachable state the pipeline can drain and every entry can
        retire
@@ -314,8 +317,46 @@ below vary with the thread count.
        place, without counting the credits of requests in flight
      - channel queue and hold register over the queue depth
      - 1,455,649 and 1,778,601
+   * - ``FILL_PLACE``
+     - the message model's fill port is not held off while the channel
+       queue is full
+     - channel queue overflow
+     - 1,395 and 307
+   * - ``REPLAY_DEPTH``
+     - one replay register, as ``REPLAY_SLOT``, but with the overflow check
+       kept on it
+     - replay slots overflow
+     - 41,264 and 1,825
 
-The counts of the two credit variants are from a run with two threads.
+The counts of the two credit variants are from a run with two threads, and
+those of ``FILL_PLACE`` and ``REPLAY_DEPTH`` from one with three.
+
+Every overflow check has a variant that fails it with its own message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Check
+     - Variant
+   * - ``slice_messages``
+     - channel queue overflow
+     - ``FILL_PLACE``
+   * - ``bank_pipeline``
+     - channel queue overflow
+     - ``HOLD_PLACE``
+   * - ``bank_pipeline``
+     - channel queue and hold register over the queue depth
+     - ``HOLD_CREDITS``
+   * - ``bank_pipeline``
+     - replay slots overflow
+     - ``REPLAY_DEPTH``
+
+In the message model a request takes its queue place in the same step in
+which it is served, so ``FILL_PLACE`` breaks the other way into the queue,
+the fill port's hold-off. ``REPLAY_SLOT`` overwrites its one register and is
+caught later by the replay order check, while ``REPLAY_DEPTH`` fails at the
+moment the second replay arrives.
 
 At three lines all three message-model variants fail from the start with both
 ways enabled, so the victim-line checks are exercised by evictions at full

@@ -13,7 +13,7 @@ MODEL_SECONDS ?= 300
 # the message given here, or the variant has not shown what it was written for.
 MODEL_BROKEN ?=
 MODEL_VARIANTS := VICTIM_CHECK UPDATE_ENTRY WAITER_CHECK SET_HOLD WRITE_SLOT REPLAY_ORDER REPLAY_SLOT \
-                  FILL_HOLD HOLD_PLACE HOLD_CREDITS
+                  FILL_HOLD HOLD_PLACE HOLD_CREDITS FILL_PLACE REPLAY_DEPTH
 MODEL_FAILS_VICTIM_CHECK := answered MISS while the slice held a dirty copy
 MODEL_FAILS_UPDATE_ENTRY := answered MISS while the slice held a dirty copy
 MODEL_FAILS_WAITER_CHECK := answered MISS while the slice held a dirty copy
@@ -24,6 +24,8 @@ MODEL_FAILS_REPLAY_SLOT := younger operation read its set ahead of a replay
 MODEL_FAILS_FILL_HOLD := fill state write in the bank while its fill write is held
 MODEL_FAILS_HOLD_PLACE := channel queue overflow
 MODEL_FAILS_HOLD_CREDITS := channel queue and hold register over the queue depth
+MODEL_FAILS_FILL_PLACE := channel queue overflow
+MODEL_FAILS_REPLAY_DEPTH := replay slots overflow
 
 .PHONY: model model-broken
 

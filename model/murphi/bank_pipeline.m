@@ -25,7 +25,8 @@ const
   -- is still in the hold register become the fill state write candidate.
   -- BROKEN_HOLD_PLACE lets requests take the queue place kept for the hold
   -- register. BROKEN_HOLD_CREDITS lets the hold register take a fill write
-  -- without counting the credits of requests in flight.
+  -- without counting the credits of requests in flight. BROKEN_REPLAY_DEPTH
+  -- also keeps a single replay register, but checks it for overflow.
   BROKEN_SET_HOLD : false;
   BROKEN_WRITE_SLOT : false;
   BROKEN_REPLAY_ORDER : false;
@@ -33,6 +34,8 @@ const
   BROKEN_FILL_HOLD : false;
   BROKEN_HOLD_PLACE : false;
   BROKEN_HOLD_CREDITS : false;
+  BROKEN_REPLAY_DEPTH : false;
+  REPLAY_DEPTH : BROKEN_REPLAY_DEPTH ? 1 : REPLAY_SLOTS;
   CREDIT_VARIANT : BROKEN_HOLD_PLACE | BROKEN_HOLD_CREDITS;
 
 type
@@ -670,7 +673,7 @@ ruleset ecc : boolean; found : boolean; hit : boolean; dirty : boolean; pick : W
         undefine next.writes;
         undefine next.command;
         if replay[0].valid & !BROKEN_REPLAY_SLOT then
-          assert !replay[REPLAY_SLOTS - 1].valid "replay slots overflow";
+          assert !replay[REPLAY_DEPTH - 1].valid "replay slots overflow";
           replay[REPLAY_SLOTS - 1] := next;
         else
           replay[0] := next;

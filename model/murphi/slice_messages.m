@@ -23,9 +23,11 @@ const
   -- lines out of the line check. BROKEN_UPDATE_ENTRY lets UPDATE to I go
   -- without a miss-queue entry, so its write-back is not covered either.
   -- BROKEN_WAITER_CHECK reissues a waiter once no older entry holds its line.
+  -- BROKEN_FILL_PLACE queues a fill write without a free place in the queue.
   BROKEN_VICTIM_CHECK : false;
   BROKEN_UPDATE_ENTRY : false;
   BROKEN_WAITER_CHECK : false;
+  BROKEN_FILL_PLACE : false;
 
 type
   Line : scalarset(LINE_COUNT);
@@ -650,7 +652,7 @@ end;
 -- held off while the channel queue is full.
 ruleset i : Id do
   rule "fill"
-    llc[i].phase = OWE_FILL & channel.count < CHANNEL_DEPTH
+    llc[i].phase = OWE_FILL & (channel.count < CHANNEL_DEPTH | BROKEN_FILL_PLACE)
   ==>
   var e : Entry;
   var c : Command;
