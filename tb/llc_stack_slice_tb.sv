@@ -1222,8 +1222,42 @@ module llc_stack_slice_tb;
     send_mask(12'h000);
     random_traffic(250);
     drain();
+    sku8_full_set_waiter();
     if (model.highest_way >= 8)
       model.error($sformatf("way %0d used in the 8-way SKU", model.highest_way));
+  endtask
+
+  // Eight ways reserved in one set while a waiter of another bank is reissued. With eight
+  // ways the full set and the waiter fit in the miss queue together, whatever MISS_ENTRIES is.
+  // The READ to the full set waits in the port across the reissue and must stay held.
+  task automatic sku8_full_set_waiter();
+    logic [1:0] bank = 2'd2;
+    logic [7:0] set = 8'd40;
+    logic [26:0] line = tag_of(17100);
+
+    fill_hold_all = 1;
+    for (int i = 0; i < 8; i++)
+      send(OP_READ, tag_of(17000 + i), set, bank, 2'd0);
+    send(OP_READ, line, 8'd41, 2'd3, 2'd0);
+    wait_answered();
+    send(OP_READ, line, 8'd41, 2'd3, 2'd1);
+    cycles(10);
+
+    log_accepts = 1;
+    accepted_log.delete();
+    send(OP_READ, tag_of(17010), set, bank, 2'd0);
+    cycles(10);
+    release_fill_of(line, 8'd41, 2'd3);
+    cycles(40);
+    foreach (accepted_log[i])
+      if (accepted_log[i].answered)
+        model.error($sformatf("%s answered while every enabled way of its set was reserved",
+                              accepted_log[i].describe()));
+    log_accepts = 0;
+
+    release_fill_of(tag_of(17003), set, bank);
+    wait_answered();
+    drain();
   endtask
 
   // VICTIM BACK-PRESSURE
@@ -1420,6 +1454,8 @@ module llc_stack_slice_tb;
 
   // TAG ARRAYS, VICTIM PICK AND RESERVATIONS
   task automatic test_arrays();
+    if (cycle_limit < 60000)
+      cycle_limit = 60000;
     arrays_address_lines();
     $display("address lines done in cycle %0d", cycle);
     arrays_scattered_invalid(8'd150);
@@ -1519,8 +1555,9 @@ module llc_stack_slice_tb;
         end
       wait_answered();
 
-      // allocate into the pair and free the way again
-      for (int round = 0; round < 10; round++) begin
+      // Allocate into the pair and free the way again. The random start decides which way of
+      // the pair is taken, and twenty rounds give most pairs several starts on each side.
+      for (int round = 0; round < 20; round++) begin
         int first = next;
         for (int b = 0; b < 4; b++)
           for (int i = 0; i < 6 && group + i < pair_a.size(); i++) begin
