@@ -312,15 +312,37 @@ and M5 asks 72 nm between such a shape and a wire or via on the pin. With
 48 nm no box pin had an access point, which stopped the top's global route
 (runs/top_08_routed).
 
-Testbench mutants
------------------
+Testbench mutants and coverage
+------------------------------
 
-``signoff`` draws the mutants itself and judges the testbench on them
-(``make check``). Its figures are in the README. We keep here the mutants
-that needed a test of their own or that survive, because a survivor is
-answered with a better test and the reason it still lives must be written
-down. Each mutant below was run on every one of the twelve testbench runs
-with the testbench of the commit named, and every run passes without it.
+``signoff`` draws the mutants and measures coverage itself (``make check``).
+We keep here the mutants that needed a test of their own or that survive,
+and the code that no run reaches, each with its reason. Each mutant below
+was run on every one of the twelve testbench runs with the testbench of the
+commit named, and every run passes without it.
+
+With ``MISS_ENTRIES`` at 12, ``signoff run signoff/llc_stack_slice.toml
+--only bench,mutants,coverage`` at commit 93dd5b0 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 of 12 runs pass, ``lookup_rate_pct`` 100, ``hit_sector_rate_pct``
+       100, 1,632 to 47,156 cycles a run, 7.4 s of simulation in all
+   * - mutants, all
+     - 29 of 30 caught (96.7%), none proved equivalent
+   * - mutants, control
+     - 20 of 20 caught (100%), one set aside by rule and redrawn (the fill
+       SRAM's chip enable stuck at 1, which changes only idle RAM pins)
+   * - coverage
+     - 898 of 898 lines (100%), 396 of 397 branches (99.7%)
+
+The same draw on the testbench of 498a627, also at 12 entries, caught 28 of
+30 and 19 of 20. The victim pick and set count mutants in the table below
+survived it.
 
 .. list-table:: Mutants killed by a directed test
    :header-rows: 1
@@ -341,6 +363,15 @@ with the testbench of the commit named, and every run passes without it.
        498a627)
      - ``bond_box channel 3``: write flag or address changed without a
        command
+   * - ``u_bank3``'s invalid-way pick, way 3 blind to way 6
+       (``tag_victim_pick.sv:18``, ``!start_mask[way]`` stuck at 0)
+     - ``arrays``, in ``arrays_invalid_pairs`` (commit 93dd5b0)
+     - WRITE evicted valid way 7 while way 3 was invalid and free
+   * - ``port_counted`` loaded without ``!reissue_try``
+       (``request_router.sv:250``)
+     - ``sku8``, in ``sku8_full_set_waiter`` (commit 93dd5b0)
+     - READ allocated way 0 reserved by entry 1, and was answered while
+       every enabled way of its set was reserved
 
 The write crossbar keeps its launch pipeline through a core reset when its
 reset stage is stuck, so a fill write launched in the last cycles before the
@@ -359,6 +390,24 @@ The command register of a channel loads only with a command, and
 core reset falls, so the reload of the address in every cycle fails in the
 first idle cycles of every run.
 
+The victim pick mutant sets two bits of the pick when the random start
+lies at way 4, 5 or 6 and ways 3 and 6 are the only candidates, and the way
+number of the two (7) is then a valid way. The invalid-pair test reaches
+that pair, but its ten rounds drew no such start. It now runs twenty
+rounds of every pair, which fails the mutant and takes the ``arrays`` run
+from 33,024 to 47,156 cycles, so that run has a 60,000-cycle watchdog.
+
+The router judges a set's count only for a request that waited in the port
+in the last cycle, because the miss queue registers the count of the set it
+was asked about, and during a reissue it is asked about the waiter's set.
+Without ``!reissue_try`` a READ to a full set reads the waiter's count after
+a reissue and issues. This needs a set with every enabled way reserved
+while a waiter of another set is in the miss queue. With twelve ways and
+twelve entries a full set takes every entry, so the case exists only in
+the 8-way SKU. The ``sku8`` run now reserves all eight ways of bank 2 set
+40, reissues a waiter in bank 3 while a READ to the full set waits in the
+port, and fails if that READ is answered before a way is released.
+
 One mutant survives, and we know of no test that can kill it:
 
 .. list-table:: Surviving mutants
@@ -369,7 +418,8 @@ One mutant survives, and we know of no test that can kill it:
      - Why no port or register shows it
    * - ``core_clk`` inverted at the ``CLK`` pin of the clock gate of the
        channel scheduler's queue 3, entry 9
-       (``u_scheduler.g_queue[3].g_entry[9].u_entry_gate``)
+       (``clock_gate.sv:9``,
+       ``u_scheduler.g_queue[3].g_entry[9].u_entry_gate``)
      - The gate then opens on the falling edge, with the enable latched in
        the high phase, so the entry register takes the same command half a
        cycle early. An entry is written only at its queue's tail and read only
@@ -381,6 +431,31 @@ One mutant survives, and we know of no test that can kill it:
 
 On silicon the half cycle would show as a timing fault on the entry
 register, which is for timing sign-off to find.
+
+Coverage misses
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Not reached
+     - Reason
+   * - ``miss_queue.sv:424``, the ``else`` of ``else if (!result_done)``
+     - A result that finishes its entry always retires it in the same
+       cycle, and retirement is the first branch of the entry's update, so
+       no input reaches this arm.
+
+At 12 entries two cases of the testbench lose their purpose, though no line
+or branch goes uncovered for it:
+
+- A set with all twelve ways reserved takes every entry, so no waiter can
+  stand beside it. ``sku8_full_set_waiter`` reaches a full set with a
+  waiter in the 8-way SKU instead.
+- ``arrays_reservation`` first reserves a set with its twelve ways, then
+  again with ``MISS_ENTRIES - 12`` entries held in another bank, so that the
+  set's entries take the higher entry numbers. At 12 that second call holds
+  no other entry and repeats the first.
 
 Bad inputs
 ----------

@@ -34,7 +34,9 @@ Testbench runs are selected by plusarg.
    * - ``+test=ecc``
      - single- and double-bit injection and counter reads
    * - ``+test=sku8``
-     - 8-way mask under random traffic, and a mask write after traffic
+     - 8-way mask under random traffic, a mask write after traffic, and a
+       set with all eight ways reserved while a waiter of another bank is
+       reissued
    * - ``+test=victim``
      - ``victim_ready`` held low until the victim buffer is full, UPDATE to I
        of an M sector against the full buffer, stuttering ``victim_ready``

@@ -217,7 +217,8 @@ register, so two places would allow only one request in flight.
 Results
 -------
 
-``make model`` with four threads (the default) and ``--pack-state off``:
+``make model MODEL_THREADS=3`` at commit 9c56eeb, with ``--pack-state
+off``, on a machine that other jobs kept at a load of seven to eleven:
 
 .. list-table::
    :header-rows: 1
@@ -230,23 +231,30 @@ Results
    * - ``slice_messages``
      - 1,304,072
      - 4,148,137
-     - 57 s
+     - 91 s
      - no error, every cover hit, liveness proved
    * - ``slice_messages_three_lines``
      - 2,625,237
      - 9,015,063
-     - 133 s
+     - 210 s
      - no error, every cover hit, liveness proved
    * - ``bank_pipeline``
      - 2,618,434
      - 10,713,020
-     - 174 s
+     - 333 s
      - no error, every cover hit, liveness proved
    * - ``bank_pipeline_rtl_hold``
      - 2,421,058
      - 10,131,086
-     - 161 s
+     - 309 s
      - no error, every cover hit, liveness proved
+
+Both pipeline runs passed the five-minute limit of ``make model`` there, in
+the liveness proof, and that ``make model`` failed on them. They were run
+again alone with ``MODEL_SECONDS=900`` for the figures above. With four
+threads on a quieter machine the same runs took 174 s and 161 s, and the
+whole of ``make model`` 574 s, so the pipeline model sits close to its
+limit. The state counts are those of the earlier runs.
 
 Most of each run is the liveness proof, which rumur does on one thread. At
 two lines the eviction cover is hit 1,142 times, all from the start with one
@@ -254,8 +262,7 @@ way disabled. At three lines it is hit 38,336 times, and 9,984 of those
 evictions meet an outstanding fill and a waiting request. In the pipeline
 model a read passes an empty queue 400,586 times (273,910 with the RTL's set
 hold), and the fill state write candidate skips a held entry while the
-decoded result holds its fill write back 65,590 times (44,100). Its safety
-search takes 30 to 35 s of the run. The whole of ``make model`` took 574 s.
+decoded result holds its fill write back 65,590 times (44,100).
 
 Each model has switches that break one rule. ``make model
 MODEL_BROKEN=NAME`` runs the models that have ``BROKEN_NAME`` with it set,
@@ -277,59 +284,60 @@ below vary with the thread count.
      - victim lines left out of the line check
      - PROBE (two lines) or READ (three lines) answered MISS while the slice
        held a dirty copy
-     - 2,765 and 9,459
+     - 1,881 and 2,287
    * - ``UPDATE_ENTRY``
      - UPDATE to I takes no entry
      - as above
-     - 2,454 and 4,807
+     - 2,030 and 4,971
    * - ``WAITER_CHECK``
      - a waiter is reissued once no older entry holds its line
      - as above
-     - 8,107 and 34,459
+     - 4,880 and 110,086
    * - ``SET_HOLD``
      - no set hold at the router and no set stall at the bank input
      - same-set read before the older tag write landed
-     - 176 and 187
+     - 3,017 and 176
    * - ``WRITE_SLOT``
      - no bank input stall for a tag write
      - read and tag write on the SRAM port in one cycle
-     - 1,380 and 2,585
+     - 495 and 648
    * - ``REPLAY_ORDER``
      - the bank input goes ahead of a waiting replay
      - younger operation read its set ahead of a replay
-     - 319 and 2,779
+     - 454 and 233
    * - ``REPLAY_SLOT``
      - one replay register
      - younger operation read its set ahead of a replay
-     - 1,105 and 8,579
+     - 16,450 and 14,418
    * - ``FILL_HOLD``
      - an entry whose fill write is in the hold register can still become
        the fill state write candidate
      - fill state write in the bank while its fill write is held
-     - 566,065 and 371,239
+     - 1,465,366 and 866,359
    * - ``HOLD_PLACE``
      - requests issue while the queue and the credits leave one place, so
        they take the place kept for the hold register
      - channel queue overflow
-     - 1,468,508 and 2,310,182
+     - 2,358,562 and 2,147,966
    * - ``HOLD_CREDITS``
      - the hold register takes a fill write while the queue alone has a
        place, without counting the credits of requests in flight
      - channel queue and hold register over the queue depth
-     - 1,455,649 and 1,778,601
+     - 1,741,104 and 1,080,422
    * - ``FILL_PLACE``
      - the message model's fill port is not held off while the channel
        queue is full
      - channel queue overflow
-     - 1,395 and 307
+     - 2,343 and 296
    * - ``REPLAY_DEPTH``
      - one replay register, as ``REPLAY_SLOT``, but with the overflow check
        kept on it
      - replay slots overflow
-     - 41,264 and 1,825
+     - 568 and 59,179
 
-The counts of the two credit variants are from a run with two threads, and
-those of ``FILL_PLACE`` and ``REPLAY_DEPTH`` from one with three.
+The counts are from ``make model-broken`` with three threads at commit
+9c56eeb. The credit variants and ``FILL_HOLD`` search for 20 to 70 s before
+they fail, the others for at most 2 s.
 
 Every overflow check has a variant that fails it with its own message:
 
