@@ -18,6 +18,7 @@ help:
 	@echo "make signoff    every level to GDS with its views, then signoff and the own checks"
 	@echo "make own-checks scan shift, reset, Vt mix, clock layers and flat timing (CHECK_STAGE=final)"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff/"
+	@echo "make check-handoff, check-handoff-faults  the hand-off views' own checks, and each failing on its bad input"
 
 # FUNCTION
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage

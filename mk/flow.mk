@@ -225,34 +225,15 @@ stream_rule = final-gds: do-klayout_tech do-klayout ; \
 $(B)/%/final.gds: $(B)/%/final.odb
 	set -o pipefail; $(call orfs,$*) --eval='$(stream_rule)' final-gds 2>&1 | tee $(B)/$*/logs/final_gds.log
 
-# HAND-OFF
-# What chip integration takes of each level: layout, abstract, timing views,
-# netlist, parasitics and constraints, in build/handoff/LEVEL/.
-HANDOFF := $(B)/handoff
-$(HANDOFF)/%/.done: $(B)/%/final.gds $(B)/%/.views.done
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp $(B)/$*/final.gds $(@D)/$*.gds
-	cp $(B)/$*/$*.lef $(@D)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(B)/$*/$*_$(corner).lib) $(@D)/
-	cp $(B)/$*/final.v $(@D)/$*.v
-	for corner in $(VIEW_CORNERS); do cp $(B)/$*/final_$$corner.spef $(@D)/$*_$$corner.spef; done
-	for mode in $(call config_value,$*,VIEW_MODES); do cp $(B)/$*/final_$$mode.sdc $(@D)/$*_$$mode.sdc; done
-	touch $@
-
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/.done)
-
 # LATER TARGETS BY LEVEL
-LATER_TARGETS := cts grt route final views handoff
+LATER_TARGETS := cts grt route final views
 .PHONY: $(foreach level,$(LEVELS),$(foreach target,$(LATER_TARGETS),$(level)-$(target)))
 $(foreach level,$(LEVELS),$(eval $(level)-cts: $(B)/$(level)/4_cts.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-grt: $(B)/$(level)/5_grt.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-route: $(B)/$(level)/5_route.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-final: $(B)/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-views: $(B)/$(level)/.views.done))
-$(foreach level,$(LEVELS),$(eval $(level)-handoff: $(HANDOFF)/$(level)/.done))
 
 .PRECIOUS: $(B)/%/.cts.inputs $(B)/%/.grt.inputs $(B)/%/.route.inputs $(B)/%/.eco.inputs $(B)/%/.finish.inputs \
   $(B)/%/4_cts.odb $(B)/%/5_grt.odb $(B)/%/5_route.odb $(B)/%/5_eco.odb $(B)/%/final.odb $(B)/%/final.gds \
-  $(B)/%/.views.done $(HANDOFF)/%/.done
+  $(B)/%/.views.done

@@ -1,0 +1,125 @@
+# HAND-OFF
+# What chip integration takes of each level, in build/handoff/LEVEL/: layout,
+# abstract, timing views, netlist, parasitics and constraints, all from the
+# level's final database.
+
+HANDOFF := $(B)/handoff
+HANDOFF_MODES := func_aged func_fresh shift_aged shift_fresh
+
+# TIMING VIEWS
+# A view is NAME:CORNER:MODE, each written in an openroad session of its own.
+# write_timing_model takes no derate from the constraints, so the aged view
+# is written on copies of the slow Liberty whose cell delays carry the
+# end-of-life factor, and the parent adds only its 5% OCV on top of it.
+HANDOFF_VIEWS := slow_aged:slow:func_aged slow_fresh:slow:func_fresh typical:typical:func_fresh fast:fast:func_fresh
+AGING_FACTOR := 1.06
+
+$(B)/aged/.done: $(B)/longlife/.done scripts/aged_liberty.tcl views/bond_box_slow.lib
+	rm -rf $(@D)
+	tclsh scripts/aged_liberty.tcl $(AGING_FACTOR) $(@D) $(B)/longlife/*_SS_*.lib \
+	  $(B)/longlife/fakeram_256x128.lib $(B)/longlife/fakeram7_64x256.lib views/bond_box_slow.lib
+	touch $@
+
+handoff_session = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl \
+  HANDOFF_DIR=$(abspath $(HANDOFF))/$(1)
+
+# At the top, each bank is timed by the bank's hand-off view of the same name.
+define handoff_views
+$(HANDOFF)/$(1)/.views: $(B)/$(1)/final.odb flow/scripts/handoff_views.tcl $(B)/aged/.done $(2)
+	@mkdir -p $$(@D)
+	for view in $(HANDOFF_VIEWS); do \
+	  set -- $$$$(echo $$$$view | tr : ' '); \
+	  $$(call handoff_session,$(1)) RUN_LOG_NAME_STEM=handoff_$$$$1 HANDOFF_ITEM=view HANDOFF_VIEW=$$$$1 \
+	    HANDOFF_CORNER=$$$$2 HANDOFF_MODE=$$$$3 $$$$(test $$$$1 = slow_aged && echo HANDOFF_AGED_DIR=$(abspath $(B))/aged) \
+	    $$$$(test $$$$1 = slow_fresh && echo HANDOFF_LEF=1) \
+	    $(if $(2),HANDOFF_BANK_LIB=$(abspath $(HANDOFF))/tag_bank/tag_bank_$$$$1.lib) || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $$(call handoff_session,$(1)) RUN_LOG_NAME_STEM=handoff_$$$$mode HANDOFF_ITEM=sdc \
+	    HANDOFF_CORNER=slow HANDOFF_MODE=$$$$mode $(if $(2),HANDOFF_BANK_LIB=$(abspath $(HANDOFF))/tag_bank/tag_bank_slow_fresh.lib) \
+	    || exit 1; \
+	done
+	touch $$@
+endef
+$(eval $(call handoff_views,tag_bank,))
+$(eval $(call handoff_views,llc_stack_slice,$(HANDOFF)/tag_bank/.views))
+
+# LAYOUT
+# The bank's GDS as streamed. The top's must hold the bank's layout, merged
+# in where the flow left the bank's cell empty.
+$(HANDOFF)/tag_bank/.gds: $(B)/tag_bank/final.gds
+	@mkdir -p $(@D)
+	cp $< $(@D)/tag_bank.gds
+	touch $@
+
+$(HANDOFF)/llc_stack_slice/.gds: $(B)/llc_stack_slice/final.gds $(B)/tag_bank/final.gds scripts/handoff_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/handoff_gds.py $(B)/llc_stack_slice/final.gds $(B)/tag_bank/final.gds $(@D)/llc_stack_slice.gds
+	touch $@
+
+# NETLIST AND PARASITICS
+$(HANDOFF)/%/.done: $(HANDOFF)/%/.views $(HANDOFF)/%/.gds $(B)/%/final.odb
+	cp $(B)/$*/final.v $(@D)/$*.v
+	for corner in slow typical fast; do cp $(B)/$*/final_$$corner.spef $(@D)/$*_$$corner.spef; done
+	touch $@
+
+.PHONY: handoff $(foreach level,$(LEVELS),$(level)-handoff)
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/.done)
+$(foreach level,$(LEVELS),$(eval $(level)-handoff: $(HANDOFF)/$(level)/.done))
+
+.PRECIOUS: $(HANDOFF)/%/.views $(HANDOFF)/%/.gds $(HANDOFF)/%/.done
+
+# HAND-OFF CONSTRAINTS IN PLAIN OPENSTA
+# Each mode's file is read with the level's hand-off netlist and views, at
+# the slow and the fast corner, in sta without the sign-off helpers. Like the
+# own checks, these judge the hand-off that exists and build nothing.
+HANDOFF_CHECK_CORNERS := slow fast
+HANDOFF_CHECK_LEVELS ?= $(LEVELS)
+HANDOFF_CHECKS := $(CHECKS)/handoff
+kit_corner = $(if $(filter fast,$(1)),FF,SS)
+bank_view = $(if $(filter fast,$(2)),fast,slow_$(if $(findstring aged,$(1)),aged,fresh))
+# kit and macro views of a level: LEVEL, MODE, CORNER
+handoff_libs = $(sort $(wildcard $(B)/longlife/asap7sc7p5t_*_$(call kit_corner,$(3))_*.lib)) \
+  $(if $(filter tag_bank,$(1)),$(B)/longlife/fakeram_256x128.lib, \
+  $(B)/longlife/fakeram7_64x256.lib views/bond_box_$(if $(filter fast,$(3)),fast,slow).lib \
+  $(HANDOFF)/tag_bank/tag_bank_$(call bank_view,$(2),$(3)).lib)
+# LEVEL, MODE, CORNER, SDC, LOG
+handoff_sdc_check = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(4) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+  HANDOFF_LIBS="$(call handoff_libs,$(1),$(2),$(3))" sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $(5) 2>&1
+
+.PHONY: check-handoff check-handoff-faults check-handoff-sdc check-handoff-sdc-faults
+check-handoff: check-handoff-sdc
+check-handoff-faults: check-handoff-sdc-faults check-handoff-gds-faults
+
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+	  $(call handoff_sdc_check,$(level),$(mode),$(corner),$(HANDOFF)/$(level)/$(level)_$(mode).sdc,$(HANDOFF_CHECKS)/sdc_$(level)_$(mode)_$(corner).log) \
+	  || status=1; grep "^FAIL\|^check_handoff_sdc\|port delays" $(HANDOFF_CHECKS)/sdc_$(level)_$(mode)_$(corner).log;))) \
+	exit $$status
+
+# Bad input: the bank's func_aged file with an output delay stripped of its
+# reference pin, an input delay on a port that does not exist, and a call of
+# the sign-off helper.
+check-handoff-sdc-faults:
+	@mkdir -p $(CHECKS)/faults
+	tclsh tests/cases/handoff_sdc_faults.tcl $(HANDOFF)/tag_bank/tag_bank_func_aged.sdc $(CHECKS)/faults/handoff.sdc
+	! $(call handoff_sdc_check,tag_bank,func_aged,slow,$(CHECKS)/faults/handoff.sdc,$(CHECKS)/faults/handoff_sdc.log)
+	grep "^FAIL\|^check_handoff_sdc" $(CHECKS)/faults/handoff_sdc.log
+	grep -q "^FAIL .*port 'no_such_port' not found" $(CHECKS)/faults/handoff_sdc.log || { echo "missed: unknown port"; exit 1; }
+	grep -q "^FAIL .*invalid command name \"at_mean_arrival\"" $(CHECKS)/faults/handoff_sdc.log || { echo "missed: helper call"; exit 1; }
+	grep -q "^FAIL .*output delay on .* has no reference pin" $(CHECKS)/faults/handoff_sdc.log || { echo "missed: reference pin"; exit 1; }
+
+# Bad input for the GDS merge: stand-in tops that place the bank four times,
+# one with an empty bank cell, which must be merged, and one whose bank cell
+# holds a single box, which must be refused.
+.PHONY: check-handoff-gds-faults
+check-handoff-gds-faults:
+	@mkdir -p $(CHECKS)/faults
+	$(PYTHON_EXE) tests/cases/handoff_gds_tops.py $(B)/tag_bank/final.gds $(CHECKS)/faults/empty_top.gds $(CHECKS)/faults/stale_top.gds
+	$(PYTHON_EXE) scripts/handoff_gds.py $(CHECKS)/faults/empty_top.gds $(B)/tag_bank/final.gds $(CHECKS)/faults/merged_top.gds
+	! $(PYTHON_EXE) scripts/handoff_gds.py $(CHECKS)/faults/stale_top.gds $(B)/tag_bank/final.gds $(CHECKS)/faults/stale_merged.gds \
+	  > $(CHECKS)/faults/handoff_gds.log
+	cat $(CHECKS)/faults/handoff_gds.log
+	grep -q "^FAIL tag_bank in the top has .* shapes on layer" $(CHECKS)/faults/handoff_gds.log || { echo "missed: stale bank"; exit 1; }
