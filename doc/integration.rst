@@ -216,6 +216,62 @@ The Makefile builds the views below for ``tag_bank`` and for
 The box views, the long-life derate and transition script, and the clock
 layer report are handed over with them.
 
+Bank views against the routed bank
+----------------------------------
+
+The top is timed on the bank's Liberty and LEF, so those views must agree
+with the routed bank. ``make check-bank-abstract`` times the top twice in
+``func_aged`` and ``func_fresh``, once flat with the bank's netlist and SPEF
+in every ``u_bank`` instance and once on the bank's hand-off views, setup at
+SS and hold at FF. It compares the worst slack of each clock group over the
+endpoints outside the banks, and the worst slack through every signal pin of
+every bank. They must agree within 40 ps.
+
+The figure follows from what a timing model cannot hold. Each arc of the
+view has one delay and no on-chip variation. On a bank input the flat
+session puts 5% late on the path from the pin to the first register and 5%
+early on that register's clock, which the view's setup arc does not see.
+The bank gives that path at most 570 ps and its clock tree has about 200 ps
+of insertion, so the view can be optimistic by up to
+0.05 x (570 + 200) = 38.5 ps. On a bank output the view gives the late
+clock-to-output delay for the early side too, which at FF is about 10% of
+the bank's 260 ps from clock pin to output. We round the larger bound up to
+40 ps. An arc that is wrong by more than that is caught (the bad-input case
+adds 100 ps to two arcs and fails on both pins).
+
+The top was not built when this was written, so the check has run only on
+the bank alone (``make check-bank-abstract-alone``): one bank whose pins are
+wired to ports of the same name, under the bank's own constraints with the
+port delays counted from the clock port. On the routed bank of run 15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``core_clk`` worst slack, flat / views (ps)
+     - Widest pin difference (ps)
+     - Pin
+   * - ``func_aged``, SS setup
+     - -97.2 / -116.5
+     - +30.0
+     - ``op_valid``
+   * - ``func_fresh``, SS setup
+     - -75.2 / -92.9
+     - -23.3
+     - ``res_victim_tag[15]``
+   * - ``func_aged``, FF hold
+     - +142.0 / +157.0
+     - +25.8
+     - ``op_ready``
+   * - ``func_fresh``, FF hold
+     - +142.0 / +157.0
+     - +25.8
+     - ``op_ready``
+
+A positive difference means the views are optimistic. The slacks are those
+of the stand-alone bank with unbalanced port delays, not of the slice. The
+comparison at the top (``make check-bank-abstract``) has not been run.
+
 Open items
 ----------
 

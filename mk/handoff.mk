@@ -88,8 +88,8 @@ handoff_sdc_check = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(4) HAND
   HANDOFF_LIBS="$(call handoff_libs,$(1),$(2),$(3))" sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $(5) 2>&1
 
 .PHONY: check-handoff check-handoff-faults check-handoff-sdc check-handoff-sdc-faults
-check-handoff: check-handoff-sdc
-check-handoff-faults: check-handoff-sdc-faults check-handoff-gds-faults
+check-handoff: check-handoff-sdc check-bank-abstract
+check-handoff-faults: check-handoff-sdc-faults check-handoff-gds-faults check-bank-abstract-faults
 
 check-handoff-sdc:
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -123,3 +123,74 @@ check-handoff-gds-faults:
 	  > $(CHECKS)/faults/handoff_gds.log
 	cat $(CHECKS)/faults/handoff_gds.log
 	grep -q "^FAIL tag_bank in the top has .* shapes on layer" $(CHECKS)/faults/handoff_gds.log || { echo "missed: stale bank"; exit 1; }
+
+# BANK VIEWS AGAINST THE ROUTED BANK
+# The top is timed twice in each functional mode, flat with the bank's
+# netlist and parasitics and again on the bank's hand-off views, setup at the
+# slow corner and hold at the fast one. Every path group's worst slack
+# outside the banks and every bank pin's worst slack must agree within
+# BANK_ABSTRACT_LIMIT ps (doc/integration.rst). The alone case does the same
+# for one bank whose pins are wired to ports of the same name, under the
+# bank's own constraints with the port delays counted from the clock port,
+# and needs no top.
+BANK_ABSTRACT_LIMIT := 40
+BANK_ABSTRACT_MODES := func_aged func_fresh
+# KIND, MODE, CORNER, CASE, TOP, TOP_NETLIST, TOP_SPEF, SDC, BANK_LIB, OUT
+bank_abstract_session = PROJECT_ROOT=$(CURDIR) COMPARE_KIND=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) \
+  COMPARE_TOP=$(5) COMPARE_TOP_NETLIST=$(6) COMPARE_TOP_SPEF=$(7) COMPARE_SDC=$(8) COMPARE_BANK_LIB=$(9) \
+  COMPARE_BANK_NETLIST=$(HANDOFF)/tag_bank/tag_bank.v COMPARE_BANK_SPEF=$(HANDOFF)/tag_bank/tag_bank_$(3).spef \
+  COMPARE_FIGURES=$(10).figures COMPARE_LIBS="$(call compare_libs,$(1),$(2),$(3),$(4),$(9))" \
+  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/bank_abstract_timing.tcl > $(10).log 2>&1
+# KIND, MODE, CORNER, CASE, BANK_LIB
+compare_libs = $(filter-out %/tag_bank_$(call bank_view,$(2),$(3)).lib,$(call handoff_libs,$(if $(filter top,$(4)),llc_stack_slice,tag_bank),$(2),$(3))) \
+  $(if $(filter top,$(4)),$(B)/longlife/fakeram_256x128.lib) $(if $(filter abstract,$(1)),$(5))
+
+# CASE, TOP, TOP_NETLIST, TOP_SPEF (CORNER given as %), SDC (MODE given as %), MODE, CORNER, BANK_LIB
+define bank_abstract_compare
+$(foreach kind,flat abstract,$(call bank_abstract_session,$(kind),$(6),$(7),$(1),$(2),$(3),$(subst %,$(7),$(4)),$(subst %,$(6),$(5)),$(8),$(HANDOFF_CHECKS)/$(1)_$(6)_$(7)_$(kind)) \
+  || { status=1; grep "^FAIL" $(HANDOFF_CHECKS)/$(1)_$(6)_$(7)_$(kind).log; };) \
+tclsh scripts/check_bank_abstract.tcl "$(1) $(6) $(7)" $(BANK_ABSTRACT_LIMIT) \
+  $(HANDOFF_CHECKS)/$(1)_$(6)_$(7)_flat.figures $(HANDOFF_CHECKS)/$(1)_$(6)_$(7)_abstract.figures || status=1;
+endef
+bank_abstract_cases = $(foreach mode,$(BANK_ABSTRACT_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+  $(call bank_abstract_compare,$(1),$(2),$(3),$(4),$(5),$(mode),$(corner),$(HANDOFF)/tag_bank/tag_bank_$(call bank_view,$(mode),$(corner)).lib)))
+
+.PHONY: check-bank-abstract check-bank-abstract-alone check-bank-abstract-faults
+check-bank-abstract:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; $(call bank_abstract_cases,top,llc_stack_slice,$(HANDOFF)/llc_stack_slice/llc_stack_slice.v, \
+	  $(HANDOFF)/llc_stack_slice/llc_stack_slice_%.spef,$(HANDOFF)/llc_stack_slice/llc_stack_slice_%.sdc) exit $$status
+
+# The bank's own constraints name registers of the bank as reference pins,
+# which the abstract session does not have, so the alone case drops them.
+define bank_alone_inputs
+	@mkdir -p $(HANDOFF_CHECKS)
+	tclsh tests/cases/bank_alone.tcl $(HANDOFF)/tag_bank/tag_bank.v $(HANDOFF_CHECKS)/alone.v
+	for mode in $(BANK_ABSTRACT_MODES); do \
+	  sed -e '/^current_design /d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF)/tag_bank/tag_bank_$$mode.sdc \
+	    > $(HANDOFF_CHECKS)/alone_$$mode.sdc || exit 1; \
+	done
+endef
+
+check-bank-abstract-alone:
+	$(bank_alone_inputs)
+	@status=0; $(call bank_abstract_cases,alone,bank_alone,$(HANDOFF_CHECKS)/alone.v,,$(HANDOFF_CHECKS)/alone_%.sdc) exit $$status
+
+# Bad input: the bank alone on a copy of its SS fresh view with 100 ps more
+# on the setup arc of op_valid and on the clock-to-output arc of res_valid.
+ALONE_NETLIST = $(HANDOFF_CHECKS)/alone.v
+ALONE_FRESH_SDC = $(HANDOFF_CHECKS)/alone_func_fresh.sdc
+FAULTY_VIEW = $(CHECKS)/faults/tag_bank_slow_fresh.lib
+check-bank-abstract-faults:
+	$(bank_alone_inputs)
+	@mkdir -p $(CHECKS)/faults
+	tclsh tests/cases/bank_view_faults.tcl $(HANDOFF)/tag_bank/tag_bank_slow_fresh.lib $(FAULTY_VIEW)
+	$(foreach kind,flat abstract,$(call bank_abstract_session,$(kind),func_fresh,slow,faults,bank_alone,$(ALONE_NETLIST),,$(ALONE_FRESH_SDC),$(FAULTY_VIEW),$(CHECKS)/faults/bank_abstract_$(kind)) \
+	  || { tail -n 3 $(CHECKS)/faults/bank_abstract_$(kind).log; exit 1; };)
+	! tclsh scripts/check_bank_abstract.tcl "faults func_fresh slow" $(BANK_ABSTRACT_LIMIT) $(CHECKS)/faults/bank_abstract_flat.figures \
+	  $(CHECKS)/faults/bank_abstract_abstract.figures > $(CHECKS)/faults/bank_abstract.judged
+	grep "^FAIL\|^check_bank_abstract" $(CHECKS)/faults/bank_abstract.judged
+	for pin in op_valid res_valid; do \
+	  grep -q "^FAIL faults func_fresh slow: pin u_bank0/$$pin: abstract slack" $(CHECKS)/faults/bank_abstract.judged \
+	    || { echo "missed: changed arc at $$pin"; exit 1; }; \
+	done

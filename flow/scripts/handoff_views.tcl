@@ -52,10 +52,10 @@ if { $::env(HANDOFF_ITEM) == "sdc" } {
 # TIMING VIEW
 # The model takes no derate from the constraints, so the aged view gets the
 # end-of-life factor from the aged Liberty copies instead. The clock port has
-# no driving cell here, or every arc would carry that cell's delay.
+# no driving cell here, or every arc would carry that cell's delay. The
+# parasitics follow the constraints, so that their loads are timed.
 set ::writing_timing_model 1
 source $::env(SET_RC_TCL)
-read_spef $spef
 read_sdc $sdc
 read_spef $spef
 set view $::env(HANDOFF_VIEW)
