@@ -1,3 +1,13 @@
+# SETTINGS
+# The mode files set both before sourcing this part. Read on its own, it
+# gives the aged derates and names no typical-only master.
+if {![info exists aged]} {
+    set aged 1
+}
+if {![info exists typical_only]} {
+    set typical_only {}
+}
+
 # TRANSITION LIMITS
 set_max_transition 100 [current_design]
 set_max_transition -clock_path 60 [all_clocks]

@@ -234,9 +234,9 @@ early on that register's clock, which the view's setup arc does not see.
 The bank gives that path at most 570 ps and its clock tree has about 200 ps
 of insertion, so the view can be optimistic by up to
 0.05 x (570 + 200) = 38.5 ps. On a bank output the view gives the late
-clock-to-output delay for the early side too, which at FF is about 10% of
-the bank's 260 ps from clock pin to output. We round the larger bound up to
-40 ps. An arc that is wrong by more than that is caught (the bad-input case
+clock-to-output delay for the early side too, which at FF is 10% of about
+220 ps from the clock pin to ``op_ready``, and more where the clock tree's
+own branches differ. We round the larger bound up to 40 ps. An arc that is wrong by more than that is caught (the bad-input case
 adds 100 ps to two arcs and fails on both pins).
 
 The top was not built when this was written, so the check has run only on
