@@ -116,24 +116,62 @@ Bond-field boxes
 centre column. Box k serves upper-die channel k. The box pins are listed in
 :doc:`interface` (section "Upper-die channels").
 
-The project writes the box views from the upper die's interface sheet with
-``scripts/bond_box_views.tcl``: an abstract (``views/bond_box.lef``) and
-Liberty for three corners (``views/bond_box_slow.lib``, ``_typical``,
-``_fast``). They rest on these assumptions:
+The box views are written by ``scripts/bond_box_views.tcl`` from the upper
+die's interface sheet and handed over in ``build/handoff/bond_box/``:
 
-- every input has 400 ps of setup and every output 400 ps of
-  clock-to-output at the box pins, for the slow corner
-- the typical and fast corners scale the 400 ps by the kit's flop ratios
-  (0.70 and 0.525), and hold at the inputs is 10 ps
-- read beat 0 leaves three cycles after the read command is sampled, four
-  beats follow without a stall, and a write's four beats start in the cycle
-  of its command
-- a channel takes at most one read and one write every four cycles
-- the box owns M1 to M7 inside its outline, inputs face west on M4 and
-  outputs south on M5 as drawn, and the four instances are placed R0, MY,
-  MX and R180 so that every box shows its pins away from the cluster centre
-- supply enters on M7 stripes across the box, fed from the M8 straps above,
-  and each box is taken as 5 mW for IR analysis
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Content
+   * - ``bond_box.lef``
+     - abstract: pins, obstructions on M1 to M7, VDD and VSS stripes on M7
+   * - ``bond_box_slow.lib``, ``bond_box_typical.lib``, ``bond_box_fast.lib``
+     - timing at SS, TT and FF
+   * - ``bond_box.sv``, ``bond_box_pkg.sv``
+     - behavioural model of one channel, and the package of read records it
+       leaves for the testbench
+
+The interface sheet fixes these, and the views take them as given:
+
+- 400 ps of each ``core_clk`` cycle at the box pins: every input needs
+  400 ps of setup and every output comes 400 ps after the clock edge
+- read beat 0 three cycles after the read command is sampled, four beats
+  without a stall, and a write's four beats from the cycle of its command
+- at most one read and one write every four cycles on a channel
+- the pin list and widths
+
+The generator adds what the sheet leaves open. Each of these is our choice
+and needs the upper die's confirmation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Assumed
+   * - corner of the sheet's 400 ps
+     - SS 0.63 V 100 C
+   * - corner scaling
+     - TT and FF take 0.70 and 0.525 of the SS figures, the kit's ratios of
+       flop clock-to-output, for setup and for the output delay alike
+   * - hold at the inputs
+     - 10 ps at every corner
+   * - output delay against load
+     - the sheet's figure plus 1 ps per fF, and a slew of 10 ps plus 2 ps
+       per fF, both scaled by corner, up to a maximum capacitance of 40 fF
+   * - pin capacitance
+     - 1.2 fF on every data input, 2.0 fF on ``clk``
+   * - maximum transition
+     - 100 ps on every pin, the long-life data limit
+   * - layout
+     - the box owns M1 to M7 inside its outline; inputs face west on M4 and
+       outputs south on M5; the four instances are placed R0, MY, MX and
+       R180 so that every box shows its pins away from the cluster centre
+   * - supply
+     - M7 stripes across the box, fed from the M8 straps above; 5 mW a box
+       for IR analysis
 
 A ``core_clk`` cycle leaves 1,000 - 400 - 30 = 570 ps, less the flop's own
 delay, for the wire between a box pin and its bond-channel register, and

@@ -1,7 +1,8 @@
 # HAND-OFF
 # What chip integration takes of each level, in build/handoff/LEVEL/: layout,
 # abstract, timing views, netlist, parasitics and constraints, all from the
-# level's final database.
+# level's final database. The bond-box views go beside them, in
+# build/handoff/bond_box/.
 
 HANDOFF := $(B)/handoff
 HANDOFF_MODES := func_aged func_fresh shift_aged shift_fresh
@@ -63,8 +64,16 @@ $(HANDOFF)/%/.done: $(HANDOFF)/%/.views $(HANDOFF)/%/.gds $(B)/%/final.odb
 	for corner in slow typical fast; do cp $(B)/$*/final_$$corner.spef $(@D)/$*_$$corner.spef; done
 	touch $@
 
+# BOND BOXES
+# The committed views and the behavioural model, with the package it reads.
+$(HANDOFF)/bond_box/.done: views/bond_box.lef $(wildcard views/bond_box_*.lib) views/bond_box.sv views/bond_box_pkg.sv
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $^ $(@D)/
+	touch $@
+
 .PHONY: handoff $(foreach level,$(LEVELS),$(level)-handoff)
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/.done)
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/.done) $(HANDOFF)/bond_box/.done
 $(foreach level,$(LEVELS),$(eval $(level)-handoff: $(HANDOFF)/$(level)/.done))
 
 .PRECIOUS: $(HANDOFF)/%/.views $(HANDOFF)/%/.gds $(HANDOFF)/%/.done
