@@ -254,6 +254,56 @@ The Makefile builds the views below for ``tag_bank`` and for
 The box views, the long-life derate and transition script, and the clock
 layer report are handed over with them.
 
+Long-life scripts
+-----------------
+
+The long-life rules are applied by script, to a copy of the kit's Liberty
+and to the constraints, and they only tighten what the kit gives. The
+scripts are handed over in ``build/handoff/longlife/``, and each works on
+its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Script
+     - What it changes
+   * - ``longlife_liberty.tcl``
+     - writes a copy of each Liberty file given (gzip or plain) with
+       ``default_max_transition`` and the ``max_transition`` of every data
+       pin lowered to 100 ps. Clock pins keep the kit's value. Nothing else
+       in the file changes, and the kit's files are only read.
+   * - ``longlife.sdc``
+     - the SDC part: 100 ps maximum transition on the design and 60 ps on
+       clock paths, 5% early and late derates on cell and net delays, the
+       end-of-life factor 1.06 on late cell delays (1.05 x 1.06 = 1.113)
+       where ``aged`` is 1, and 10% each way on every master named in
+       ``typical_only`` (1.10 x 1.06 = 1.166 late where aged)
+   * - ``aged_liberty.tcl``
+     - writes a copy of each Liberty file with the values of every
+       ``cell_rise`` and ``cell_fall`` table times a factor. The SS aged
+       views are written on copies aged by 1.06, because
+       ``write_timing_model`` takes no derate from the constraints.
+
+To apply them:
+
+- Liberty: ``tclsh longlife_liberty.tcl OUT_DIR LIB...``, and time with the
+  copies in ``OUT_DIR`` in place of the kit's files, at every corner.
+- Constraints: set ``aged`` (1 for the aged modes, 0 for the fresh ones)
+  and ``typical_only`` (the masters that have one timing view for every
+  corner, here ``fakeram_256x128`` and ``fakeram7_64x256``), then source
+  ``longlife.sdc`` after the clocks are created. Read alone, it takes
+  ``aged`` as 1 and names no typical-only master.
+- Our views: the SS aged views of ``tag_bank`` and ``llc_stack_slice``
+  already carry the factor 1.06 in their delays. In the aged modes the
+  parent gives these cells 1.05 late in place of 1.113, for example
+  ``set_timing_derate -cell_delay -late 1.05 [get_lib_cells
+  */llc_stack_slice]``. Every other view takes the derates as they stand.
+
+Setup is judged at SS in the aged modes. Hold is judged at FF twice: in the
+fresh modes, and in the aged modes, where the late factor lands on the
+capture clock only.
+
 Bank views against the routed bank
 ----------------------------------
 

@@ -1,8 +1,8 @@
 # HAND-OFF
 # What chip integration takes of each level, in build/handoff/LEVEL/: layout,
 # abstract, timing views, netlist, parasitics and constraints, all from the
-# level's final database. The bond-box views go beside them, in
-# build/handoff/bond_box/.
+# level's final database. The bond-box views and the long-life scripts go
+# beside them, in build/handoff/bond_box/ and build/handoff/longlife/.
 
 HANDOFF := $(B)/handoff
 HANDOFF_MODES := func_aged func_fresh shift_aged shift_fresh
@@ -72,8 +72,17 @@ $(HANDOFF)/bond_box/.done: views/bond_box.lef $(wildcard views/bond_box_*.lib) v
 	cp $^ $(@D)/
 	touch $@
 
+# LONG-LIFE SCRIPTS
+# Each is used alone: the Liberty copies with tclsh, the SDC part sourced
+# after the parent's clocks, and the aged copies behind the SS aged view.
+$(HANDOFF)/longlife/.done: scripts/longlife_liberty.tcl constraints/longlife.sdc scripts/aged_liberty.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $^ $(@D)/
+	touch $@
+
 .PHONY: handoff $(foreach level,$(LEVELS),$(level)-handoff)
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/.done) $(HANDOFF)/bond_box/.done
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/.done) $(HANDOFF)/bond_box/.done $(HANDOFF)/longlife/.done
 $(foreach level,$(LEVELS),$(eval $(level)-handoff: $(HANDOFF)/$(level)/.done))
 
 .PRECIOUS: $(HANDOFF)/%/.views $(HANDOFF)/%/.gds $(HANDOFF)/%/.done
