@@ -221,6 +221,15 @@ between M5 tracks (0.10 um each, on ``clknet_0_core_clk`` and
 1.39 um segment on M4 towards a leaf buffer's pin that reaches beyond 1.0 um
 of it. The top has no routed database yet.
 
+``make handoff`` writes the same report of each level's final database into
+the hand-off as ``LEVEL_clock_layers.rpt``, with the verdict as its last
+line. A report that fails stays in the hand-off as it is; a report without a
+verdict (a crash, or a database that cannot be read) stops the build, which
+``make check-handoff-report-faults`` shows on a database that does not
+exist. On the routed bank of run 15 the report lists 15 nets above the leaf
+level and 8 faults on 5 of them, the longest 30.76 um on M3 and 13.03 um on
+M2 along ``clknet_3_3__leaf_core_clk``. The top's report has not been made.
+
 .. list-table:: Bank trunk nets on the first detailed route
    :header-rows: 1
 

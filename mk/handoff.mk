@@ -1,8 +1,9 @@
 # HAND-OFF
 # What chip integration takes of each level, in build/handoff/LEVEL/: layout,
-# abstract, timing views, netlist, parasitics and constraints, all from the
-# level's final database. The bond-box views and the long-life scripts go
-# beside them, in build/handoff/bond_box/ and build/handoff/longlife/.
+# abstract, timing views, netlist, parasitics, constraints and the
+# clock-layer report, all from the level's final database. The bond-box
+# views and the long-life scripts go beside them, in build/handoff/bond_box/
+# and build/handoff/longlife/.
 
 HANDOFF := $(B)/handoff
 HANDOFF_MODES := func_aged func_fresh shift_aged shift_fresh
@@ -58,10 +59,21 @@ $(HANDOFF)/llc_stack_slice/.gds: $(B)/llc_stack_slice/final.gds $(B)/tag_bank/fi
 	$(PYTHON_EXE) scripts/handoff_gds.py $(B)/llc_stack_slice/final.gds $(B)/tag_bank/final.gds $(@D)/llc_stack_slice.gds
 	touch $@
 
-# NETLIST AND PARASITICS
-$(HANDOFF)/%/.done: $(HANDOFF)/%/.views $(HANDOFF)/%/.gds $(B)/%/final.odb
+# NETLIST, PARASITICS AND CLOCK-LAYER REPORT
+# The report lists every clock net above the leaf level with its length on
+# each layer, and ends on its verdict. A report that fails keeps its place
+# in the hand-off; only a report without a verdict stops the build.
+# LEVEL, DATABASE, REPORT
+clock_layer_report = CHECK_DB=$(2) CHECK_LEVEL=$(1) $(openroad_check) scripts/clock_layer_report.tcl > $(3).log 2>&1; \
+  grep -v "^\[INFO\|^OpenROAD\|^Features\|license" $(3).log > $(3); \
+  tail -n 1 $(3) | grep "^clock_layer_report: \($(1) passes\|[0-9]* faults in $(1)\)" \
+  || { echo "the clock-layer report of $(1) has no verdict"; tail -n 3 $(3).log; exit 1; }
+
+$(HANDOFF)/%/.done: $(HANDOFF)/%/.views $(HANDOFF)/%/.gds $(B)/%/final.odb scripts/clock_layer_report.tcl
 	cp $(B)/$*/final.v $(@D)/$*.v
 	for corner in slow typical fast; do cp $(B)/$*/final_$$corner.spef $(@D)/$*_$$corner.spef; done
+	$(call clock_layer_report,$*,$(B)/$*/final.odb,$(B)/$*/logs/handoff_clock_layers.rpt)
+	cp $(B)/$*/logs/handoff_clock_layers.rpt $(@D)/$*_clock_layers.rpt
 	touch $@
 
 # BOND BOXES
@@ -107,7 +119,7 @@ handoff_sdc_check = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(4) HAND
 
 .PHONY: check-handoff check-handoff-faults check-handoff-sdc check-handoff-sdc-faults
 check-handoff: check-handoff-sdc check-bank-abstract
-check-handoff-faults: check-handoff-sdc-faults check-handoff-gds-faults check-bank-abstract-faults
+check-handoff-faults: check-handoff-sdc-faults check-handoff-gds-faults check-handoff-report-faults check-bank-abstract-faults
 
 check-handoff-sdc:
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -128,6 +140,16 @@ check-handoff-sdc-faults:
 	grep -q "^FAIL .*port 'no_such_port' not found" $(CHECKS)/faults/handoff_sdc.log || { echo "missed: unknown port"; exit 1; }
 	grep -q "^FAIL .*invalid command name \"at_mean_arrival\"" $(CHECKS)/faults/handoff_sdc.log || { echo "missed: helper call"; exit 1; }
 	grep -q "^FAIL .*output delay on .* has no reference pin" $(CHECKS)/faults/handoff_sdc.log || { echo "missed: reference pin"; exit 1; }
+
+# Bad input for the clock-layer report: a database that does not exist,
+# whose report has no verdict.
+.PHONY: check-handoff-report-faults
+check-handoff-report-faults:
+	@mkdir -p $(CHECKS)/faults
+	! ( $(call clock_layer_report,tag_bank,$(CHECKS)/faults/missing.odb,$(CHECKS)/faults/clock_layers.rpt) ) \
+	  > $(CHECKS)/faults/clock_layers.judged
+	cat $(CHECKS)/faults/clock_layers.judged
+	grep -q "^the clock-layer report of tag_bank has no verdict" $(CHECKS)/faults/clock_layers.judged || { echo "missed: no verdict"; exit 1; }
 
 # Bad input for the GDS merge: stand-in tops that place the bank four times,
 # one with an empty bank cell, which must be merged, and one whose bank cell
