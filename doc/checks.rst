@@ -368,3 +368,44 @@ Bad inputs
 Each fault target passed on the repaired placement of both levels, and the
 clock-layer fault also on the bank's detailed route. A shift fault at the
 top takes about seven minutes.
+
+Hand-off checks
+---------------
+
+Three checks hold the hand-off views to the databases they come from
+(``mk/handoff.mk``). Like the own checks, they judge what exists and build
+nothing, and each has a bad input that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Target
+     - What it checks
+     - Bad input
+   * - ``check-handoff-sdc``
+     - ``scripts/check_handoff_sdc.tcl`` reads every hand-off SDC with its
+       level's netlist and views at SS and FF in plain ``sta``. It fails on
+       an error, on an unknown object or command, on a file that sources
+       another, and on a port without a minimum and a maximum delay against
+       a clock and a register clock pin that this clock reaches.
+     - the bank's ``func_aged`` file with a port renamed, a reference pin
+       dropped and a call of the sign-off helper
+   * - GDS merge (part of ``make handoff``)
+     - ``scripts/handoff_gds.py``: the slice's GDS must place ``tag_bank``
+       four times with the bank's own layout, shape for shape by layer; an
+       empty bank cell is filled from the bank's GDS
+     - ``check-handoff-gds-faults``: a stand-in top whose bank cell holds
+       one box
+   * - clock-layer report (part of ``make handoff``)
+     - the report must end on its verdict
+     - ``check-handoff-report-faults``: a database that does not exist
+   * - ``check-bank-abstract``
+     - the top timed flat and on the bank's views must agree within 40 ps
+       (doc/integration.rst); ``check-bank-abstract-alone`` does the same
+       for one bank wired to ports
+     - ``check-bank-abstract-faults``: the bank's SS fresh view with 100 ps
+       more on two arcs
+
+Each bad input failed as expected on the routed bank of run 15. The top's
+cases have not been run.

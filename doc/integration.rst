@@ -5,108 +5,326 @@ Integration notes
 on-die LLC slice. Its south edge faces the LLC slice, its north edge the
 memory fabric, and the west and east edges the mesh link of the neighbouring
 core pair, which passes straight through. The four bond-field boxes in the
-middle of the block connect to the upper die. Port behaviour is specified in
-:doc:`interface`, and the port budgets in :doc:`constraints`.
+middle of the block connect to the upper die. The die is 391.296 x
+244.608 um. Port behaviour is specified in :doc:`interface`, and the port
+budgets are derived in :doc:`constraints`.
 
-Pins and sides
---------------
+The slice is not signed off (README). Figures below name the run that gave
+them. Where the latest database has not been measured, the figure is the
+latest measured one, marked with its run.
+
+Pins
+----
+
+Every signal pin of the slice lies on one of its four edges. Positions are
+measured along the edge from the die's lower-left corner, from the slice's
+placed database of run 15, where the pins take their final places. The
+exact shapes are in the slice's LEF.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+   :widths: 34 10 12 22 22
+
+   * - Pins
+     - Edge
+     - Layers
+     - Span (um)
+     - Interface
+   * - ``req_valid``, ``req_ready``, ``req_data[79:0]``
+     - south
+     - M5, M7
+     - 116.1 to 227.7
+     - request
+   * - ``rsp_*``
+     - south
+     - M5, M7
+     - 226.3 to 244.9
+     - response
+   * - ``hit_valid``, ``hit_id``, ``hit_last``, ``hit_data[255:0]``
+     - south
+     - M5, M7
+     - 164.5 to 229.1
+     - hit data
+   * - ``fill_*``
+     - south
+     - M5, M7
+     - 193.1 to 229.6
+     - fill
+   * - ``core_clk``, ``fabric_clk``
+     - south
+     - M5
+     - 191.7, 196.7
+     - clocks
+   * - ``core_rst_n``, ``fabric_rst_n``, ``scan_en``
+     - south
+     - M5
+     - 116.0, 125.1, 116.6
+     - resets, test
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``
+     - south
+     - M5
+     - 114.5 to 276.8
+     - scan
+   * - ``victim_*``
+     - north
+     - M5, M7
+     - 141.8 to 241.9
+     - victim
+   * - ``mesh_in[191:0]``, ``[383:192]``, ``[575:384]``
+     - west
+     - M4, M6
+     - 11.6 to 29.9, 116.4 to 128.2, 214.7 to 225.6
+     - mesh, three groups
+   * - ``mesh_out[191:0]``, ``[383:192]``, ``[575:384]``
+     - east
+     - M4, M6
+     - 19.1 to 29.9, 116.4 to 128.2, 214.7 to 233.1
+     - mesh, three groups
+
+South and north pins stay within the centre column, between the banks' pin
+edges. The mesh groups lie in the south margin, the channel between the
+bank rows and the north margin. VDD and VSS are M9 straps over the whole
+block, and signals use M1 to M7 only. M8 and M9 carry power, and chip-level
+signal routing over the block is not planned.
+
+The bank's pins all lie on its east edge in the bank's own frame (R0), on the
+interface strip that faces the centre column. The mirrored banks
+(``u_bank1``, ``u_bank3``, MY) show them on their west edge. Spans are from
+the bank's LEF of run 15, bottom to top, on a 112.266 x 86.400 um outline.
+
+.. list-table:: Bank pins (east edge in R0)
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Pins
+     - Layers
+     - Span (um)
+   * - ``op_*``, ``core_reset``
+     - M4, M6
+     - 5.96 to 44.56
+   * - ``res_*``, ``clear_done``, ``corrected_count``,
+       ``uncorrectable_count``
+     - M4, M6
+     - 2.60 to 62.74
+   * - ``way_disable``, ``inject_*``
+     - M4, M6
+     - 3.47 to 84.24
+   * - ``core_clk``
+     - M6
+     - 8.40
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - M4
+     - 2.03 to 3.28
+   * - VDD, VSS
+     - M6
+     - straps across the bank
+
+Port budgets
+------------
+
+Each budget is the part of the cycle taken outside the slice, counted from
+the mean ``core_clk`` (or ``fabric_clk``) arrival at the slice's registers.
+Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF, and
+every minimum delay is 0. The slice's own share is the period less the
+budget and the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 12 50
+   :widths: 30 12 13 15 30
 
-   * - Interface
-     - Edge
-     - Layers
-     - Placement
-   * - request, response, hit data, fill
-     - south
-     - M5, M7
-     - within the width of the centre column, next to their port registers
-   * - ``core_clk``, ``fabric_clk``, resets, scan
-     - south
-     - M5, M7
-     - near the middle of the centre column
-   * - victim
-     - north
-     - M5, M7
-     - within the width of the centre column
-   * - ``mesh_in[575:0]``
-     - west
-     - M4, M6
-     - three groups of 192, at the heights of the north margin, the middle
-       channel and the south margin
-   * - ``mesh_out[575:0]``
-     - east
-     - M4, M6
-     - the same three heights as ``mesh_in``
+   * - Ports
+     - Clock
+     - Budget (ps)
+     - Slice's share (ps)
+     - The parent must
+   * - ``req_valid``, ``req_data``, ``fill_valid``, ``fill_entry``,
+       ``fill_state``, ``fill_last``, ``fill_data``
+     - ``core_clk``
+     - 400
+     - 570
+     - launch from a register and deliver within 400 ps
+   * - ``req_ready``, ``fill_ready``, ``rsp_*``, ``hit_*``
+     - ``core_clk``
+     - 400
+     - 570
+     - capture in a register within 400 ps, setup included
+   * - ``victim_ready``
+     - ``core_clk``
+     - 500
+     - 470
+     - deliver within 500 ps; it enables the victim output registers in the
+       cycle it arrives
+   * - ``victim_valid``, ``victim_address``, ``victim_last``,
+       ``victim_data``
+     - ``core_clk``
+     - 500
+     - 470
+     - capture within 500 ps
+   * - ``mesh_in``, ``mesh_out``
+     - ``fabric_clk``
+     - 650
+     - 562
+     - keep its half of the link within 650 ps of the 1,250 ps cycle
+   * - ``scan_in[25:0]``, ``scan_out[25:0]``
+     - ``core_clk``
+     - 400, 4,000 in shift
+     - 570
+     - as for the data ports; shift runs at 100 MHz
+   * - ``scan_in[27:26]``, ``scan_out[27:26]``
+     - ``fabric_clk``
+     - 400, 4,000 in shift
+     - 812
+     - as above, on ``fabric_clk``
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - none
+     - 1,000 from the pin
+     -
+     - hold each reset low for at least two edges of its running clock
 
-The exact positions are in the slice LEF. The mesh groups sit at the same
-heights on both edges, so neighbouring slices on one row line up without
-jogs. Every output comes from a flop, and every input goes into a flop
-through no more than its own port's handshake. The exception is
-``victim_ready``, which enables the victim output registers in the cycle it
-arrives (:doc:`interface`, victim port). Each port is timed with a
-``BUFx4_ASAP7_75t_L`` driver and a 5 fF load. The block uses M1 to M7 for
-signals. M8 and M9 over it carry power only, and chip-level signal routing
-over the block is not planned.
+Because the minimum delays are 0, the parent's registers on these ports must
+be clocked at the slice's mean register arrival (next section). A parent
+register clocked earlier takes that difference from the slice's setup
+share, and one clocked later takes it from hold. In the shift modes every
+port has 4,000 ps of the 10 ns cycle. ``scan_en`` is a mode pin, held at 0 in
+functional operation and at 1 through a shift.
 
 Clocks
 ------
 
 Both clocks enter on the south edge. ``core_clk`` (1.000 ns) runs on M7 from
-its pin to the box cluster and branches to the banks and the top's registers.
-``fabric_clk`` (1.250 ns) is asynchronous to ``core_clk``. It runs on M7 up
-the centre column and clocks only the 576 pass-through flops and their reset
-synchroniser.
+its pin to the box cluster and branches to the banks and the top's
+registers. ``fabric_clk`` (1.250 ns) is asynchronous to ``core_clk``, runs
+on M7 up the centre column and clocks only the 576 pass-through flops and
+their reset synchroniser. No path runs between the two clocks.
 
-Insertion from the ``core_clk`` pin is at most 595 ps with the aged derate,
-and skew is at most 100 ps across the block, measured flat. The chip clock
-tree balances the block's port registers against the LLC slice's with the
-latency in the slice's Liberty model. Both clocks must run during scan shift,
-at 100 MHz.
+Insertion from the clock pins, flat across both levels on extracted
+parasitics at SS in ``func_aged`` (routed run 13, the latest measured):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Earliest flop (ps)
+     - Latest flop (ps)
+     - Skew (ps)
+     - Limits (ps)
+   * - ``core_clk``
+     - 369.6 (``u_victim_buffer``)
+     - 512.8 (behind ``u_bank2``)
+     - 143.3
+     - insertion 595, skew 100
+   * - ``fabric_clk``
+     -
+     - 278.1
+     - 61.9
+     - insertion 595, skew 100
+
+The ``core_clk`` skew is over its limit in run 13 and stands in
+``signoff/pending``. Inside a bank, the bank's own tree takes 113 ps to its
+SRAM clock pins and 195 ps to its latest flop at SS, and 71 ps and 130 ps at
+FF (the bank's views of run 15, clock tree arcs of ``core_clk``).
+
+The port budgets count from the mean arrival at the slice's registers, so
+the chip tree must clock the parent's port registers at that mean, and
+balance them against the slice's insertion as its Liberty model gives it
+(the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock
+pins). The slice's views are written with no driving cell on the clock
+ports, so the chip's own clock buffer at the pin is not counted twice.
+Both clocks must run during scan shift, at 100 MHz.
 
 Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted
-asynchronously. Each is synchronised inside the block by two flops of its own
-clock, so each must stay low for at least two edges of its running clock. The
-two resets are independent, and either may be asserted alone or in any order.
-
-After ``core_rst_n`` is released the banks clear their tags for 256 cycles,
-and ``req_ready`` and ``fill_ready`` stay low until that is done. The LLC
-slice must treat every unanswered request as lost and the stacked data as
-gone. After ``fabric_rst_n`` is released, ``mesh_out`` stays at zero for two
-``fabric_clk`` edges, so the mesh link's owners must reset their side at the
-same time or discard those words. During scan shift every flop, the
-synchronisers included, takes its scan input, so neither reset has any effect
-there.
-
-Scan
-----
+asynchronously. Each passes a two-flop ``reset_sync`` of its own clock and
+then acts synchronously, so each must stay low for at least two edges of its
+running clock. The resets are independent, and either may be asserted alone
+or in any order. The bank's ``core_reset`` is internal to the slice: it is
+synchronous, active high and comes from the top's synchroniser through one
+register stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 70
 
-   * - Chains (``scan_in``, ``scan_out`` bits)
-     - Clock
-     - Content
-   * - 0 to 15
-     - ``core_clk``
-     - four per bank, bank k on bits 4k to 4k+3
-   * - 16 to 25
-     - ``core_clk``
-     - top logic
-   * - 26 and 27
-     - ``fabric_clk``
-     - pass-through flops
+   * - Event
+     - Sequence at the ports
+   * - ``core_rst_n`` falls
+     - counting the first ``core_clk`` edge after the fall as edge 1,
+       ``req_ready`` and ``fill_ready`` are low after edge 3; all core state
+       is cleared at edge 4, and ``rsp_valid``, ``hit_valid`` and
+       ``victim_valid`` are low after it
+   * - ``core_rst_n`` rises
+     - after the synchroniser each bank clears its 256 sets in 256 cycles;
+       ``req_ready`` and ``fill_ready`` rise when all four banks are done
+   * - first requests after it
+     - a way-disable mask is accepted only between the end of the clear and
+       the first READ or WRITE, so an SKU change needs a core reset
+   * - ``fabric_rst_n`` low
+     - the mesh stage is cleared and ``mesh_out`` is 0 while the reset is
+       low and for two ``fabric_clk`` edges after its release; the first
+       ``mesh_in`` word passed on is the one sampled at the third edge
 
-No chain is longer than 1,200 flops. The lengths of the built netlist are in
-the scan run record in runs/. ``scan_en`` drives the scan muxes and the test
-enable of every clock gate, and it must be low in functional operation. The
-scan ports are timed at 4.0 ns input and output delay in the shift modes.
+The LLC slice must treat every request unanswered at a core reset as lost,
+and the stacked data as gone. The mesh link's owners must reset their side
+at the same time as ``fabric_rst_n`` or discard the words it holds at zero.
+The upper die must ignore ``cmd_valid`` until four ``core_clk`` edges after
+the first ``core_rst_n`` fall, because the command registers hold arbitrary
+values until then. During scan shift every flop, the synchronisers
+included, takes its scan input, so neither reset has any effect there.
+
+Power
+-----
+
+The block has one supply pair (VDD, VSS) and no power gating. Power is taken
+at TT over the testbench's sustained workload run (``+test=workload``,
+3,178.5 ns), with each bank's activity from its own instance in that run.
+Each bank's figure contains its four SRAMs at the given 2.5 mW each, and
+the top's contains 31.7 mW counted for its own macros at their given
+powers, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Run
+   * - ``tag_bank``, each
+     - 25.37
+     - the bank's sign-off run on the routed bank of run 8
+   * - top logic of ``llc_stack_slice``
+     - 52.7
+     - routed run 13
+   * - slice, four banks and the top
+     - 154.2
+     - routed run 13, each bank at its own 25.37 mW
+
+Bumps and feed points
+^^^^^^^^^^^^^^^^^^^^^
+
+The M8/M9 mesh covers the whole block and is fed at flip-chip bumps on M9,
+VDD and VSS each on a 40 um grid. The chip bump map must place bumps at
+those points, or the IR analysis must be run again with the chip's map.
+
+The static drop limit of 3% per rail is shared: 2.0% from the bumps to every
+cell and bank pin at the top, and 1.0% inside a bank from its pins. Drop in
+the package and the chip grid above the bumps is not part of this budget.
+IR analysis uses 2.5 mW per ``fakeram_256x128``, 3 mW per
+``fakeram7_64x256``, 5 mW per ``bond_box``, and cell power from the workload
+run's activity. The bank drops 0.73% from its pins (bank run 8).
+
+The feed points are in ``signoff/llc_stack_slice.bumps.toml``, generated by
+``scripts/bump_sources.tcl`` from the top's power grid (``make
+bump-sources``). Bump sites lie on a 20 um lattice centred on the die, VDD
+where both indices are even and VSS where both are odd, which gives 60 VDD
+bumps (10 columns by 6 rows) and 54 VSS bumps (9 by 6). The first VDD bump
+is centred at (15.648, 13.304) um and the first VSS bump at (35.648,
+33.304) um. Each bump is a 16 um
+pad and feeds every M9 strap of its net that lies wholly under it, at points
+2 um apart along the pad. With these points and each bank drawing its own
+run's 25.37 mW, routed run 13 with the present grid put in its place drops
+1.23% on VDD and 1.61% on VSS from the bumps, within the 2.0% share, an
+estimate resting on the given macro powers (runs/top_13_ir_grid).
 
 Bond-field boxes
 ----------------
@@ -193,66 +411,103 @@ each side. That leaves 1,250 - 650 - 38 = 562 ps inside for each half, which
 covers the buffered wire, the flop's setup or clock-to-output, and the
 ``fabric_clk`` insertion on the output half.
 
-Power grid
-----------
+Scan
+----
 
-The block has one supply pair (VDD, VSS) and no power gating. The M8/M9 mesh
-covers the whole block and is fed at flip-chip bumps on M9, VDD and VSS each
-on a 40 um grid. The chip bump map must place bumps at those points, or the
-IR analysis must be run again with the chip's map.
+The slice has 28 scan chains on ``scan_in[27:0]`` and ``scan_out[27:0]``,
+all on the south edge. ``scan_en`` drives the scan muxes and the test enable
+of every clock gate, and it must be low in functional operation. Shift runs
+at 100 MHz on both clocks, with 4,000 ps budgets on every scan port. Every
+flop is an inverting ``SDFH``, so a chain inverts once per flop. Lengths are
+from the placed database of run 15, where the chains are stitched.
 
-The static drop limit of 3% per rail is shared: 2.0% from the bumps to every
-cell and bank pin at the top, and 1.0% inside a bank from its pins. Drop in
-the package and the chip grid above the bumps is not part of this budget. IR
-analysis uses 2.5 mW per ``fakeram_256x128``, 3 mW per ``fakeram7_64x256``,
-5 mW per ``bond_box``, and cell power from the workload run's activity.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 45
 
-The feed points are in ``signoff/llc_stack_slice.bumps.toml``, generated by
-``scripts/bump_sources.tcl`` from the top's power grid (``make
-bump-sources``). Bump sites lie on a 20 um lattice centred on the die, VDD
-where both indices are even and VSS where both are odd, which gives 60 VDD
-bumps (10 columns by 6 rows) and 54 VSS bumps (9 by 6). The first VDD bump
-is centred at (15.648, 13.304) um and the first VSS bump at (35.648,
-33.304) um. Each bump is a 16 um
-pad and feeds every M9 strap of its net that lies wholly under it, at points
-2 um apart along the pad. With these points and each bank drawing its own
-run's 25.37 mW, routed run 13 with the present grid put in its place drops
-1.23% on VDD and 1.61% on VSS from the bumps, within the 2.0% share, an
-estimate resting on the given macro powers (runs/top_13_ir_grid).
+   * - Chains
+     - Clock
+     - Flops each
+     - Content
+   * - 0 to 15
+     - ``core_clk``
+     - 331, 331, 331, 329
+     - four per bank, bank k on bits 4k to 4k+3, through the bank's own
+       ``scan_in[3:0]`` and ``scan_out[3:0]``
+   * - 16 to 25
+     - ``core_clk``
+     - 827 (chain 25: 823)
+     - top logic
+   * - 26 and 27
+     - ``fabric_clk``
+     - 289
+     - pass-through flops
+
+No chain is longer than 1,200 flops, and none ends on a synchroniser's first
+stage. ``make check-scan`` shifts every chain of the final netlists.
 
 Hand-off views
 --------------
 
-The Makefile builds the views below for ``tag_bank`` and for
-``llc_stack_slice`` from the routed databases.
+``make handoff`` builds the views of both levels from their final databases
+into ``build/handoff/``. Each timing view and each mode's constraints is
+written in an openroad session of its own, so that each view keeps its own
+corner's delays.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 36 64
 
-   * - View
+   * - File (``build/handoff/LEVEL/``)
      - Content
-   * - GDS
-     - layout, with the bank GDS merged into the slice. The fakeram and
-       ``bond_box`` cells are empty, because the kit and the sheet give only
-       abstracts for them.
-   * - LEF
-     - abstract with signal pins, obstructions on the signal layers (M1 to
-       M6 for the bank, M1 to M7 for the slice) and supply pins on M6 (bank)
-       or M9 (slice)
-   * - Liberty
-     - timing model from the routed database, at SS for setup and FF for
-       hold
-   * - netlist
-     - routed Verilog netlist, with scan
-   * - SPEF
-     - extracted parasitics per corner
-   * - SDC
-     - constraints for ``func_aged``, ``func_fresh``, ``shift_aged`` and
-       ``shift_fresh``
+   * - ``LEVEL.gds``
+     - layout. The slice's holds the bank's layout, checked shape for shape
+       against the bank's GDS and merged in where the flow left it empty.
+       The fakeram and ``bond_box`` cells are empty, because the kit and the
+       sheet give only abstracts for them.
+   * - ``LEVEL.lef``
+     - abstract: signal pins, obstructions on each layer the level uses
+       (M1 to M6 for the bank, M1 to M7 for the slice) and VDD and VSS pins
+       (M6 straps for the bank, M9 for the slice)
+   * - ``LEVEL_slow_aged.lib``
+     - SS, for the aged modes, with the end-of-life factor 1.06 in its
+       delays
+   * - ``LEVEL_slow_fresh.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - SS, TT and FF without the factor
+   * - ``LEVEL.v``
+     - routed netlist, with scan, without taps and fillers
+   * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted parasitics per corner. The kit has one set of extraction
+       rules, so the three hold the same values.
+   * - ``LEVEL_func_aged.sdc``, ``_func_fresh.sdc``, ``_shift_aged.sdc``,
+       ``_shift_fresh.sdc``
+     - each mode's constraints as the tool wrote them, in ps and fF
+   * - ``LEVEL_clock_layers.rpt``
+     - every clock net above the leaf level with its length on each layer,
+       and the verdict
 
-The box views, the long-life derate and transition script, and the clock
-layer report are handed over with them.
+The timing views are models of the functional modes. Each arc holds one
+delay, with the clock tree's insertion inside it, and no on-chip variation.
+The parent applies its own derates to them as to any cell, except that the
+SS aged view already carries the end-of-life factor (section "Long-life
+scripts").
+
+The constraints read in plain OpenSTA without any helper: each port delay
+names its clock and, as a reference pin, the clock pin of the register
+nearest the mean clock arrival, so the budget counts from that register's
+arrival at every corner as the committed constraints intend. ``make
+check-handoff-sdc`` reads every file with its level's netlist and views at
+SS and FF, and fails on an error, on an unknown object or command, and on a
+port without a referenced minimum and maximum delay. It passes on the four
+bank files of run 15. On the bank, the ``func_aged`` file gives the same
+worst setup and hold slack at SS as the committed constraints
+(+12.7 ps and +38.9 ps on the routed bank of run 15), and ``shift_fresh``
+lies 2.1 ps apart, because its reference register is chosen with the
+parasitics in place.
+
+The slice's views have not been built yet: run 15's top had no final
+database when this was written, so its GDS merge, LEF, Liberty, SDC and
+clock-layer report have not been made or checked.
 
 Long-life scripts
 -----------------
@@ -360,11 +615,32 @@ A positive difference means the views are optimistic. The slacks are those
 of the stand-alone bank with unbalanced port delays, not of the slice. The
 comparison at the top (``make check-bank-abstract``) has not been run.
 
-Open items
-----------
+Known limitations
+-----------------
 
-- The box views rest on our reading of the interface sheet. The fast-corner
-  scaling and the 10 ps hold need confirmation from the upper die.
+- The slice is not signed off. Its setup, hold, slew, clock skew and IR
+  misses stand in ``signoff/pending`` with their figures (README).
+- The timing views carry no on-chip variation inside a level, and give the
+  late clock-to-output delay for the early side as well. Against the routed
+  bank they agree within 40 ps; on the bank alone they were up to 30.0 ps
+  optimistic on an input's setup and 25.8 ps on an output's hold at FF.
+- The SS aged views age the whole bank, its clock tree included, where the
+  constraints age only the late side. An input's setup arc is then
+  optimistic by 6% of the early capture clock, 7 to 12 ps in a bank.
+- The timing views list VDD and VSS as input pins without timing. The
+  netlists leave them unconnected.
+- The mesh groups do not sit at exactly the same heights on the two edges
+  (group 0: ``mesh_in`` from 11.6 um, ``mesh_out`` from 19.1 um; group 2:
+  ``mesh_out`` up to 233.1 um, ``mesh_in`` up to 225.6 um). Neighbouring
+  slices on one row need short jogs between them.
+- The box views rest on our reading of the interface sheet. The corner
+  scaling, the 10 ps hold and the pin capacitances need confirmation from
+  the upper die.
 - The bump grid is an assumption of this block. It has not been checked
   against a chip bump map.
-- The README and the records in runs/ say which checks have closed.
+- The clock-layer report of the routed bank of run 15 has 8 faults on 5 of
+  its 15 nets above the leaf level (up to 30.76 um on M3). The slice's
+  report of run 13 had 695 faults over 874 nets.
+- The comparison of the bank's views with the routed bank inside the slice
+  (``make check-bank-abstract``) has not been run, only the bank alone.
+
