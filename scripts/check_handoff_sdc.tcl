@@ -88,6 +88,19 @@ $reader eval {
   set bounded {}
   set held {}
   proc unknown { args } { return "" }
+  # Port names of an object argument, one [get_ports] or a [list] of them.
+  proc port_names { argument } {
+    if { [llength $argument] == 2 && [lindex $argument 0] == "ports" } {
+      return [lindex $argument 1]
+    }
+    set names {}
+    foreach item $argument {
+      if { [llength $item] == 2 && [lindex $item 0] == "ports" } {
+        lappend names {*}[lindex $item 1]
+      }
+    }
+    return $names
+  }
   proc get_ports { args } { return [list ports [lindex $args end]] }
   proc get_pins { args } { return [list pins [lindex $args end]] }
   proc get_clocks { args } { return [list clocks [lindex $args end]] }
@@ -104,8 +117,8 @@ $reader eval {
         -reference_pin { set reference [lindex $arguments [incr i] 1] }
         -min - -max { lappend sides [string range $argument 1 end] }
         default {
-          if { [llength $argument] == 2 && [lindex $argument 0] == "ports" } {
-            set objects [lindex $argument 1]
+          if { [llength [port_names $argument]] } {
+            set objects [port_names $argument]
           }
         }
       }
@@ -119,15 +132,13 @@ $reader eval {
   proc set_output_delay { args } { record output $args }
   proc set_case_analysis { value objects } {
     global held
-    if { [lindex $objects 0] == "ports" } {
-      lappend held {*}[lindex $objects 1]
-    }
+    lappend held {*}[port_names $objects]
   }
   proc set_max_delay { args } {
     global bounded
     set from [lsearch -exact $args -from]
-    if { $from >= 0 && [lindex $args $from+1 0] == "ports" } {
-      lappend bounded {*}[lindex $args $from+1 1]
+    if { $from >= 0 } {
+      lappend bounded {*}[port_names [lindex $args $from+1]]
     }
   }
 }
