@@ -188,7 +188,7 @@ compare_libs = $(filter-out %/tag_bank_$(call bank_view,$(2),$(3)).lib,$(call ha
 # CASE, TOP, TOP_NETLIST, TOP_SPEF (CORNER given as %), SDC (MODE given as %), MODE, CORNER, BANK_LIB
 define bank_abstract_compare
 $(foreach kind,flat abstract,$(call bank_abstract_session,$(kind),$(6),$(7),$(1),$(2),$(3),$(subst %,$(7),$(4)),$(subst %,$(6),$(5)),$(8),$(HANDOFF_CHECKS)/$(1)_$(6)_$(7)_$(kind)) \
-  || { status=1; grep "^FAIL" $(HANDOFF_CHECKS)/$(1)_$(6)_$(7)_$(kind).log; };) \
+  || { status=1; echo "FAIL $(1) $(6) $(7): the $(kind) session stopped"; grep "^FAIL" $(HANDOFF_CHECKS)/$(1)_$(6)_$(7)_$(kind).log; };) \
 tclsh scripts/check_bank_abstract.tcl "$(1) $(6) $(7)" $(BANK_ABSTRACT_LIMIT) \
   $(HANDOFF_CHECKS)/$(1)_$(6)_$(7)_flat.figures $(HANDOFF_CHECKS)/$(1)_$(6)_$(7)_abstract.figures || status=1;
 endef
@@ -196,10 +196,10 @@ bank_abstract_cases = $(foreach mode,$(BANK_ABSTRACT_MODES),$(foreach corner,$(H
   $(call bank_abstract_compare,$(1),$(2),$(3),$(4),$(5),$(mode),$(corner),$(HANDOFF)/tag_bank/tag_bank_$(call bank_view,$(mode),$(corner)).lib)))
 
 .PHONY: check-bank-abstract check-bank-abstract-alone check-bank-abstract-faults
+TOP_HANDOFF = $(HANDOFF)/llc_stack_slice/llc_stack_slice
 check-bank-abstract:
 	@mkdir -p $(HANDOFF_CHECKS)
-	@status=0; $(call bank_abstract_cases,top,llc_stack_slice,$(HANDOFF)/llc_stack_slice/llc_stack_slice.v, \
-	  $(HANDOFF)/llc_stack_slice/llc_stack_slice_%.spef,$(HANDOFF)/llc_stack_slice/llc_stack_slice_%.sdc) exit $$status
+	@status=0; $(call bank_abstract_cases,top,llc_stack_slice,$(TOP_HANDOFF).v,$(TOP_HANDOFF)_%.spef,$(TOP_HANDOFF)_%.sdc) exit $$status
 
 # The bank's own constraints name registers of the bank as reference pins,
 # which the abstract session does not have, so the alone case drops them.
