@@ -614,7 +614,15 @@ port delays counted from the clock port. On the routed bank of run 15:
 
 A positive difference means the views are optimistic. The slacks are those
 of the stand-alone bank with unbalanced port delays, not of the slice. The
-comparison at the top (``make check-bank-abstract``) has not been run.
+comparison at the top (``make check-bank-abstract``) has not been run on a
+routed slice. As a trial of the scripts it ran in ``func_aged`` at SS on the
+slice's placed database of run 15, with no clock tree and no top
+parasitics: the three path groups agreed within 0.9 ps, but the bank pins
+differed by up to 334 ps (views pessimistic on the inputs). Without a tree
+the clock reaches each bank pin with a slow edge, which delays the bank's
+own tree in the flat session. The views are written with an ideal edge at
+the clock pin and do not follow it, so the check is meant for the routed
+slice, where a buffer drives each bank's clock pin.
 
 Known limitations
 -----------------
@@ -628,6 +636,9 @@ Known limitations
 - The SS aged views age the whole bank, its clock tree included, where the
   constraints age only the late side. An input's setup arc is then
   optimistic by 6% of the early capture clock, 7 to 12 ps in a bank.
+- The timing views are written with an ideal edge at the clock pin. A
+  slower edge at the parent delays the level's own tree, which the views do
+  not follow.
 - The timing views list VDD and VSS as input pins without timing. The
   netlists leave them unconnected.
 - The mesh groups do not sit at exactly the same heights on the two edges
