@@ -393,10 +393,12 @@ nothing, and each has a bad input that must fail.
        dropped and a call of the sign-off helper
    * - GDS merge (part of ``make handoff``)
      - ``scripts/handoff_gds.py``: the slice's GDS must place ``tag_bank``
-       four times with the bank's own layout, shape for shape by layer; an
-       empty bank cell is filled from the bank's GDS
+       four times with the bank's own layout, shape for shape by layer,
+       once exact repeats are erased; an empty bank cell is filled from the
+       bank's GDS
      - ``check-handoff-gds-faults``: a stand-in top whose bank cell holds
-       one box
+       one box must fail, and one with an empty bank cell and one streamed
+       as the flow does must pass
    * - clock-layer report (part of ``make handoff``)
      - the report must end on its verdict
      - ``check-handoff-report-faults``: a database that does not exist

@@ -463,8 +463,12 @@ corner's delays.
    * - ``LEVEL.gds``
      - layout. The slice's holds the bank's layout, checked shape for shape
        against the bank's GDS and merged in where the flow left it empty.
-       The fakeram and ``bond_box`` cells are empty, because the kit and the
-       sheet give only abstracts for them.
+       The flow's stream reads the bank's GDS over the kit's, which draws
+       every kit cell used by both levels twice. The hand-off copy erases
+       those exact repeats (20,504 in 184 cells on a stand-in streamed the
+       same way), which leaves the drawn layout unchanged. The fakeram and
+       ``bond_box`` cells are empty, because the kit and the sheet give only
+       abstracts for them.
    * - ``LEVEL.lef``
      - abstract: signal pins, obstructions on each layer the level uses
        (M1 to M6 for the bank, M1 to M7 for the slice) and VDD and VSS pins

@@ -48,7 +48,8 @@ $(eval $(call handoff_views,llc_stack_slice,$(HANDOFF)/tag_bank/.views))
 
 # LAYOUT
 # The bank's GDS as streamed. The top's must hold the bank's layout, merged
-# in where the flow left the bank's cell empty.
+# in where the flow left the bank's cell empty, and is written again without
+# the repeated shapes that the flow's stream leaves in the kit's cells.
 $(HANDOFF)/tag_bank/.gds: $(B)/tag_bank/final.gds
 	@mkdir -p $(@D)
 	cp $< $(@D)/tag_bank.gds
@@ -151,14 +152,19 @@ check-handoff-report-faults:
 	cat $(CHECKS)/faults/clock_layers.judged
 	grep -q "^the clock-layer report of tag_bank has no verdict" $(CHECKS)/faults/clock_layers.judged || { echo "missed: no verdict"; exit 1; }
 
-# Bad input for the GDS merge: stand-in tops that place the bank four times,
-# one with an empty bank cell, which must be merged, and one whose bank cell
-# holds a single box, which must be refused.
+# Bad input for the GDS merge: stand-in tops that place the bank four times.
+# One leaves the bank's cell empty and one is streamed as the flow does, with
+# the kit's cells read twice, and both must pass. One holds a single box in
+# the bank's cell, and must be refused.
 .PHONY: check-handoff-gds-faults
 check-handoff-gds-faults:
 	@mkdir -p $(CHECKS)/faults
-	$(PYTHON_EXE) tests/cases/handoff_gds_tops.py $(B)/tag_bank/final.gds $(CHECKS)/faults/empty_top.gds $(CHECKS)/faults/stale_top.gds
-	$(PYTHON_EXE) scripts/handoff_gds.py $(CHECKS)/faults/empty_top.gds $(B)/tag_bank/final.gds $(CHECKS)/faults/merged_top.gds
+	$(PYTHON_EXE) tests/cases/handoff_gds_tops.py $(B)/tag_bank/final.gds $(FLOW_HOME)/platforms/asap7/gds \
+	  $(CHECKS)/faults/empty_top.gds $(CHECKS)/faults/streamed_top.gds $(CHECKS)/faults/stale_top.gds
+	for top in empty streamed; do \
+	  $(PYTHON_EXE) scripts/handoff_gds.py $(CHECKS)/faults/$${top}_top.gds $(B)/tag_bank/final.gds $(CHECKS)/faults/$${top}_merged.gds \
+	    || exit 1; \
+	done
 	! $(PYTHON_EXE) scripts/handoff_gds.py $(CHECKS)/faults/stale_top.gds $(B)/tag_bank/final.gds $(CHECKS)/faults/stale_merged.gds \
 	  > $(CHECKS)/faults/handoff_gds.log
 	cat $(CHECKS)/faults/handoff_gds.log
