@@ -278,6 +278,15 @@ DRC are from global and detailed routing.
      - not run
      - not run
      - 9,153
+   * - :doc:`handoff_15_bank`, hand-off views and checks on run 15's routed
+       bank
+     - hand-off of the bank
+     - +12.7 (plain ``sta``, extracted)
+     - 0
+     - +38.9 at SS, FF not run
+     - not run
+     - not run
+     - not counted
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
 drawn from the repaired databases of bank run 8 and top run 13 (run 8 in

@@ -106,6 +106,7 @@ proc inside { name } {
 }
 
 sta::worst_slack_cmd $check
+set group_names [sta::path_group_names]
 set groups [dict create]
 set endpoints 0
 foreach endpoint [sta::endpoints] {
@@ -114,7 +115,7 @@ foreach endpoint [sta::endpoints] {
     continue
   }
   incr endpoints
-  foreach group [sta::path_group_names] {
+  foreach group $group_names {
     set slack [sta::endpoint_slack $endpoint $group $check]
     if { abs($slack) > 1e20 } {
       continue
