@@ -183,8 +183,10 @@ budget and the setup uncertainty.
 
 Because the minimum delays are 0, the parent's registers on these ports must
 be clocked at the slice's mean register arrival (next section). A parent
-register clocked earlier takes that difference from the slice's setup
-share, and one clocked later takes it from hold. In the shift modes every
+register clocked early takes the difference from the hold margin of the
+slice's inputs and from the setup margin of its outputs, and one clocked
+late takes it from the setup of the inputs and the hold of the outputs. In
+the shift modes every
 port has 4,000 ps of the 10 ns cycle. ``scan_en`` is a mode pin, held at 0 in
 functional operation and at 1 through a shift.
 
@@ -278,7 +280,8 @@ Power
 
 The block has one supply pair (VDD, VSS) and no power gating. Power is taken
 at TT over the testbench's sustained workload run (``+test=workload``,
-3,178.5 ns), with each bank's activity from its own instance in that run.
+3,178.5 ns). The bank's figure is that of ``u_bank0`` in that run, and every
+bank is counted at it.
 Each bank's figure contains its four SRAMs at the given 2.5 mW each, and
 the top's contains 31.7 mW counted for its own macros at their given
 powers, so every figure here is an estimate.
