@@ -474,8 +474,8 @@ corner's delays.
        abstracts for them.
    * - ``LEVEL.lef``
      - abstract: signal pins, obstructions on each layer the level uses
-       (M1 to M6 for the bank, M1 to M7 for the slice) and VDD and VSS pins
-       (M6 straps for the bank, M9 for the slice)
+       and VDD and VSS pins (in the bank's LEF of run 15: obstructions on M1
+       to M6, supply pins on the M6 straps; the slice's is not yet written)
    * - ``LEVEL_slow_aged.lib``
      - SS, for the aged modes, with the end-of-life factor 1.06 in its
        delays
@@ -640,6 +640,14 @@ Known limitations
   late clock-to-output delay for the early side as well. Against the routed
   bank they agree within 40 ps; on the bank alone they were up to 30.0 ps
   optimistic on an input's setup and 25.8 ps on an output's hold at FF.
+- The views that the flow writes for the top's own runs and sign-off
+  (``build/tag_bank/tag_bank_slow.lib`` and the others, from
+  ``flow/scripts/views.tcl``) are not the hand-off views. They are written
+  in ``func_aged``, but carry no aging, since ``write_timing_model`` takes
+  no derate. Timed that way in ``func_aged``, the bank alone was 43.8 ps
+  optimistic on ``op_valid`` against flat (run 15), beyond the 40 ps that
+  the hand-off views meet. Only the flat timing check sees paths into the
+  banks with their aging.
 - The SS aged views age the whole bank, its clock tree included, where the
   constraints age only the late side. An input's setup arc is then
   optimistic by 6% of the early capture clock, 7 to 12 ps in a bank.

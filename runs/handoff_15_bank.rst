@@ -65,6 +65,13 @@ Results
    * - bad inputs (SDC, GDS, report, bank view)
      - each fails as expected
 
+The flow's own bank views, which the top's stages and sign-off read, are
+written in ``func_aged`` but carry no aging for the same reason. Timed on
+the SS fresh hand-off view, which equals them in that respect, with the
+constraints' 1.113 on its delay arcs, the bank alone was 43.8 ps optimistic
+on ``op_valid`` against flat in ``func_aged`` at SS, against 30.0 ps with the
+aged view.
+
 GDS of the slice
 ----------------
 
