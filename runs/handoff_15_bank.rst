@@ -19,6 +19,10 @@ The aged view is therefore written on copies of the slow Liberty whose
 5.7% longer (``clear_done``: 346.2 against 327.4 ps at the smallest load),
 and its clock tree reaches 204 ps against 195 ps.
 
+The SS fresh, TT and FF views and the LEF are the same, line for line past
+the library name, as the views that the flow writes for the top
+(``build/tag_bank/tag_bank_slow.lib`` and the others).
+
 Parasitics read twice
 ---------------------
 
