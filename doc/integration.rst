@@ -453,7 +453,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their final databases
-into ``build/handoff/``. Each timing view and each mode's constraints is
+into ``build/handoff/``. Each timing view and each mode's constraints are
 written in an openroad session of its own, so that each view keeps its own
 corner's delays.
 
@@ -507,11 +507,11 @@ check-handoff-sdc`` reads every file with its level's netlist and views at
 SS and FF, and fails on an error, on an unknown object or command, and on a
 port without a referenced minimum and maximum delay. It passes on the four
 bank files of run 15, and on a ``func_aged`` file written from the slice's
-placed database of run 15 as a trial (4,314 port delays on 2,157 ports). On the bank, the ``func_aged`` file gives the same
-worst setup and hold slack at SS as the committed constraints
-(+12.7 ps and +38.9 ps on the routed bank of run 15), and ``shift_fresh``
-lies 2.1 ps apart, because its reference register is chosen with the
-parasitics in place.
+placed database of run 15 as a trial (4,314 port delays on 2,157 ports). On
+the bank, the ``func_aged`` file gives the same worst setup and hold slack
+at SS as the committed constraints (+12.7 ps and +38.9 ps on the routed bank
+of run 15), and ``shift_fresh`` lies 2.1 ps apart, because its reference
+register is chosen with the parasitics in place.
 
 The slice's views have not been built yet: run 15's top had no final
 database when this was written, so its GDS merge, LEF, Liberty, SDC and
