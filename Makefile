@@ -17,7 +17,7 @@ help:
 	@echo "make LEVEL-synth | -floorplan | -place | -repair | -cts | -grt | -route | -final | -views | -handoff"
 	@echo "make signoff    every level to GDS with its views, then signoff and the own checks"
 	@echo "make own-checks scan shift, reset, Vt mix, clock layers and flat timing (CHECK_STAGE=final)"
-	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff/"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF, SDC and clock-layer report of both levels, box views and long-life scripts in build/handoff/"
 	@echo "make check-handoff, check-handoff-faults  the hand-off views' own checks, and each failing on its bad input"
 
 # FUNCTION
