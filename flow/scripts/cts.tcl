@@ -7,10 +7,6 @@ unset_case_analysis [get_ports scan_en]
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
-# A level may free the kit's delay cells, which the platform bars, for hold.
-if { [info exists ::env(HOLD_DELAY_CELLS)] } {
-  unset_dont_use $::env(HOLD_DELAY_CELLS)
-}
 # The router keeps the clock range for the nets above the leaf level only.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_TRUNK_LAYERS)

@@ -7,10 +7,6 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
-# A level may free the kit's delay cells, which the platform bars, for hold.
-if { [info exists ::env(HOLD_DELAY_CELLS)] } {
-  unset_dont_use $::env(HOLD_DELAY_CELLS)
-}
 
 # LAYERS
 # Clock nets above the leaf level take the trunk layers, leaf nets the
