@@ -210,10 +210,13 @@ proc balance_clock { clock insertion } {
     dict for {net iterms} $early {
       set x 0
       set y 0
+      # At the pins, not the instances' origins: a macro's origin is its
+      # lower-left corner, which put the fill SRAM's delay buffer 80 um
+      # from its clock pin (256 ps slew in run 15's first tree).
       foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
+        set box [$iterm getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
       }
       set count [llength $iterms]
       set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
