@@ -117,9 +117,10 @@ export CLOCK_GATE_CLUSTER_DIAMETER = 25
 export CLOCK_GATE_WEAK_SINKS = 6
 export CLOCK_GATE_STRONG = ICGx4_ASAP7_75t_R
 # The tree is balanced after it is built: sinks more than 30 ps ahead of
-# the registers' median or 80 ps ahead of the latest get delay buffers, the
+# the registers' median or 60 ps ahead of the latest get delay buffers, the
 # banks counted with the delay inside them (flow/scripts/clock_balance.tcl).
-# The 20 ps left of the skew limit are for routing. Late clock gates are
+# Port registers must stay within 50 ps of the mean arrival; with 80 ps,
+# run 15's first tree left the mesh registers of fabric_clk 98 ps apart. Late clock gates are
 # not moved up the tree (CLOCK_BALANCE_LATE unset): with a gate copy per
 # cluster, a probe on run 13's placement moved dozens of copies onto one
 # leaf net, whose slew rose to 625 ps, and the balance floor then delayed
@@ -127,7 +128,7 @@ export CLOCK_GATE_STRONG = ICGx4_ASAP7_75t_R
 export CLOCK_BALANCE = 1
 export CLOCK_BALANCE_CLOCKS = core_clk fabric_clk
 export CLOCK_BALANCE_WINDOW = 30
-export CLOCK_BALANCE_SPREAD = 80
+export CLOCK_BALANCE_SPREAD = 60
 export CLOCK_BALANCE_ROUNDS = 12
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 # Hold repair after the balanced tree found 7,700 endpoints under a 15 ps
