@@ -188,6 +188,10 @@ export ROUTE_CLOCK_LAYERS_FATAL = 0
 # ECO
 export ECO_REPAIR = 0
 export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_PASSES = 4
+export ECO_TNS_PERCENT = 25
+export ECO_HOLD_MARGIN = 5
 
 # FINISH
 export VIEW_MODES = func_aged func_fresh shift_aged shift_fresh

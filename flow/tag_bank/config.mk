@@ -93,6 +93,10 @@ export ROUTE_CLOCK_LAYERS_FATAL = 0
 # DRT checkConnectivity) and crashed, so it is off until that is fixed.
 export ECO_REPAIR = 0
 export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_PASSES = 4
+export ECO_TNS_PERCENT = 100
+export ECO_HOLD_MARGIN = 10
 
 # FINISH
 export VIEW_MODES = func_aged func_fresh shift_aged shift_fresh
