@@ -218,6 +218,24 @@ $(B)/%/5_eco.odb: $(B)/%/5_route.odb $(B)/%/.eco.inputs
 $(B)/%/final.odb: $(B)/%/5_eco.odb $(B)/%/.finish.inputs
 	$(call run_stage,$*,finish.tcl)
 
+# ECO FAULTS
+# Bad input: a copy of the routed database with one net left without wires.
+# The eco stage, run on the copy in a folder of its own, must refuse it as
+# not routed, naming that net.
+define eco_faults
+.PHONY: $(1)-eco-faults
+$(1)-eco-faults: $(B)/$(1)/5_route.odb
+	@mkdir -p $(B)/$(1)/eco_faults
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_faults.tcl RUN_LOG_NAME_STEM=eco_faults_copy \
+	  CHECK_SOURCE=$(B)/$(1)/5_route.odb CHECK_DB=$(B)/$(1)/eco_faults/5_route.odb
+	! $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_faults \
+	  RESULTS_DIR=$(B)/$(1)/eco_faults ECO_REPAIR=1
+	grep -q "unrouted nets in 5_route.odb" $(B)/$(1)/logs/eco_faults.log || { echo "missed: unrouted net"; exit 1; }
+	net=$$$$(sed -n 's/^eco fault: net \(.*\) has no wires$$$$/\1/p' $(B)/$(1)/logs/eco_faults_copy.log); \
+	grep -F "Net $$$$net is not routed" $(B)/$(1)/logs/eco_faults.log || { echo "missed: $$$$net not named"; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_faults,$(level))))
+
 # GDS
 # Streamed by the flow's own KLayout setup, run inside the flow's make so
 # that its cell libraries and layer map apply. Its technology file finds the
