@@ -106,6 +106,30 @@ DRC are from global and detailed routing.
      - 0
      - 0
      - 2,165
+   * - :doc:`bank_15_eco`, run 7's ECO steps again on run 15's routed bank
+     - ECO reroute, crashed (exit 139)
+     - +12.7
+     - 0
+     - +12.8
+     - 0
+     - 587,818 in iteration 0
+     - 2,136
+   * - :doc:`bank_15_eco`, ECO stage with the routed wires kept
+     - ECO, 1 buffer, 1 net rerouted
+     - +12.8
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 2,136
+   * - :doc:`bank_15_eco`, trial: 60 drivers made RVT, margins 30 and 20 ps
+     - ECO, 639 cells, 709 nets rerouted
+     - +19.0
+     - 0
+     - +19.5
+     - 0
+     - 0
+     - 2,178
    * - :doc:`top_01_first_placement`, six core scan chains
      - global placement (timing repair stopped)
      - -1,732

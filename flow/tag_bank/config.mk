@@ -88,10 +88,11 @@ export ROUTE_ITERATIONS = 64
 export ROUTE_CLOCK_LAYERS_FATAL = 0
 
 # ECO
-# The slew repair on extracted parasitics inserted three buffers on four
-# nets, but the reroute that followed stopped on a broken net (op_way[0],
-# DRT checkConnectivity) and crashed, so it is off until that is fixed.
-export ECO_REPAIR = 0
+# Slew, setup and hold are repaired once more on the routed bank's extracted
+# parasitics, and the changed nets are routed again among the kept wires.
+# On run 15 it added one buffer and left every figure as good or better
+# (runs/bank_15_eco).
+export ECO_REPAIR = 1
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_SETUP_PASSES = 4
