@@ -15,6 +15,7 @@ help:
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make model-broken every broken variant of the models, each of which must fail"
 	@echo "make LEVEL-synth | -floorplan | -place | -repair | -cts | -grt | -route | -final | -views | -handoff"
+	@echo "make LEVEL-eco-faults the ECO stage on a routed copy with one net unrouted, which it must refuse"
 	@echo "make signoff    every level to GDS with its views, then signoff and the own checks"
 	@echo "make own-checks scan shift, reset, Vt mix, clock layers and flat timing (CHECK_STAGE=final)"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff/"
