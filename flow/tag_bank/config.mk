@@ -60,7 +60,9 @@ export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_CLUSTER_SIZE = 20
 export CLOCK_CLUSTER_DIAMETER = 30
-export CLOCK_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+# Three of the SRAM clock buffers hang on one branch net. As BUFx12f they
+# loaded it to 100.04 ps at their inputs in run 15 (limit 100 ps).
+export CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_L
 export CLOCK_MACRO_LEVELS = 2
 export CLOCK_DETACHED_MASTERS = fakeram_256x128
 export CLOCK_BALANCE = 0
