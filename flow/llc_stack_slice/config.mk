@@ -136,7 +136,12 @@ export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 # 12,492 buffers. The margin is 5 ps, and the kit's delay cells serve.
 export HOLD_MARGIN = 5
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-export CTS_SETUP_REPAIR = 0
+# With the gate copies, run 15's tree left the enables of the widely spread
+# gates 250 to 400 ps short, behind chains of small long-wire buffers that
+# repair_design put on their nets, and register paths about 100 ps short
+# (-407 ps, 1,291 endpoints, no hold repair). Setup is repaired on the
+# worst quarter after the tree, before hold.
+export CTS_SETUP_REPAIR = 1
 # With the boxes 24 um apart, hold repair after the tree (5,733 endpoints,
 # setup at -254 ps) had reported no progress after an hour and was stopped
 # (runs/top_12_box_gap). Allowed to lower failing setup slacks, it repaired
