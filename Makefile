@@ -17,7 +17,6 @@ help:
 	@echo "make LEVEL-synth | -floorplan | -place | -repair | -cts | -grt | -route | -final | -views | -handoff"
 	@echo "make LEVEL-eco-faults the ECO stage on a routed copy with one net unrouted, which it must refuse"
 	@echo "make signoff    every level to GDS with its views, then signoff and the own checks"
-	@echo "make record     runs/signoff.csv from the last whole signoff run of each level (RECORD_LEVELS)"
 	@echo "make own-checks scan shift, reset, Vt mix, clock layers and flat timing (CHECK_STAGE=final)"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF, SDC and clock-layer report of both levels, box views and long-life scripts in build/handoff/"
 	@echo "make check-handoff, check-handoff-faults  the hand-off views' own checks, and each failing on its bad input"

@@ -16,13 +16,3 @@ signoff: signoff-inputs
 	signoff run signoff/llc_stack_slice.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
-
-# RUN RECORD
-# runs/signoff.csv, against which signoff's record check holds every run,
-# is written from each level's last whole run. RECORD_LEVELS names the
-# levels to take; the others keep their rows.
-RECORD_LEVELS ?= tag_bank llc_stack_slice
-.PHONY: record
-record:
-	python3 scripts/record_figures.py runs/signoff.csv $(foreach level,$(RECORD_LEVELS),$(SIGNOFF_OUT)/$(level)/report.json) \
-	  $(if $(filter-out $(RECORD_LEVELS),$(LEVELS)),--keep $(filter-out $(RECORD_LEVELS),$(LEVELS)))

@@ -320,6 +320,3 @@ are blue (banks), grey (SRAMs) and orange (bond boxes), standard cells are
 coloured by the top-level instance that holds them, and pins are black.
 ``signoff.csv`` holds the figures that ``signoff`` compares in its record
 check, written by ``signoff run --record``.
-``runs/signoff.csv``, against which ``signoff``'s record check holds each
-run, is written by ``make record`` (``scripts/record_figures.py``) from the
-levels' last whole ``signoff`` runs.
