@@ -140,14 +140,17 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # gates 250 to 400 ps short, behind chains of small long-wire buffers that
 # repair_design put on their nets, and register paths about 100 ps short
 # (-407 ps, 1,291 endpoints, no hold repair). Setup is repaired on the
-# worst quarter after the tree, before hold.
-export CTS_SETUP_REPAIR = 1
+# worst quarter after the tree, before hold. That repair ran 58 minutes in
+# run 15 without finishing its first pass, so run 15 is routed with neither
+# repair after the tree, to measure the tree, the grid and the routing.
+export CTS_SETUP_REPAIR = 0
 # With the boxes 24 um apart, hold repair after the tree (5,733 endpoints,
 # setup at -254 ps) had reported no progress after an hour and was stopped
 # (runs/top_12_box_gap). Allowed to lower failing setup slacks, it repaired
 # run 12's tree in 44 minutes at three threads with 6,416 buffers, hold
-# -120.4 to +5.0 ps, setup -257.9 to -296.9 ps (runs/top_12_routed).
-export CTS_HOLD_REPAIR = 1
+# -120.4 to +5.0 ps, setup -257.9 to -296.9 ps (runs/top_12_routed). Run
+# 15 leaves it out with the setup repair, for the same reason.
+export CTS_HOLD_REPAIR = 0
 export HOLD_ALLOW_SETUP_VIOLATIONS = 1
 
 # ROUTING
