@@ -119,7 +119,10 @@ foreach gate $gates {
     }
     $copy setLocation [lindex $centre 0] [lindex $centre 1]
     $copy setPlacementStatus PLACED
-    lappend gated_nets [$copy_net getName]
+    # The tree builder looks the names up in the timer, which takes them
+    # without the database's escapes. With them, run 15's tree skipped
+    # none of the 455 gated nets whose names hold brackets (STA-0361).
+    lappend gated_nets [string map {\\ {}} [$copy_net getName]]
     incr index
   }
 }
