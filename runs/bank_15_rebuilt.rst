@@ -85,5 +85,20 @@ Its figures: setup +14.3 ps at SS, hold +11.2 ps at FF, 17,159 placed cells,
 170.5 ps, clock slew up to 32.0 ps, port-register spread 34.2 ps, mutants
 90% (control 75%), coverage 100% of lines and branches. The run was made in
 a checkout outside the project folder, where the lock has nothing to compare
-(N/A); ``signoff lock`` in the project passes. The clock-layer report still
-lists the two leaf nets above and the port stub (``make own-checks``).
+(N/A); ``signoff lock`` in the project passes.
+
+The own checks on the final database: scan shift passes on all four chains,
+SLVT is 17.6% of 17,159 cells, and the clock-layer report fails with 8
+faults on 4 of the 15 nets above the leaf level::
+
+    FAIL net clknet_0_core_clk has 0.10 um on M3 away from its pins
+    FAIL net clknet_0_core_clk has 0.11 um on M4 away from its pins
+    FAIL net clknet_3_7__leaf_core_clk has 2.91 um on M4 away from its pins
+    FAIL net clknet_3_6__leaf_core_clk has 11.30 um on M4 away from its pins
+    FAIL net clknet_3_3__leaf_core_clk has no wire on M5 or M6
+    FAIL net clknet_3_3__leaf_core_clk has 36.58 um on M3 away from its pins
+
+The port stub of bank run 8 (2.1 um on M2 to M4) is gone: the root net now
+leaves the M6 pin with 0.2 um below M5. The three leaf nets feed SRAM clock
+buffers as well as registers, so they count above the leaf level, and the
+router took their short branches to the M4 pins below the trunk layers.
