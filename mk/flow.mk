@@ -178,6 +178,10 @@ check-floorplan-faults: tag_bank-check-floorplan-faults
 runs/%_placed.png: $(B)/%/3_repair.odb flow/scripts/layout_picture.tcl
 	PICTURE_DB=$< PICTURE_FILE=$@ PICTURE_SCALE=$(if $(filter tag_bank,$*),0.2,0.5) openroad -no_init -exit flow/scripts/layout_picture.tcl
 
+runs/%_routed.png: $(B)/%/final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd png=$@ \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd width=$(if $(filter tag_bank,$*),400,640)
+
 # TARGETS BY LEVEL
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-repair)
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(B)/$(level)/1_synth.v))
