@@ -106,7 +106,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set_routing_layers -signal $::env(CLOCK_TRUNK_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
-global_route -verbose
+# A level that passes overflow on passes it here too: run 15's top, with a
+# trunk net for every clock-gate copy, stopped on overflow in this pass.
+global_route {*}$congestion -verbose
 foreach net $held {
   $net clearSpecial
 }
