@@ -100,3 +100,25 @@ at eight threads on 1,483 endpoints from -398 ps without finishing its first
 pass, and was stopped. The hold repair after the first tree had shown no
 progress line after 35 minutes. Both are off in run 15, which is routed to
 measure the tree, the grid and the routing. Its timing stands as a miss.
+
+The tree stage's own check then failed: the tree builder had warned on 455
+of the 674 gated nets handed to it to skip (``STA-0361``, net not found),
+every one a name with brackets, because the names kept the database's
+escapes. It therefore built its own branches behind those gates. The stage
+had written its database, and run 15 goes on from it; the names are fixed
+in ``clock_gates.tcl`` (commit after ed58304), which has not yet run through
+a tree.
+
+Global routing
+--------------
+
+The main pass passed 508 overflows on to the detailed router (M7 198, M3
+178, M6 78, M2 24, M4 24, M5 6), most of them in the strip between the fill
+SRAM's top edge and the south box row and along the south box row, where
+the boxes' down data meet the router's and miss queue's nets. The 12 um
+SRAM gap did not clear that strip. The trunk-only pass that follows, with
+a trunk net for every gate copy and balance buffer (1,637 trunk nets), then
+stopped on overflow (``GRT-0116``), so it now passes overflow on where the
+level allows it (commit 9fa32fb) and ended with one. On the global routes
+setup was -640.2 ps and hold -114.3 ps; no repair runs at this stage at the
+top (``GRT_REPAIR_ROUNDS`` 0).
