@@ -313,7 +313,7 @@ DRC are from global and detailed routing.
      - not counted
 
 The pictures ``tag_bank_placed.png`` and ``llc_stack_slice_placed.png`` are
-drawn from the repaired databases of bank run 8 and top run 13 (run 8 in
+drawn from the repaired databases of bank run 8 and top run 15 (run 8 in
 ``top_08_placed.png``) by
 ``flow/scripts/layout_picture.tcl`` (``make runs/LEVEL_placed.png``). Macros
 are blue (banks), grey (SRAMs) and orange (bond boxes), standard cells are
