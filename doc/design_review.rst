@@ -388,3 +388,18 @@ in numbers, from run 13's databases, the kit's Liberty or the bank's view.
      - ``core_clk`` is placed 1 to 4 um west of the centre of the south
        edge and ``fabric_clk`` 1 to 4 um east of it (``top_pins.tcl``).
      - run 15's floorplan and the floorplan check
+
+Run 15 is the first run to carry these fixes (runs/top_15_routed). Its
+tree and global routes show:
+
+- CR-5 is not cleared: with the SRAMs 12 um off the cluster, global
+  routing still passed 508 overflows on, most of them in the strip between
+  the fill SRAM and the south box row and along that row.
+- CR-1 and CR-2 are not yet judged, because run 15's tree builder skipped
+  only 219 of the 674 gated nets (the names of the other 455 held escapes
+  it could not find) and built its own branches behind those gates.
+- The gate copies raise a fault that the review did not list: each gate's
+  enable net now spans all of its copies, and ``repair_design`` laid the
+  nets of the widely spread gates out as chains of small long-wire buffers,
+  250 to 400 ps short at ``u_router``'s port gate and ``u_victim_buffer``'s
+  skid and output gates.
