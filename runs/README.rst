@@ -130,6 +130,22 @@ DRC are from global and detailed routing.
      - 0
      - 0
      - 2,178
+   * - :doc:`bank_15_rebuilt`, 12 entries, clock pin on M6, first build
+     - GDS, views, full ``signoff`` (electrical and record fail)
+     - +12.7
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 2,135
+   * - :doc:`bank_15_rebuilt`, SRAM clock buffers BUFx8, ECO stage on
+     - GDS, views, full ``signoff`` (SIGNOFF PASS)
+     - +14.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,132
    * - :doc:`top_01_first_placement`, six core scan chains
      - global placement (timing repair stopped)
      - -1,732
@@ -293,6 +309,49 @@ DRC are from global and detailed routing.
      - not counted
      - not reached
      - +1.2%
+   * - :doc:`top_15_routed`, first placement at 12 entries (before the
+       router's tie-off)
+     - repair
+     - -26 (ideal clocks)
+     - -2,138
+     - not run
+     - not run
+     - not run
+     - 53,717
+   * - :doc:`top_15_routed`, probes of the tree on that placement
+     - tree, not kept
+     - -814 (delay cells as wire buffers)
+     - not counted
+     - -97
+     - not run
+     - not run
+     - not counted
+   * - :doc:`top_15_routed`, run 15: router tie-off, SRAMs 12 um off the
+       cluster
+     - repair
+     - -11.5 (ideal clocks)
+     - -85
+     - -4.5
+     - not run
+     - not run
+     - 53,911
+   * - :doc:`top_15_routed`, probe of the tree without repairs
+     - tree, not kept
+     - -407
+     - -66,245
+     - -97
+     - not run
+     - not run
+     - not counted
+   * - :doc:`top_15_routed`, run 15's tree (no repair after it) and global
+       routes
+     - global route; detailed routing started
+     - -640 on the global routes
+     - not counted
+     - -114
+     - 508 passed on
+     - not reached
+     - not counted
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only
      - ``signoff --only ir``
