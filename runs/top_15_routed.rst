@@ -1,5 +1,5 @@
 Top run 15: 12 miss-queue entries, the designed tree, routed
-===========================================================
+============================================================
 
 Run 15 is the first top run at ``MISS_ENTRIES`` 12 (doc/plan.rst, Sizing),
 with the fixes of the floorplan and clock-tree review (doc/design_review.rst,
