@@ -122,3 +122,27 @@ stopped on overflow (``GRT-0116``), so it now passes overflow on where the
 level allows it (commit 9fa32fb) and ended with one. On the global routes
 setup was -640.2 ps and hold -114.3 ps; no repair runs at this stage at the
 top (``GRT_REPAIR_ROUNDS`` 0).
+
+Detailed routing
+----------------
+
+Eleven threads, from the global routes above. Iteration 0 took about 35
+minutes and ended with 24,215 markers (run 13: 24,375), and iteration 1 was
+at 19,127 markers after 40% of its work when the session's time ran out and
+the run was stopped. Nothing after detailed routing (ECO pass-through,
+finish, GDS, views, ``signoff``, the own checks) ran on run 15's top, so
+it has no routed, extracted or sign-off figure.
+
+What run 16 needs
+-----------------
+
+- A tree with the gated nets skipped as intended (the name fix), then the
+  enable nets of the widely spread gates built as buffer trees, or those
+  gates left uncopied, before any judgement of skew and gate timing.
+- A setup repair after the tree that ends: bounded by passes or by the
+  worst endpoints, with the gate enables fixed first.
+- Hold repair on the balanced tree, with its buffer count before and after.
+- The strip between the fill SRAM and the south box row: the 508 overflows
+  of run 15 say the 12 um gap alone does not clear it.
+- One ``make signoff`` from a clean checkout of one commit, started at the
+  beginning of a session, bank before top.
