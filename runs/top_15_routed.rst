@@ -64,6 +64,11 @@ each bank's pin gets its own buffer and tie cell.
 Placed timing with scan flops, clock gates, OCV, aging and uncertainty in is
 within the -50 ps goal before the tree.
 
+The floorplan check passes on the placed database, with the fill SRAM
+12.044 um and the victim SRAM 12.020 um from the box cluster, and its
+bad-input case fails as it must, on the fill SRAM turned back to R0 among
+the others (``make llc_stack_slice-check-floorplan``, ``-faults``).
+
 The clock tree
 --------------
 
