@@ -669,8 +669,9 @@ entries the slice comes nearest 104,000, so ``MISS_ENTRIES`` is 12, the
 lowest allowed value. An entry costs about 750 synthesised cells at the top
 and 50 in each bank, whose miss-queue pointers narrow with it. Both levels
 stay within 1.5 times their locked cell settings (66,000 a bank, 48,000 at
-the top), and no logic was added or removed to reach the count. The planned size is corrected from the first routed run at 12
-entries.
+the top), and no logic was added or removed to reach the count. The planned size is to be corrected from the first routed run at 12
+entries; run 15, the first at 12, was not routed to the end
+(runs/top_15_routed), so the correction is still open.
 
 Targets
 -------
