@@ -88,8 +88,12 @@ $(B)/llc_stack_slice/.pdn.inputs: FORCE
 	$(call hash_inputs,flow/scripts/top_pdn.tcl flow/scripts/check_supplies.tcl)
 $(B)/%/.place.inputs: FORCE
 	$(call hash_inputs,flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/$(if $(findstring tag_bank,$@),bank,top)_pins.tcl)
+# A level that clones its clock gates does so in the repair stage, from its
+# CLOCK GATES settings.
+REPAIR_SCRIPTS_tag_bank := flow/scripts/repair.tcl
+REPAIR_SCRIPTS_llc_stack_slice := $(REPAIR_SCRIPTS_tag_bank) flow/scripts/clock_gates.tcl
 $(B)/%/.repair.inputs: FORCE
-	$(call hash_inputs,flow/scripts/repair.tcl)
+	$(call hash_settings,$(REPAIR_SCRIPTS_$*),$*,CLOCK_GATES)
 
 # SYNTHESIS
 # ORFS keeps its own time stamps, so its results are cleared whenever the

@@ -48,7 +48,13 @@ export BOX_GAP = 24.0
 # A 6 um gap left the fill SRAM's top 6.044 um below the south box row, and
 # run 13's global routes had 89 overflows in that strip, where the boxes'
 # down data meets the SRAM's corner. The SRAMs stand 12 um off the cluster.
-export BOX_SRAM_GAP = 12.0
+# With 12 um, run 15's global routes still overflowed in the strip under
+# the south-west box's south-east corner (55 of the 242 overflows in its
+# last report, x 180 to 200 um, y 60 to 80 um), where horizontal wires pass
+# between the boxes' down data and the column between the boxes; none lay
+# south of the SRAM. A 20 um gap gives that strip two thirds more tracks,
+# and leaves 11 um below the fill SRAM.
+export BOX_SRAM_GAP = 20.0
 # Run 12's global routes overflowed, and its detailed routing left 206 of
 # its 228 markers, in the pinch between the south-west box and the fill
 # SRAM's upper west corner, where the SRAM's pins meet the boxes' down data.
@@ -90,6 +96,19 @@ export SCAN_CHAINS = core_clk:16:25 fabric_clk:26:27
 export SCAN_MAX_LENGTH = 1200
 export SCAN_SYNC_FIRST = */first_stage*
 
+# CLOCK GATES
+# Each clock gate drives its registers directly, cloned per cluster of at
+# most 16 registers within 25 um. In run 13 the tree put buffers behind the
+# gates, which clocked each gate about 100 ps ahead of its registers and
+# took that from its enable path (setup -238 ps at a gate enable), and one
+# gated leaf net ran 57 um from its buffer (hold -62 ps). The copies are
+# made before the placement's setup repair (flow/scripts/repair.tcl): made
+# with the tree in run 15, their enables were left 250 to 400 ps short.
+export CLOCK_GATE_CLUSTER_SIZE = 16
+export CLOCK_GATE_CLUSTER_DIAMETER = 25
+export CLOCK_GATE_WEAK_SINKS = 6
+export CLOCK_GATE_STRONG = ICGx4_ASAP7_75t_R
+
 # CLOCK TREE
 # The top's trunk runs on M6 and M7, and its wires are estimated on M7. The
 # bond boxes and banks keep their clock pins on the tree, and the sector
@@ -107,15 +126,6 @@ export CLOCK_DETACHED_MASTERS = fakeram7_64x256
 # the banks' own insertion and one buffer (flow/scripts/cts.tcl).
 export CLOCK_TAPPED_MASTERS = tag_bank
 export CLOCK_TAP_LEAD = 25
-# Each clock gate drives its registers directly, cloned per cluster of at
-# most 16 registers within 25 um. In run 13 the tree put buffers behind the
-# gates, which clocked each gate about 100 ps ahead of its registers and
-# took that from its enable path (setup -238 ps at a gate enable), and one
-# gated leaf net ran 57 um from its buffer (hold -62 ps).
-export CLOCK_GATE_CLUSTER_SIZE = 16
-export CLOCK_GATE_CLUSTER_DIAMETER = 25
-export CLOCK_GATE_WEAK_SINKS = 6
-export CLOCK_GATE_STRONG = ICGx4_ASAP7_75t_R
 # The tree is balanced after it is built: sinks more than 30 ps ahead of
 # the registers' median or 60 ps ahead of the latest get delay buffers, the
 # banks counted with the delay inside them (flow/scripts/clock_balance.tcl).
@@ -136,21 +146,25 @@ export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 # 12,492 buffers. The margin is 5 ps, and the kit's delay cells serve.
 export HOLD_MARGIN = 5
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-# With the gate copies, run 15's tree left the enables of the widely spread
-# gates 250 to 400 ps short, behind chains of small long-wire buffers that
-# repair_design put on their nets, and register paths about 100 ps short
-# (-407 ps, 1,291 endpoints, no hold repair). Setup is repaired on the
-# worst quarter after the tree, before hold. That repair ran 58 minutes in
-# run 15 without finishing its first pass, so run 15 is routed with neither
-# repair after the tree, to measure the tree, the grid and the routing.
-export CTS_SETUP_REPAIR = 0
+# With the gate copies made at the tree, run 15's tree left the enables of
+# the widely spread gates 250 to 400 ps short, behind chains of small
+# long-wire buffers that repair_design put on their nets, and register
+# paths about 100 ps short (-407 ps, 1,291 endpoints, no hold repair). Its
+# setup repair on the worst quarter ran 58 minutes without finishing its
+# first pass, so run 15 was routed with neither repair after the tree. Run
+# 16 makes the copies before the placement's repair, and bounds the setup
+# repair after the tree to 300 endpoint iterations without the last-gasp
+# phase.
+export CTS_SETUP_REPAIR = 1
+export CTS_SETUP_ITERATIONS = 300
 # With the boxes 24 um apart, hold repair after the tree (5,733 endpoints,
 # setup at -254 ps) had reported no progress after an hour and was stopped
 # (runs/top_12_box_gap). Allowed to lower failing setup slacks, it repaired
 # run 12's tree in 44 minutes at three threads with 6,416 buffers, hold
 # -120.4 to +5.0 ps, setup -257.9 to -296.9 ps (runs/top_12_routed). Run
-# 15 leaves it out with the setup repair, for the same reason.
-export CTS_HOLD_REPAIR = 0
+# 15 left it out with the setup repair; run 16 repairs hold on its balanced
+# tree, with the delay cells freed for that repair alone.
+export CTS_HOLD_REPAIR = 1
 export HOLD_ALLOW_SETUP_VIOLATIONS = 1
 
 # ROUTING

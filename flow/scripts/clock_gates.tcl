@@ -55,7 +55,23 @@ proc cluster_diameter { group } {
                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# The gates are cloned once, before the setup repair of the placement
+# (flow/scripts/repair.tcl), so that the repair sees each copy's enable
+# wire. Cloned after the tree was built, in run 15, the enables of the
+# widely spread gates were left 250 to 400 ps short behind chains of small
+# long-wire buffers. The clock tree stage sources this file again, and then
+# only lists the gated nets, which the tree builder must skip.
 set block [ord::get_db_block]
+if { [odb::dbBoolProperty_find $block clock_gates_clustered] != "NULL" } {
+  set gated_nets {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] != "NULL" } {
+      lappend gated_nets [string map {\\ {}} [[[$inst findITerm GCLK] getNet] getName]]
+    }
+  }
+  puts "clock gates clustered before: gated nets: [llength $gated_nets]"
+  return
+}
 set size $::env(CLOCK_GATE_CLUSTER_SIZE)
 set diameter [ord::microns_to_dbu $::env(CLOCK_GATE_CLUSTER_DIAMETER)]
 set strong [[ord::get_db] findMaster $::env(CLOCK_GATE_STRONG)]
@@ -127,3 +143,4 @@ foreach gate $gates {
   }
 }
 puts "clock gates: [llength $gates], copies added: $clones, gated nets: [llength $gated_nets]"
+odb::dbBoolProperty_create $block clock_gates_clustered 1

@@ -266,8 +266,14 @@ repair_design -slew_margin 10 -cap_margin 10
 # The top's first tree left its clock gates' enables several hundred ps short
 # and 8,841 hold endpoints, and neither repair finished in 20 minutes, so a
 # level can leave both to a balanced tree.
+# A level may bound the setup repair (CTS_SETUP_ITERATIONS): on run 15's
+# top it had not finished one pass in 58 minutes.
 if { $::env(CTS_SETUP_REPAIR) } {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap
+  set bound {}
+  if { [info exists ::env(CTS_SETUP_ITERATIONS)] } {
+    set bound [list -max_iterations $::env(CTS_SETUP_ITERATIONS) -skip_last_gasp]
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap {*}$bound
 }
 if { $::env(CTS_HOLD_REPAIR) } {
   repair_hold

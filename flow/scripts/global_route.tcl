@@ -51,7 +51,11 @@ proc repair_round { } {
   report_worst_slack -min
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin 10
   if { $::env(GRT_SETUP_REPAIR) } {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap
+    set bound {}
+    if { [info exists ::env(GRT_SETUP_ITERATIONS)] } {
+      set bound [list -max_iterations $::env(GRT_SETUP_ITERATIONS) -skip_last_gasp]
+    }
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap {*}$bound
   }
   if { $::env(GRT_HOLD_REPAIR) } {
     repair_hold

@@ -9,6 +9,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# CLOCK GATE CLUSTERS
+# A level that clones its clock gates per cluster of registers
+# (CLOCK_GATE_CLUSTER_SIZE) does so here, so that the setup repair below
+# fixes the enable wire to each copy. The copies' enable nets are new and
+# long, and get their slew and capacitance repair first.
+if { [info exists ::env(CLOCK_GATE_CLUSTER_SIZE)] } {
+  source $::env(FLOW_SCRIPTS)/clock_gates.tcl
+  detailed_placement -max_displacement {1000 200}
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+}
+
 # SETUP REPAIR
 # Hold waits for the clock tree. The clocks are still ideal here.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap
