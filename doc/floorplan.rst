@@ -182,12 +182,14 @@ Placement
      - north row, 23.968 um above the south row
      - MX, R180
    * - fill SRAM
-     - centre column, 12 um below the cluster (6 um to run 14)
+     - centre column, 20 um below the cluster (6 um to run 14, 12 um in
+       run 15)
      - MY from run 13, pins to the east (R0 to run 12; in run 12 its
        west pins met the boxes' down data at the south-west box's corner,
        runs/top_12_routed)
    * - victim SRAM
-     - centre column, 12 um above the cluster (6 um to run 14)
+     - centre column, 20 um above the cluster (6 um to run 14, 12 um in
+       run 15)
      - R0
    * - ``u_mesh0``, ``u_mesh2``
      - band of 40 um on the vertical centre line in the south and north
@@ -219,7 +221,10 @@ have their lower edge on a multiple of 0.048 um, so their M4 pins are on
 track. The victim SRAM's pins face west and the fill SRAM's face east
 (``FILL_SRAM_ORIENTATION``). With the SRAMs 6 um off the cluster, the fill
 SRAM's top edge stood 6.044 um below the south box row, and run 13's global
-routes had 89 overflows in that strip, so the gap is 12 um from run 15. The
+routes had 89 overflows in that strip, so the gap was 12 um in run 15. Run
+15's global routes still overflowed there, under the south-west box's
+south-east corner, and none south of the SRAM, so the gap is 20 um from run
+16, which leaves 11 um below the fill SRAM. The
 floorplan check fails on an SRAM turned from its orientation or closer to
 the cluster than ``BOX_SRAM_GAP``.
 
