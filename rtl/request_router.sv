@@ -90,8 +90,6 @@ module request_router
   logic                  skid_valid_next;
   logic                  port_load;
   logic                  skid_load;
-  logic                  port_clk;
-  logic                  skid_clk;
 
   logic [2:0]            port_opcode;
   logic [7:0]            port_id;
@@ -160,26 +158,15 @@ module request_router
   assign port_load = port_advance && (skid_valid || accept);
   assign skid_load = port_advance ? skid_valid && accept : accept;
 
-  clock_gate u_port_gate (
-    .clk         (core_clk),
-    .enable      (port_load),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    port_data <= skid_valid ? skid_data : req_data;
-  end
-
-  clock_gate u_skid_gate (
-    .clk         (core_clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= req_data;
+  // The port and skid registers lie along their input pins, over about
+  // 180 um of the south edge. Their load enables come late (req_valid and the
+  // miss queue's answer), and a clock gate's copies along that edge took the
+  // enable 158 ps past its setup, so they load through a data enable.
+  always_ff @(posedge core_clk) begin
+    if (port_load)
+      port_data <= skid_valid ? skid_data : req_data;
+    if (skid_load)
+      skid_data <= req_data;
   end
 
   // DECODE

@@ -70,7 +70,6 @@ module victim_buffer
   logic                  output_load;
   logic                  skid_load;
   logic                  output_clk;
-  logic                  skid_clk;
   logic                  pipe_clk;
   logic [1:0]            tokens;
 
@@ -191,18 +190,16 @@ module victim_buffer
     victim_data <= skid_valid ? skid_data : read_data;
   end
 
-  clock_gate u_skid_gate (
-    .clk         (core_clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_address <= pipe_address;
-    skid_last <= pipe_last;
-    skid_entry <= pipe_entry;
-    skid_data <= read_data;
+  // The skid load follows victim_ready, which arrives 500 ps into the cycle,
+  // and its 301 registers spread over about 180 um. A clock gate's copies
+  // took it 108 ps past its setup, so the skid loads through a data enable.
+  always_ff @(posedge core_clk) begin
+    if (skid_load) begin
+      skid_address <= pipe_address;
+      skid_last <= pipe_last;
+      skid_entry <= pipe_entry;
+      skid_data <= read_data;
+    end
   end
 
   // SECTOR SENT

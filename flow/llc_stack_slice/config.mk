@@ -108,11 +108,6 @@ export CLOCK_GATE_CLUSTER_SIZE = 16
 export CLOCK_GATE_CLUSTER_DIAMETER = 25
 export CLOCK_GATE_WEAK_SINKS = 6
 export CLOCK_GATE_STRONG = ICGx4_ASAP7_75t_R
-# Copies of the five gates whose registers spread over more than 120 um
-# (the victim buffer's output, skid and pipe gates and the router's port
-# and skid gates, 127 to 187 um) left four of them failing at placement in
-# run 16, up to -158 ps on their enables. They stay single, on the tree.
-export CLOCK_GATE_SPREAD = 120
 
 # CLOCK TREE
 # The top's trunk runs on M6 and M7, and its wires are estimated on M7. The

@@ -65,8 +65,7 @@ set block [ord::get_db_block]
 if { [odb::dbBoolProperty_find $block clock_gates_clustered] != "NULL" } {
   set gated_nets {}
   foreach inst [$block getInsts] {
-    if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] != "NULL"
-         && [odb::dbBoolProperty_find $inst clock_gate_on_tree] == "NULL" } {
+    if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] != "NULL" } {
       lappend gated_nets [string map {\\ {}} [[[$inst findITerm GCLK] getNet] getName]]
     }
   }
@@ -96,19 +95,6 @@ foreach gate $gates {
     }
   }
   set sinks [lsort -integer -index 1 $sinks]
-
-  # A gate whose registers spread wider than CLOCK_GATE_SPREAD keeps one
-  # instance, and the tree builder buffers its gated net. Cloned, such a
-  # gate's enable ran to every copy: in run 16 the router's port gate had
-  # eleven copies over 177 um, and its enable arrived 158 ps late at
-  # placement behind a chain of 15 wire buffers.
-  set spread [cluster_diameter $sinks]
-  if { $spread > [ord::microns_to_dbu $::env(CLOCK_GATE_SPREAD)] } {
-    odb::dbBoolProperty_create $gate clock_gate_on_tree 1
-    puts [format "%s left on the tree: %d registers over %.1f um" [$gate getName] [llength $sinks] \
-      [ord::dbu_to_microns $spread]]
-    continue
-  }
   set count [expr {([llength $sinks] + $size - 1) / $size}]
   while { 1 } {
     set clusters [sink_clusters $sinks $count]
