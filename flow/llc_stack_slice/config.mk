@@ -151,20 +151,19 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # long-wire buffers that repair_design put on their nets, and register
 # paths about 100 ps short (-407 ps, 1,291 endpoints, no hold repair). Its
 # setup repair on the worst quarter ran 58 minutes without finishing its
-# first pass, so run 15 was routed with neither repair after the tree. Run
-# 16 makes the copies before the placement's repair, and bounds the setup
-# repair after the tree to 300 endpoint iterations without the last-gasp
-# phase.
-export CTS_SETUP_REPAIR = 1
+# first pass. Run 16 makes the copies before the placement's repair, and its
+# tree left -148.2 ps over 1,194 endpoints; the setup repair, bounded to 300
+# iterations, had logged none past the first after 20 minutes and was
+# stopped. Run 16 is routed without repairs after the tree, as run 15 was.
+export CTS_SETUP_REPAIR = 0
 export CTS_SETUP_ITERATIONS = 300
 # With the boxes 24 um apart, hold repair after the tree (5,733 endpoints,
 # setup at -254 ps) had reported no progress after an hour and was stopped
 # (runs/top_12_box_gap). Allowed to lower failing setup slacks, it repaired
 # run 12's tree in 44 minutes at three threads with 6,416 buffers, hold
-# -120.4 to +5.0 ps, setup -257.9 to -296.9 ps (runs/top_12_routed). Run
-# 15 left it out with the setup repair; run 16 repairs hold on its balanced
-# tree, with the delay cells freed for that repair alone.
-export CTS_HOLD_REPAIR = 1
+# -120.4 to +5.0 ps, setup -257.9 to -296.9 ps (runs/top_12_routed). It
+# waits for the setup repair.
+export CTS_HOLD_REPAIR = 0
 export HOLD_ALLOW_SETUP_VIOLATIONS = 1
 
 # ROUTING
