@@ -1,0 +1,129 @@
+Top run 16: gate copies before the placement's repair, data enables at the pin edges
+=====================================================================================
+
+Run 16 takes up what run 15 left (:doc:`top_15_routed`): the enables of the
+widely spread clock gates, the strip between the fill SRAM and the south box
+row, and the setup repair after the tree. It starts from run 15's synthesis
+and bank (bank run 15) in a build folder of its own, and each stage ran again
+where the content of its inputs changed. Three placements were made (16a to
+16c); 16c goes on to routing.
+
+The bank was rebuilt at the same time from an empty build folder in a clean
+checkout of bf8f36d at four threads (bank run 16). Its whole ``signoff`` run
+gives the same figures as bank run 15, so the bank's flow repeats exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank figure (``signoff``)
+     - Bank run 15
+     - Bank run 16 (bf8f36d, clean)
+   * - setup, SS ``func_aged`` (ps)
+     - +14.3
+     - +14.3
+   * - hold, FF ``func_aged`` (ps)
+     - +11.2
+     - +11.2
+   * - clock skew (ps)
+     - 59.6
+     - 59.6
+   * - IR drop
+     - 0.59%
+     - 0.59%
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS (28 passed)
+
+Its routing stage lists the same two clock nets with M4 pieces as run 15
+(``clknet_3_7`` 2.94 um, ``clknet_3_6`` 2.04 and 9.31 um).
+
+Floorplan
+---------
+
+Run 15's last congestion report placed 55 of its 242 overflows in the strip
+under the south-west box's south-east corner (x 180 to 200 um, y 60 to 80
+um) and none south of the fill SRAM. The sector SRAMs now stand 20 um off
+the box cluster (``BOX_SRAM_GAP``), which leaves 11 um below the fill SRAM.
+
+Clock gates and placement
+-------------------------
+
+Run 15 copied the clock gates per register cluster only when the tree was
+built, after the placement's setup repair, so nothing repaired the copies'
+enable wires. Run 16 makes the copies in the repair stage, ahead of the
+setup repair (``flow/scripts/repair.tcl``), and the tree stage only lists
+the gated nets for the tree builder to skip.
+
+16a (bf8f36d) copied every gate: 112 gates, 595 copies. The placement's
+repair stopped at -158.0 ps. The worst path is the router's port-gate
+enable: 777 ps of logic from the miss queue's address compare, then a chain
+of 15 ``BUFx6f`` wire buffers (290 ps) along eleven copies spread over
+177 um of the south edge, where the port registers sit beside their
+``req_data`` pins::
+
+    u_router/_2894_/Y (AOI21x1)                 788.0
+    wire41161/Y (BUFx6f)                        1076.5
+    u_router/u_port_gate/u_icg/ENA (ICGx1)      1077.0
+    slack (VIOLATED)                            -158.0
+
+The repair works on the worst quarter of the failing endpoints, so the gate
+enables that it could not mend also kept it from the rest.
+
+16b (b11d904) left the five gates whose registers spread over 120 um on
+the tree, one instance each. Placement then reached -36.3 ps. On the tree,
+these gates are clocked ahead of their registers by their own subtrees,
+whose registers arrived up to 464.8 ps against a median of 334.7 ps. The
+balance step delayed 3,050 sinks to meet them, and the setup repair's first
+line read -378.7 ps at the router's port-gate enable over 1,483 endpoints.
+The run was stopped.
+
+16c (57b703b) gives the three failing register groups data enables in the
+RTL: the router's port and skid registers (73 each) and the victim
+buffer's skid registers (301), whose loads come late from ``req_valid``,
+the miss queue and ``victim_ready`` (500 ps input delay). Every other gate
+keeps its copies. Synthesis grew from 34,750 to 36,759 cells. The bench
+passes on the changed RTL (``signoff run --only bench``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, ``func_aged``, ideal clocks)
+     - Run 15
+     - 16a
+     - 16b
+     - 16c
+   * - gates copied, copies
+     - at the tree
+     - 112, 595
+     - 107, 434
+     - 109, 453
+   * - WNS after global placement (ps)
+     - -203.3
+     - -207.0
+     - -207.0
+     - -283.9
+   * - WNS after repair (ps)
+     - -11.5
+     - -158.0
+     - -36.3
+     - -15.9
+   * - TNS after repair (ps)
+     - -85
+     - -23,664
+     - -5,166
+     - -35.5
+
+The tree
+--------
+
+16c's tree is balanced with 439 delay buffers on ``core_clk`` and 26 on
+``fabric_clk`` (3,050 in 16b). The registers' median arrival is 352.6 ps
+with the latest at 394.6 ps before balancing. The banks are tapped at 137
+to 139 ps for a target of 148.9 ps.
+
+Setup after the tree was -148.2 ps over 1,194 endpoints, the worst at an
+enable of a copy of the router's bank-operation gate
+(``u_router/g_bank[1].u_op_gate``). The setup repair, bounded to 300
+iterations, logged no iteration past its first in 20 minutes and was
+stopped. Run 16 goes on without repairs after the tree (ad8d305), as run 15
+did, so its hold is not repaired.
