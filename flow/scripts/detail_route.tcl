@@ -17,9 +17,35 @@ check_placement -verbose
 global_connect
 source $::env(FLOW_SCRIPTS)/check_supplies.tcl
 
-# DETAILED ROUTE
+# CLOCK TRUNK ROUTES
+# The router has no layer range of its own for a net, and among the signal
+# nets it left the trunk-layer guides of two clock nets for 2.9 and 11.3 um
+# of M4 under them (bank run 15). The trunk nets are therefore routed
+# first, on their own. The router leaves a net without guides open, so the
+# other nets' guides are set aside in a file meanwhile and read back for
+# the main route, which keeps the trunk wires. Holding the other nets as
+# special instead crashed the router as it wrote its pin access points.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_TRUNK_LAYERS)
+source $::env(FLOW_SCRIPTS)/clock_trunk_nets.tcl
+set trunk_nets [lindex [clock_trunk_nets] 0]
+set guide_file $::env(RESULTS_DIR)/route_guides.txt
+write_guides $guide_file
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if { [lsearch -exact $trunk_nets $net] < 0 } {
+    $net clearGuides
+  }
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/route_trunk_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+foreach net [$block getNets] {
+  $net clearGuides
+}
+read_guides $guide_file
+file delete $guide_file
+
+# DETAILED ROUTE
 set drc_report $::env(REPORTS_DIR)/route_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
