@@ -166,6 +166,33 @@ foreach name $touched {
 puts "eco: [llength $touched] nets with changed pins, $rerouted of them had wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The incremental route puts a clock net that also reaches a register on
+# the signal layers, as it did to clknet_3_3__leaf_core_clk in bank run 15.
+# A changed trunk net is therefore routed again on the trunk layers only,
+# with every other net held, as in the global route stage.
+source $::env(FLOW_SCRIPTS)/clock_trunk_nets.tcl
+set trunks {}
+foreach net [lindex [clock_trunk_nets] 0] {
+  if { [lsearch -exact $touched [$net getName]] >= 0 } {
+    lappend trunks $net
+  }
+}
+puts "eco: [llength $trunks] clock trunk nets among the changed nets"
+if { [llength $trunks] } {
+  set held {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [lsearch -exact $trunks $net] < 0 } {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  set_routing_layers -signal $::env(CLOCK_TRUNK_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+  global_route -verbose
+  foreach net $held {
+    $net clearSpecial
+  }
+}
+
 # Every net without wires must have route guides, or the detailed router
 # leaves it open.
 set unguided {}
