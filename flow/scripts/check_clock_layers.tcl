@@ -1,9 +1,9 @@
 # CLOCK TRUNK LAYERS
 # Every clock net above the leaf level must run on the trunk layers. A net
-# is a leaf net when it reaches a register or a macro directly. Their
-# detailed wires are read, or their route guides before detailed
-# routing. Below the trunk layers only the stubs that reach a cell pin are
-# allowed, up to 2 um long.
+# is above the leaf level when one of its loads passes the clock on
+# (clock_trunk_nets.tcl). Their detailed wires are read, or their route
+# guides before detailed routing. Below the trunk layers only the stubs
+# that reach a cell pin are allowed, up to 2 um long.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 lassign [split $::env(CLOCK_TRUNK_LAYERS) -] trunk_bottom trunk_top
