@@ -146,6 +146,14 @@ DRC are from global and detailed routing.
      - 0
      - 0
      - 2,132
+   * - :doc:`bank_16_clock_layers`, trunk nets by the report's rule
+     - global route (detailed route stopped)
+     - +19.4
+     - 0
+     - +15.1
+     - 0
+     - not run
+     - 2,132
    * - :doc:`top_01_first_placement`, six core scan chains
      - global placement (timing repair stopped)
      - -1,732
