@@ -9,7 +9,7 @@ where the content of its inputs changed. Three placements were made (16a to
 16c); 16c goes on to routing.
 
 The bank was rebuilt at the same time from an empty build folder in a clean
-checkout of bf8f36d at four threads (bank run 16). Its whole ``signoff`` run
+checkout of bf8f36d at four threads. Its whole ``signoff`` run
 gives the same figures as bank run 15, so the bank's flow repeats exactly:
 
 .. list-table::
@@ -17,7 +17,7 @@ gives the same figures as bank run 15, so the bank's flow repeats exactly:
 
    * - Bank figure (``signoff``)
      - Bank run 15
-     - Bank run 16 (bf8f36d, clean)
+     - Clean rebuild (bf8f36d)
    * - setup, SS ``func_aged`` (ps)
      - +14.3
      - +14.3
