@@ -403,3 +403,21 @@ tree and global routes show:
   nets of the widely spread gates out as chains of small long-wire buffers,
   250 to 400 ps short at ``u_router``'s port gate and ``u_victim_buffer``'s
   skid and output gates.
+
+Run 16 (runs/top_16_routed) adds to this:
+
+- CR-5 is still not cleared by the gap alone. With the sector SRAMs 20 um
+  off the cluster, global routing passed 714 overflows on, 62 of them in
+  the same strip and 139 in the column between the box rows.
+- The enable fault above has its fix. The copies are made before the
+  placement's setup repair, and the three register groups whose gates
+  spread along a pin edge (the router's port and skid registers and the
+  victim buffer's skid registers) load through data enables. Placement
+  reached -15.9 ps (TNS -35.5 ps). Leaving those gates single, with a tree
+  below them as the plan first had it, clocked them so early that their
+  enables failed by 378.7 ps after the tree.
+- A copy's cluster is not held to ``CLOCK_GATE_CLUSTER_SIZE``: the copies
+  are placed by k-means over the registers, so one cluster can take more.
+  In run 16 a copy of ``u_miss_queue``'s entry 11 result gate drove 28
+  registers at 84 ps slew (ICGx4), 88.5 ps from its clock pin to its
+  output, which also breaks CR-1's slew figure.
