@@ -154,6 +154,14 @@ DRC are from global and detailed routing.
      - 0
      - not run
      - 2,132
+   * - :doc:`top_16_routed`, bank rebuilt in a clean checkout of bf8f36d
+     - GDS, views, full ``signoff`` (SIGNOFF PASS)
+     - +14.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 2,132
    * - :doc:`top_01_first_placement`, six core scan chains
      - global placement (timing repair stopped)
      - -1,732
@@ -360,6 +368,41 @@ DRC are from global and detailed routing.
      - 508 passed on
      - not reached
      - not counted
+   * - :doc:`top_16_routed`, 16a: gate copies before the placement's
+       repair, SRAMs 20 um off the cluster
+     - repair
+     - -158.0 (ideal clocks)
+     - -23,664
+     - -5.5
+     - not run
+     - not run
+     - 54,100
+   * - :doc:`top_16_routed`, 16b: gates over 120 um left single on the tree
+     - tree, stopped in setup repair
+     - -378.7
+     - -293,984
+     - not run
+     - not run
+     - not run
+     - not counted
+   * - :doc:`top_16_routed`, 16c: data enables for the router's port and
+       skid registers and the victim skid registers
+     - repair
+     - -15.9 (ideal clocks)
+     - -35.5
+     - -5.0
+     - not run
+     - not run
+     - 54,283
+   * - :doc:`top_16_routed`, 16c's tree (no repair after it) and global
+       routes
+     - global route
+     - -146.9 after the tree, -306.1 on the global routes
+     - -56,363, -185,195
+     - -87.0, -100.0
+     - 714 passed on
+     - 
+     - 54,400
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only
      - ``signoff --only ir``
