@@ -127,3 +127,30 @@ enable of a copy of the router's bank-operation gate
 iterations, logged no iteration past its first in 20 minutes and was
 stopped. Run 16 goes on without repairs after the tree (ad8d305), as run 15
 did, so its hold is not repaired.
+
+A path at -116.5 ps shows where the tree takes the time (SS, ``func_aged``,
+on the tree's estimate)::
+
+    clkbuf_leaf_10_core_clk/Y (BUFx8)                      298.5
+    u_miss_queue/g_entry[11].u_result_gate/u_icg/GCLK      387.0   (ICGx4, 28 loads, 84 ps slew)
+    u_miss_queue/g_entry[11].entry_victim_own/CLK          390.3   launch
+    u_miss_queue/state[4][0]/D                            1363.1   arrival
+    clkbal_57980_147601/Y (BUFx2, 20 loads)               1275.4
+    u_miss_queue/state[4][0]/CLK                          1276.2   capture
+    slack (VIOLATED)                                      -116.5
+
+The data path is the same 970 ps as at placement. The launch register sits
+behind a gate copy with 28 loads, although a copy is meant for at most 16,
+because the copies are placed by k-means over the registers and a cluster
+may grow past the size. The capture register hangs on a balance buffer
+(``BUFx2``) with 20 loads. With the late derate on the launch clock and the
+early derate on the capture clock, the two arrive 114 ps apart, and the
+common path ends 109 ps from the clock pin, so pessimism removal gives back
+only 18.3 ps.
+
+A probe of the setup repair on 16c's tree, at two threads with
+``-verbose``, logged 319 iterations in 14 minutes and took the tree from
+-146.9 ps (TNS -41,403 ps) to -108.1 ps (TNS -19,013 ps). Without
+``-verbose`` the repair logs only its first line, so the stage stopped
+after 20 minutes was most likely still working, and ``-max_iterations 20``
+did not bound it at all in the probe.
