@@ -149,8 +149,8 @@ common path ends 109 ps from the clock pin, so pessimism removal gives back
 only 18.3 ps.
 
 A probe of the setup repair on 16c's tree, at two threads with
-``-verbose``, logged 319 iterations in 14 minutes and took the tree from
--146.9 ps (TNS -41,403 ps) to -108.1 ps (TNS -19,013 ps). Without
-``-verbose`` the repair logs only its first line, so the stage stopped
-after 20 minutes was most likely still working, and ``-max_iterations 20``
-did not bound it at all in the probe.
+``-max_iterations 20`` and ``-verbose``, ran 255 s, logged 319 moves and
+took the tree from -146.9 ps (TNS -56,363 ps) to -108.2 ps (TNS -37,057
+ps). The stage's own repair had ``-max_iterations 300`` and logs only its
+first line without ``-verbose``, so when it was stopped after 20 minutes it
+was most likely still working, at about 15 times the probe's bound.
