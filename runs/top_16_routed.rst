@@ -154,3 +154,64 @@ took the tree from -146.9 ps (TNS -56,363 ps) to -108.2 ps (TNS -37,057
 ps). The stage's own repair had ``-max_iterations 300`` and logs only its
 first line without ``-verbose``, so when it was stopped after 20 minutes it
 was most likely still working, at about 15 times the probe's bound.
+
+Routing
+-------
+
+Global routing passed 714 overflows on (run 15: 508). Its last congestion
+report has 62 in the strip under the south-west box (the 20 um gap did not
+clear it), 139 in the column between the box rows, and 151 in one column
+over ``u_bank1`` at x 320 to 340 um, where a trunk net runs on M7 under a
+power stripe. Setup on the global routes was -306.1 ps and hold -100.0 ps.
+
+Detailed routing took 2 hours 5 minutes at eleven threads (34 GB), 18.5
+minutes of it in iteration 0::
+
+    iteration   0      1      2      3  ...    7     10     11
+    markers  27,489  6,505  4,932    ...     302    219    167
+
+The 167 markers stay in the database; ``signoff``'s trace of the layout
+finds 18 shorts among them (below). The stage's clock-layer check listed 6
+trunk nets with about 2 um below M6 (run 13: 38 nets).
+
+Finish and sign-off
+-------------------
+
+The flow's own report on the extracted layout read setup -271.4 ps (TNS
+-148,159 ps) and hold -90.6 ps in ``func_aged``.
+
+Flat timing across the hierarchy (``make own-checks``, both levels'
+extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13 (routed)
+     - Run 16
+   * - setup, SS ``func_aged`` (ps)
+     - -238.0
+     - -271.4 (1,349 endpoints)
+   * - hold, FF ``func_aged`` (ps)
+     - -62.3
+     - -49.5 (1,697 endpoints, no hold repair)
+   * - ``core_clk`` skew, SS (ps)
+     - 143.3
+     - 92.3 over 13,550 flops
+   * - ``core_clk`` insertion, SS (ps)
+     - 512.8
+     - 433.9
+   * - ``fabric_clk`` skew, SS (ps)
+     -
+     - 53.2 over 578 flops
+   * - data pins over the slew limit, SS
+     - 2,076
+     - 2,174
+   * - clock-layer report faults
+     - 695
+     - 430
+
+Skew and insertion now meet their limits flat at SS. Most clock-layer
+faults are the short nets between the balance step's delay buffers
+(``clkbal_*``), which the report counts above the leaf level and which have
+no wire on M6 or M7.
