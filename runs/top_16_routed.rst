@@ -164,11 +164,11 @@ clear it), 139 in the column between the box rows, and 151 in one column
 over ``u_bank1`` at x 320 to 340 um, where a trunk net runs on M7 under a
 power stripe. Setup on the global routes was -306.1 ps and hold -100.0 ps.
 
-Detailed routing took 2 hours 5 minutes at eleven threads (34 GB), 18.5
-minutes of it in iteration 0::
+Detailed routing took 1 hour 37 minutes at eleven threads (peak 36 GB),
+18.5 minutes of it in iteration 0::
 
-    iteration   0      1      2      3  ...    7     10     11
-    markers  27,489  6,505  4,932    ...     302    219    167
+    iteration   0      1      2    3    4    5    6    7    8    9   10   11
+    markers  27,489  6,505  4,932  886  529  452  313  302  302  276  219  167
 
 The 167 markers stay in the database; ``signoff``'s trace of the layout
 finds 18 shorts among them (below). The stage's clock-layer check listed 6
