@@ -669,9 +669,33 @@ entries the slice comes nearest 104,000, so ``MISS_ENTRIES`` is 12, the
 lowest allowed value. An entry costs about 750 synthesised cells at the top
 and 50 in each bank, whose miss-queue pointers narrow with it. Both levels
 stay within 1.5 times their locked cell settings (66,000 a bank, 48,000 at
-the top), and no logic was added or removed to reach the count. The planned size is to be corrected from the first routed run at 12
-entries; run 15, the first at 12, was not routed to the end
-(runs/top_15_routed), so the correction is still open.
+the top), and no logic was added or removed to reach the count. 
+
+Routed run 16, the first at 12 entries, holds 124,680 placed cells without
+taps and fill: 17,159 in each bank (bank run 15) and 56,044 in the top's
+own logic (runs/top_16_routed). The top's count is made of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells at the top
+     - Count
+   * - logic from synthesis
+     - 34,053
+   * - repair buffers (placement and its setup repair)
+     - 20,623
+   * - clock gates and their copies
+     - 562
+   * - tree and balance buffers
+     - 777
+   * - tie cells
+     - 29
+
+The repair buffers carry the long nets of a 391 um die (the mesh, the
+256-bit data buses and the ports along the pin edges). Run 16 has no hold
+repair, so hold buffers will add to the count. The planned size is
+corrected to about 125,000 placed cells, and ``MISS_ENTRIES`` stays at 12,
+the lowest allowed value.
 
 Targets
 -------
