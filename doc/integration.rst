@@ -620,16 +620,37 @@ port delays counted from the clock port. On the routed bank of run 15:
      - ``op_ready``
 
 A positive difference means the views are optimistic. The slacks are those
-of the stand-alone bank with unbalanced port delays, not of the slice. The
-comparison at the top (``make check-bank-abstract``) has not been run on a
-routed slice. As a trial of the scripts it ran in ``func_aged`` at SS on the
-slice's placed database of run 15, with no clock tree and no top
-parasitics: the three path groups agreed within 0.9 ps, but the bank pins
-differed by up to 334 ps (views pessimistic on the inputs). Without a tree
-the clock reaches each bank pin with a slow edge, which delays the bank's
-own tree in the flat session. The views are written with an ideal edge at
-the clock pin and do not follow it, so the check is meant for the routed
-slice, where a buffer drives each bank's clock pin.
+of the stand-alone bank with unbalanced port delays, not of the slice.
+
+At the top, the comparison ran on routed run 16 with the hand-off views of
+bank run 15 (runs/top_16_routed). Each path group's worst slack is the same
+flat and on the views at every corner and mode compared (for example
+``core_clk`` -271.4 ps in ``func_aged`` at SS). The bank pins mostly agree
+within 40 ps, but six of 859 fail in ``func_aged`` at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Pins compared
+     - Widest difference (ps)
+     - Pin
+   * - ``func_aged``, SS
+     - 859
+     - -50.9 (6 pins beyond 40)
+     - ``u_bank0/corrected_count[15]``
+   * - ``func_aged``, FF
+     - 858
+     - +32.9
+     - ``u_bank1/res_victim_dirty[3]``
+   * - ``func_fresh``, SS
+     - 859
+     - +31.0
+     - ``u_bank2/inject_bits[8]``
+
+The four ``corrected_count[15]`` outputs are pessimistic on the aged view by
+46 to 51 ps, and two ``inject_bits`` inputs of ``u_bank2`` optimistic by
+about 41 ps. The cause is not yet found.
 
 Known limitations
 -----------------
@@ -637,9 +658,11 @@ Known limitations
 - The slice is not signed off. Its setup, hold, slew, clock skew and IR
   misses stand in ``signoff/pending`` with their figures (README).
 - The timing views carry no on-chip variation inside a level, and give the
-  late clock-to-output delay for the early side as well. Against the routed
-  bank they agree within 40 ps; on the bank alone they were up to 30.0 ps
-  optimistic on an input's setup and 25.8 ps on an output's hold at FF.
+  late clock-to-output delay for the early side as well. Inside routed run
+  16 they agree with flat timing within 40 ps but for six bank pins in
+  ``func_aged`` at SS (up to 50.9 ps); on the bank alone they were up to
+  30.0 ps optimistic on an input's setup and 25.8 ps on an output's hold
+  at FF.
 - The views that the flow writes for the top's own runs and sign-off
   (``build/tag_bank/tag_bank_slow.lib`` and the others, from
   ``flow/scripts/views.tcl``) are not the hand-off views. They are written
@@ -665,9 +688,8 @@ Known limitations
   the upper die.
 - The bump grid is an assumption of this block. It has not been checked
   against a chip bump map.
-- The clock-layer report of the routed bank of run 15 has 8 faults on 5 of
-  its 15 nets above the leaf level (up to 30.76 um on M3). The slice's
-  report of run 13 had 695 faults over 874 nets.
-- The comparison of the bank's views with the routed bank inside the slice
-  (``make check-bank-abstract``) has not been run, only the bank alone.
+- The clock-layer report of the routed bank of run 15 has 8 faults on 4 of
+  its 15 nets above the leaf level (runs/bank_16_clock_layers). The slice's
+  report of run 16 has 430 faults, most of them short nets between the
+  balance step's delay buffers.
 

@@ -215,3 +215,32 @@ Skew and insertion now meet their limits flat at SS. Most clock-layer
 faults are the short nets between the balance step's delay buffers
 (``clkbal_*``), which the report counts above the leaf level and which have
 no wire on M6 or M7.
+
+Hand-off
+--------
+
+``make handoff`` ran in 20 minutes at three threads on run 16's top and
+bank run 15, and wrote every view of both levels: the GDS with the bank
+merged, LEF, Liberty for SS aged, SS fresh, TT and FF, the netlist, SPEF at
+three corners, SDC for the four modes, the box views, the long-life scripts
+and the clock-layer reports (8 faults at the bank, 430 at the top). In
+``make check-handoff``, every hand-off SDC read in plain ``sta`` without an
+error. The bank-view comparison at the top failed on six of 859 bank pins
+in ``func_aged`` at SS, up to 50.9 ps against its 40 ps limit, while each
+path group's worst slack was the same flat and on the views
+(doc/integration.rst).
+
+What run 17 needs
+-----------------
+
+- The setup repair after the tree, bounded so that it ends
+  (``-max_iterations`` of about 20 took 255 s in the probe), then hold
+  repair on the balanced tree with its buffer count.
+- Gate copies held to their cluster size, balance buffers stronger than
+  ``BUFx2`` where they carry many loads, and a tighter balance window, so
+  that less of the derate falls outside the common clock path.
+- The strip under ``u_box0``, the column between the box rows and the
+  trunk column over ``u_bank1`` in global routing.
+- The clock-layer rule for the short nets between balance delay buffers.
+- One ``make signoff`` of one commit from an empty build folder at the
+  start of a session.
