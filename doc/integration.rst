@@ -647,6 +647,10 @@ within 40 ps, but six of 859 fail in ``func_aged`` at SS:
      - 859
      - +31.0
      - ``u_bank2/inject_bits[8]``
+   * - ``func_fresh``, FF
+     - 858
+     - +28.8
+     - ``u_bank0/res_victim_tag[2]``
 
 The four ``corrected_count[15]`` outputs are pessimistic on the aged view by
 46 to 51 ps, and two ``inject_bits`` inputs of ``u_bank2`` optimistic by
