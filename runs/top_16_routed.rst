@@ -211,6 +211,18 @@ extracted parasitics):
      - 695
      - 430
 
+The whole ``signoff`` run of run 16 had reached these groups when the
+session ended; the rest (slack, clocks, electrical, IR, routing and the
+record) had not reported, so run 16 has no verdict::
+
+    PASS  size, structure, design, equiv, bench, coverage, gatesim,
+          placement, mutants, rtl, crossings
+    FAIL  lvs          6 of 7 items passed
+          fail shorts: 18 shorts: VDD to u_mesh0/net40925, ...
+    PASS  drc          3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+
 Skew and insertion now meet their limits flat at SS. Most clock-layer
 faults are the short nets between the balance step's delay buffers
 (``clkbal_*``), which the report counts above the leaf level and which have
