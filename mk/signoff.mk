@@ -6,13 +6,25 @@ $(B)/views/bond_box.lef: scripts/bond_box_views.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/bond_box_views.tcl $(@D)
 
+# The bank's run needs only the bank's layout and views, so it runs in the
+# background while the top is built; the top's run waits for it, since its
+# levels check and its IR read the bank's report. The stages themselves run
+# one at a time, each with FLOW_THREADS.
+SIGNOFF_CORES_tag_bank ?= 4
+SIGNOFF_CORES_llc_stack_slice ?= 14
+
 .PHONY: signoff-inputs signoff
 signoff-inputs: tag_bank-final tag_bank-views llc_stack_slice-final llc_stack_slice-views \
   $(B)/views/llc_stack_slice.bumps.toml $(B)/views/bond_box.lef
 
-signoff: signoff-inputs
+signoff:
+	$(MAKE) --no-print-directory tag_bank-final tag_bank-views
+	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/tag_bank.toml || status=1; \
-	signoff run signoff/llc_stack_slice.toml || status=1; \
+	signoff run -j $(SIGNOFF_CORES_tag_bank) signoff/tag_bank.toml > $(SIGNOFF_OUT)/tag_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory signoff-inputs || status=1; \
+	wait $$bank || status=1; \
+	cat $(SIGNOFF_OUT)/tag_bank.log; \
+	signoff run -j $(SIGNOFF_CORES_llc_stack_slice) signoff/llc_stack_slice.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -3,31 +3,9 @@ set mode $::env(COMPARE_MODE)
 set corner $::env(COMPARE_CORNER)
 set top $::env(COMPARE_TOP)
 set label "$kind $mode $corner"
-set faults 0
-
-proc fault { message } {
-  global faults label
-  puts "FAIL $label: $message"
-  incr faults
-}
-
-proc finish {} {
-  global faults label
-  if { $faults } {
-    puts "bank_abstract_timing: $faults faults in $label"
-    exit 1
-  }
-  puts "bank_abstract_timing: $label written"
-  exit 0
-}
-
-proc required_file { path } {
-  if { $path == "" || ![file readable $path] } {
-    fault "missing file [expr {$path == "" ? "(none given)" : $path}]"
-    finish
-  }
-  return $path
-}
+set verdict_name bank_abstract_timing
+set verdict_pass written
+source [file join [file dirname [info script]] verdict.tcl]
 
 # LIBRARIES AND NETLISTS
 # The flat session links the bank's netlist as a module of the top, the

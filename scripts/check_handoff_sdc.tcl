@@ -1,31 +1,8 @@
 set level $::env(HANDOFF_LEVEL)
 set sdc $::env(HANDOFF_SDC)
 set label "$level [regsub "^${level}_" [file rootname [file tail $sdc]] {}] $::env(HANDOFF_CORNER)"
-set faults 0
-
-proc fault { message } {
-  global faults label
-  puts "FAIL $label: $message"
-  incr faults
-}
-
-proc finish {} {
-  global faults label
-  if { $faults } {
-    puts "check_handoff_sdc: $faults faults in $label"
-    exit 1
-  }
-  puts "check_handoff_sdc: $label passes"
-  exit 0
-}
-
-proc required_file { path } {
-  if { ![file readable $path] } {
-    fault "missing file $path"
-    finish
-  }
-  return $path
-}
+set verdict_name check_handoff_sdc
+source [file join [file dirname [info script]] verdict.tcl]
 
 # Runs a command with its messages captured. Every error fails, and so does
 # a warning of an object or command that is not known. Other warnings are

@@ -6,31 +6,8 @@ set insertion_limit 595.0
 set skew_limit 100.0
 set label [expr {$estimate ? "ESTIMATE $mode $corner" : "$mode $corner"}]
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
-set faults 0
-
-proc fault { message } {
-  global faults label
-  puts "FAIL $label: $message"
-  incr faults
-}
-
-proc finish {} {
-  global faults label
-  if { $faults } {
-    puts "flat_timing: $faults faults in $label"
-    exit 1
-  }
-  puts "flat_timing: $label passes"
-  exit 0
-}
-
-proc required_file { path } {
-  if { $path == "" || ![file readable $path] } {
-    fault "missing file [expr {$path == "" ? "(none given)" : $path}]"
-    finish
-  }
-  return $path
-}
+set verdict_name flat_timing
+source [file join [file dirname [info script]] verdict.tcl]
 
 proc capture { args } {
   sta::redirect_string_begin

@@ -64,6 +64,8 @@ export BOX_SRAM_GAP = 20.0
 export FILL_SRAM_ORIENTATION = MY
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.0
+# Soft placement blockages beside the box cluster (flow/scripts/top_floorplan.tcl).
+export BOX_KEEPOUT = 8.0
 export PIN_SCRIPT = top_pins.tcl
 
 # PLACEMENT
@@ -141,6 +143,10 @@ export CLOCK_BALANCE_WINDOW = 30
 export CLOCK_BALANCE_SPREAD = 60
 export CLOCK_BALANCE_ROUNDS = 12
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+# In run 16 a BUFx2 took a whole leaf net of 20 registers. A delay buffer
+# for more than six loads is a BUFx4.
+export CLOCK_DELAY_BUFFER_STRONG = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_WEAK_LOADS = 6
 # Hold repair after the balanced tree found 7,700 endpoints under a 15 ps
 # margin, 6,300 of them scan inputs, and stopped at its buffer limit after
 # 12,492 buffers. The margin is 5 ps, and the kit's delay cells serve.
@@ -154,16 +160,18 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # first pass. Run 16 makes the copies before the placement's repair, and its
 # tree left -148.2 ps over 1,194 endpoints; the setup repair, bounded to 300
 # iterations, had logged none past the first after 20 minutes and was
-# stopped. Run 16 is routed without repairs after the tree, as run 15 was.
-export CTS_SETUP_REPAIR = 0
-export CTS_SETUP_ITERATIONS = 300
+# stopped. Run 16 was routed without repairs after the tree. A probe on its
+# tree then showed the repair bounded to 20 iterations: 255 s at two
+# threads, -146.9 to -108.2 ps, TNS -56.4 to -37.1 ns (runs/top_16_routed).
+export CTS_SETUP_REPAIR = 1
+export CTS_SETUP_ITERATIONS = 20
 # With the boxes 24 um apart, hold repair after the tree (5,733 endpoints,
 # setup at -254 ps) had reported no progress after an hour and was stopped
 # (runs/top_12_box_gap). Allowed to lower failing setup slacks, it repaired
 # run 12's tree in 44 minutes at three threads with 6,416 buffers, hold
 # -120.4 to +5.0 ps, setup -257.9 to -296.9 ps (runs/top_12_routed). It
 # waits for the setup repair.
-export CTS_HOLD_REPAIR = 0
+export CTS_HOLD_REPAIR = 1
 export HOLD_ALLOW_SETUP_VIOLATIONS = 1
 
 # ROUTING

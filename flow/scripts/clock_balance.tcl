@@ -227,12 +227,20 @@ proc balance_clock { clock insertion } {
           incr loads
         }
       }
+      # A delay buffer that takes a whole leaf net drives up to the tree's
+      # cluster size: in run 16 a BUFx2 drove 20 registers, and the slew at
+      # their clock pins was the highest of the tree (runs/top_16_routed).
+      # A level may name a stronger one for more than CLOCK_DELAY_WEAK_LOADS.
+      set cell $::env(CLOCK_DELAY_BUFFER)
+      if { [info exists ::env(CLOCK_DELAY_BUFFER_STRONG)] && $count > $::env(CLOCK_DELAY_WEAK_LOADS) } {
+        set cell $::env(CLOCK_DELAY_BUFFER_STRONG)
+      }
       if { $loads != $count || [$net getBTerms] != "" } {
         set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [$net getName] -load_pins $pins \
+        insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
           -location $location -buffer_name $name -net_name ${name}_net
       } else {
-        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [$net getName] \
+        insert_buffer -buffer_cell $cell -net [$net getName] \
           -location $location -buffer_name $name -net_name ${name}_net
       }
       incr added

@@ -95,11 +95,15 @@ foreach gate $gates {
     }
   }
   set sinks [lsort -integer -index 1 $sinks]
+  # The clusters must keep to both bounds: k-means balances distance, not
+  # count, and in run 16 it gave one copy 28 registers (84 ps of slew at
+  # its clock pins, runs/top_16_routed).
   set count [expr {([llength $sinks] + $size - 1) / $size}]
   while { 1 } {
     set clusters [sink_clusters $sinks $count]
     set widest [tcl::mathfunc::max {*}[lmap cluster $clusters {cluster_diameter [lindex $cluster 1]}]]
-    if { $widest <= $diameter || $count >= [llength $sinks] } {
+    set largest [tcl::mathfunc::max {*}[lmap cluster $clusters {llength [lindex $cluster 1]}]]
+    if { ($widest <= $diameter && $largest <= $size) || $count >= [llength $sinks] } {
       break
     }
     incr count

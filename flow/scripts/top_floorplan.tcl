@@ -197,6 +197,31 @@ foreach name [instances_of fakeram7_64x256] {
   place_macro -macro_name $name -location [list $sram_x $y] -orientation $orientation
 }
 
+# BOX KEEP-OUTS
+# Routed run 16 left 152 of its 207 markers in two places: the strip between
+# the south box row and the fill SRAM, where the boxes' down data leaves on
+# M5, and the column between the box columns (x 180 to 200 um, y 60 to 80
+# and 100 to 120 um; runs/top_16_routed). The placer filled both with cells
+# at the full density. Soft blockages keep global placement out of a band of
+# BOX_KEEPOUT along the row edges that face the SRAMs, and out of the column
+# beside each box row; legalisation may still use them.
+if { [info exists ::env(BOX_KEEPOUT)] && $::env(BOX_KEEPOUT) > 0 } {
+  set keepout $::env(BOX_KEEPOUT)
+  set box_east [expr {$box_west + 2 * $box_width + $gap}]
+  set column_west [expr {$box_west + $box_width}]
+  set areas [list \
+    [list $box_west [expr {$cluster_south - $keepout}] $box_east $cluster_south] \
+    [list $box_west $cluster_north $box_east [expr {$cluster_north + $keepout}]] \
+    [list $column_west $cluster_south [expr {$column_west + $gap}] [expr {$cluster_south + $box_height}]] \
+    [list $column_west [expr {$cluster_north - $box_height}] [expr {$column_west + $gap}] $cluster_north]]
+  foreach area $areas {
+    lassign [lmap edge $area {ord::microns_to_dbu $edge}] x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $blockage setSoft
+    puts [format "box keep-out (%.1f, %.1f) to (%.1f, %.1f) um" {*}$area]
+  }
+}
+
 # ROWS AND TAPS
 set halo $::env(MACRO_HALO)
 tapcell -distance 25 \
