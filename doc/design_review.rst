@@ -421,3 +421,27 @@ Run 16 (runs/top_16_routed) adds to this:
   In run 16 a copy of ``u_miss_queue``'s entry 11 result gate drove 28
   registers at 84 ps slew (ICGx4), 88.5 ps from its clock pin to its
   output, which also breaks CR-1's slew figure.
+
+Run 17 (runs/top_17_clean) adds to this:
+
+- The fault above has its fix: the copies are held to 16 registers in
+  count as well as within 25 um (``clock_gates.tcl``), 606 copies in run
+  17. Balance delay buffers that take more than six loads are ``BUFx4``.
+- CR-5: soft placement blockages of 8 um along the box rows' SRAM-facing
+  edges and in the column beside each box row (``BOX_KEEPOUT``) emptied
+  those tiles after global placement, but the global routes of run 17 had
+  1,299 overflows, most of them in the gap between the box rows (x 140 to
+  200 um, y 100 to 140 um) and along the south edge east of the fill SRAM
+  (x 200 to 240 um, y 0 to 20 um), where run 16 had few. The keep-outs
+  moved the crowding rather than removing it.
+- A fault the review did not list: the gate copies are nodes of the tree,
+  clocked at their leaf buffer, while the registers on ungated branches are
+  clocked one leaf level later. In the probe of run 17's settings the
+  router's op-gate copies were clocked at 224 ps against a register median
+  of 347 ps, and their enables (from the miss queue's ownership compare
+  through the router's select) failed by 85 ps; in run 17 the same
+  endpoint held setup at -154.3 ps after the tree's repair. Delaying an
+  early gated branch ahead of its gate rather than behind it took that
+  endpoint out of the lead in a probe, but left the whole worse (-100.5
+  against -89.3 ps after the bounded repair); the fault stays open, with
+  both probes in the run record.

@@ -1,0 +1,197 @@
+Run 17: one ``make signoff`` of both levels from an empty build folder
+=====================================================================
+
+Run 17 is the third attempt at the top's closure (after :doc:`top_13_routed`
+and :doc:`top_16_routed`) and the first ``make signoff`` of both levels from
+an empty build folder. It carries the changes that run 16's reports and four
+probes on run 16's databases justify, each below with its reason.
+
+How the run was made
+--------------------
+
+- A clean clone of 7b6afd8 with ``build/`` linked to an empty folder built
+  the bank to its views, and the top's synthesis, at 11 threads
+  (``make tag_bank-final tag_bank-views llc_stack_slice-synth
+  FLOW_THREADS=11``, 00:10 to 00:58).
+- The same clone was then moved to 540abd9, which changes no input of the
+  bank or of the top's synthesis, and ``make signoff FLOW_THREADS=11`` ran
+  from 00:58. Make found the bank's stages and the top's synthesis current
+  by the hash of their inputs' content and ran them again from the top's
+  floorplan on ("inputs changed" for the top's floorplan, scan, grid and
+  placement; none for the bank).
+- The bank's ``signoff`` run went in the background at four cores as soon
+  as ``make signoff`` started; the top's waited for it (``mk/signoff.mk``).
+
+So every figure here comes from one build folder that started empty, and
+from the files of 540abd9; the bank's stages ran before the top's settings
+of that commit were written, on inputs that commit leaves unchanged.
+
+Bank
+----
+
+The bank's whole ``signoff`` run in that build gives SIGNOFF PASS (28
+passed): setup +10.5 ps at SS in ``func_aged``, hold +12.6 ps at FF, clock
+skew 60.8 ps, clock slew up to 32.9 ps, IR drop 0.59%, 17,159 placed cells,
+25.3 mW. Bank run 15 and its rebuild at four threads gave +14.3 and +11.2
+ps; at 11 threads the router and the repairs take other choices.
+
+Top, up to global routing
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (11 threads)
+     - Time
+     - Setup, SS ``func_aged`` (ps)
+     - Hold (ps)
+     - Notes
+   * - global placement
+     - 12 min
+     - -270.8 (before repair)
+     -
+     - mesh band 5,982 cells
+   * - repair, with 606 gate copies
+     - 12 min
+     - -1.1 (TNS -1.1)
+     - -12.8
+     - ideal clocks
+   * - tree and balance
+     - 25 min
+     - -161.3
+     - -80.7
+     - 350 delay buffers for ``core_clk``, none for ``fabric_clk``
+   * - setup repair, 20 iterations
+     -
+     - -154.3 (TNS -14.9 ns)
+     -
+     - worst: ``u_router/g_bank[3].u_op_gate/u_icg_copy6/ENA``
+   * - hold repair
+     -
+     - -156.9 (TNS -14.9 ns)
+     - +1.5
+     - 2,900 endpoints, 4,501 hold buffers
+   * - global route
+     - 26 min
+     - -319.1 (TNS -157.5 ns)
+     - -28.5
+     - 1,299 overflows (M2 430, M4 305, M6 234)
+
+The overflows moved: 142 of the 649 congested cells in the report lie along
+the south edge east of the fill SRAM (x 220 to 240 um, y 0 to 20 um) and
+242 in the gap between the box rows (x 180 to 200 um, y 100 to 140 um),
+where the keep-outs of the box columns end; the strip under the south box
+row, run 16's worst, has none.
+
+At the tree stage, 885 of the 9,555 clock pins had more than the 60 ps
+clock slew limit on placement parasitics at SS, 215 of them in the miss
+queue and 195 in the read crossbar: registers behind gate copies with up to
+16 loads on ``ICGx4``, and the two ``u_fabric_reset`` stages (133 ps).
+
+Changes and their reasons
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason (run 16)
+     - Probe on run 16's databases (four threads)
+   * - Gate copies held to ``CLOCK_GATE_CLUSTER_SIZE`` in count as well as
+       diameter (``clock_gates.tcl``)
+     - k-means gave one copy of ``u_miss_queue``'s entry 11 result gate 28
+       registers, 84 ps of slew at its clock pins
+     - 583 copies (run 16: 453); the placement's repair ends at -15.2 ps
+       (16c: -15.9 ps) in 17 minutes
+   * - A delay buffer that takes more than ``CLOCK_DELAY_WEAK_LOADS`` (6)
+       loads is ``BUFx4`` (``clock_balance.tcl``)
+     - a ``BUFx2`` balance buffer drove a whole leaf net of 20 registers
+     - with the copies above, after the tree -128.8 ps (run 16: -148.2 ps);
+       694 delay buffers for ``core_clk`` (run 16: 439)
+   * - Setup repair after the tree, bounded to 20 iterations
+       (``CTS_SETUP_REPAIR``, ``CTS_SETUP_ITERATIONS``)
+     - run 16 was routed without it; the 300-iteration bound had not ended
+       its first pass in 20 minutes
+     - -128.8 to -89.3 ps, TNS -15.3 ns
+   * - Hold repair after the tree (``CTS_HOLD_REPAIR``), to 5 ps
+     - hold -49.5 ps flat at FF on routed run 16 with no repair
+     - 3,334 endpoints, 4,813 hold buffers, hold -77.9 to -0.3 ps, setup
+       -85.5 ps afterwards; the whole tree stage took 27.5 minutes
+   * - Soft placement blockages of 8 um along the box rows' SRAM-facing
+       edges and in the column beside each box row (``BOX_KEEPOUT``,
+       ``top_floorplan.tcl``)
+     - 152 of the 207 router markers in signoff's trace lay at x 180 to
+       200 um, y 60 to 80 and 100 to 120 um: the strip between the south box
+       row and the fill SRAM and the column between the box columns, which
+       global placement had filled at the full density
+     - after global placement those 10 um tiles hold 0 to 3 um\ :sup:`2` of
+       cells (run 16: 27 to 61); placed slack before repair -245.0 ps (run
+       16: -283.9 ps)
+
+Not taken into run 17:
+
+- A repair round on the global routes (``GRT_REPAIR_ROUNDS`` 1, slew only,
+  margin 40): on run 16's tree database, pin access and the global route
+  took 20 minutes at three threads, and ``repair_design`` on the global
+  routes had not finished after a further 14 minutes, when it was stopped.
+  The data-slew misses of run 16 therefore stay with the tree stage's
+  repair.
+- The ECO stage at the top (``ECO_REPAIR``): its time on a routed top is
+  not measured, and the run had to end within the session.
+- The ``fabric_clk`` tree: its first-level net reaches leaf buffers up to
+  214 ps of slew and ``u_fabric_reset``'s second stage 288 ps in the tree
+  stage's own report, in run 16 and in the probe alike. The tree stage's
+  script is shared with the bank, so changing it would have rebuilt the
+  bank; it is the first item for the next run.
+
+Delaying gated branches ahead of their gates (probes, not in run 17)
+--------------------------------------------------------------------
+
+In the probe of run 17's settings the worst path after the tree's repair
+ended at the router's op-gate copies: the miss queue's ownership compare
+through the router's select, captured at the copy's clock pin at 224 ps,
+while the launching register was clocked at 370 ps behind its own gate and
+the registers' median was 347 ps (-85.5 ps). The balance step counts gates
+as nodes of the tree and delays an early gated branch behind its gate,
+which leaves the gate early.
+
+``CLOCK_BALANCE_GATES`` (kept apart for the next run, not in run 17) puts
+the delay ahead of the gate instead, on the tree stage of the same probe
+database at three threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balance
+     - Delay buffers
+     - After the tree (ps)
+     - After 20 setup iterations (ps, TNS ns)
+     - Worst endpoint then
+   * - behind the gate (run 17)
+     - 694
+     - -128.8
+     - -89.3 (-14.7)
+     - router op-gate copy enable
+   * - ahead of the gate, one buffer for all early gates on a leaf net
+     - 1,241
+     - -134.5
+     - stopped
+     - the floor rose each round (median 351 to 405 ps)
+   * - ahead of the gate, one buffer a gate, first round's floor held
+     - 423
+     - -128.8
+     - -100.5 (-20.7)
+     - ``u_miss_queue/state[4][0]``
+
+The op-gate enables no longer lead, but the whole is worse, so the change
+is not taken as it stands.
+
+Hand-off views and derates
+--------------------------
+
+A probe wrote the bank's SS view of run 16's bank twice in one session, with
+the ``func_aged`` derates and after ``unset_timing_derate``: the two files
+differ only in the library name. ``write_timing_model`` takes no derate, as
+doc/integration.rst states, so a doubled derate is not the cause of the six
+bank pins that the bank-view comparison fails in ``func_aged`` at SS.
