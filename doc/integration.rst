@@ -513,9 +513,14 @@ at SS as the committed constraints (+12.7 ps and +38.9 ps on the routed bank
 of run 15), and ``shift_fresh`` lies 2.1 ps apart, because its reference
 register is chosen with the parasitics in place.
 
-The slice's views have not been built yet: run 15's top had no final
-database when this was written, so its GDS merge, LEF, Liberty, SDC and
-clock-layer report have not been made or checked.
+The slice's views were built by ``make handoff`` from routed run 16 with
+bank run 15 (runs/top_16_routed): the GDS with the bank merged, LEF, the
+four Liberty views, SPEF, netlist, the four SDC files and the clock-layer
+report. In ``make check-handoff`` all 16 hand-off SDC files of both levels
+read in plain ``sta`` without an error. The release build of run 17 wrote
+the bank's hand-off views, the box views and the long-life scripts
+(``make tag_bank-handoff``); its top had not been routed when this was
+written (runs/top_17_clean).
 
 Long-life scripts
 -----------------

@@ -162,6 +162,15 @@ DRC are from global and detailed routing.
      - 0
      - 0
      - 2,132
+   * - :doc:`top_17_clean`, bank in the release build (empty folder, 11
+       threads)
+     - GDS, views, full ``signoff`` (SIGNOFF PASS)
+     - +10.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 2,132
    * - :doc:`top_01_first_placement`, six core scan chains
      - global placement (timing repair stopped)
      - -1,732
@@ -403,6 +412,24 @@ DRC are from global and detailed routing.
      - 714 passed on
      - 
      - 54,400
+   * - :doc:`top_17_clean`, release build: gate copies held to 16
+       registers, ``BUFx4`` delay buffers, soft keep-outs beside the boxes
+     - repair
+     - -1.1 (ideal clocks)
+     - -1.1
+     - -12.8
+     - not run
+     - not run
+     - not counted
+   * - :doc:`top_17_clean`, its tree with the bounded setup repair and hold
+       repair, and global routes
+     - detailed route, stopped after iteration 7
+     - -156.9 after the tree, -319.1 on the global routes
+     - -14,852, -157,533
+     - +1.5, -28.5
+     - 1,299 passed on
+     - 3,044 after iteration 7
+     - 54,915 (after the tree)
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only
      - ``signoff --only ir``

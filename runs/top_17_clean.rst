@@ -1,5 +1,5 @@
-Run 17: one ``make signoff`` of both levels from an empty build folder
-=====================================================================
+Run 17: ``make signoff`` of both levels from an empty build folder
+==================================================================
 
 Run 17 is the third attempt at the top's closure (after :doc:`top_13_routed`
 and :doc:`top_16_routed`) and the first ``make signoff`` of both levels from
@@ -25,68 +25,6 @@ How the run was made
 So every figure here comes from one build folder that started empty, and
 from the files of 540abd9; the bank's stages ran before the top's settings
 of that commit were written, on inputs that commit leaves unchanged.
-
-Bank
-----
-
-The bank's whole ``signoff`` run in that build gives SIGNOFF PASS (28
-passed): setup +10.5 ps at SS in ``func_aged``, hold +12.6 ps at FF, clock
-skew 60.8 ps, clock slew up to 32.9 ps, IR drop 0.59%, 17,159 placed cells,
-25.3 mW. Bank run 15 and its rebuild at four threads gave +14.3 and +11.2
-ps; at 11 threads the router and the repairs take other choices.
-
-Top, up to global routing
--------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage (11 threads)
-     - Time
-     - Setup, SS ``func_aged`` (ps)
-     - Hold (ps)
-     - Notes
-   * - global placement
-     - 12 min
-     - -270.8 (before repair)
-     -
-     - mesh band 5,982 cells
-   * - repair, with 606 gate copies
-     - 12 min
-     - -1.1 (TNS -1.1)
-     - -12.8
-     - ideal clocks
-   * - tree and balance
-     - 25 min
-     - -161.3
-     - -80.7
-     - 350 delay buffers for ``core_clk``, none for ``fabric_clk``
-   * - setup repair, 20 iterations
-     -
-     - -154.3 (TNS -14.9 ns)
-     -
-     - worst: ``u_router/g_bank[3].u_op_gate/u_icg_copy6/ENA``
-   * - hold repair
-     -
-     - -156.9 (TNS -14.9 ns)
-     - +1.5
-     - 2,900 endpoints, 4,501 hold buffers
-   * - global route
-     - 26 min
-     - -319.1 (TNS -157.5 ns)
-     - -28.5
-     - 1,299 overflows (M2 430, M4 305, M6 234)
-
-The overflows moved: 142 of the 649 congested cells in the report lie along
-the south edge east of the fill SRAM (x 220 to 240 um, y 0 to 20 um) and
-242 in the gap between the box rows (x 180 to 200 um, y 100 to 140 um),
-where the keep-outs of the box columns end; the strip under the south box
-row, run 16's worst, has none.
-
-At the tree stage, 885 of the 9,555 clock pins had more than the 60 ps
-clock slew limit on placement parasitics at SS, 215 of them in the miss
-queue and 195 in the read crossbar: registers behind gate copies with up to
-16 loads on ``ICGx4``, and the two ``u_fabric_reset`` stages (133 ps).
 
 Changes and their reasons
 -------------------------
@@ -144,6 +82,145 @@ Not taken into run 17:
   stage's own report, in run 16 and in the probe alike. The tree stage's
   script is shared with the bank, so changing it would have rebuilt the
   bank; it is the first item for the next run.
+
+Bank
+----
+
+The bank's whole ``signoff`` run in that build gives SIGNOFF PASS (28
+passed): setup +10.5 ps at SS in ``func_aged``, hold +12.6 ps at FF, clock
+skew 60.8 ps, clock slew up to 32.9 ps, IR drop 0.59%, 17,159 placed cells,
+25.3 mW. Bank run 15 and its rebuild at four threads gave +14.3 and +11.2
+ps; at 11 threads the router and the repairs take other choices.
+
+Top, up to global routing
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (11 threads)
+     - Time
+     - Setup, SS ``func_aged`` (ps)
+     - Hold (ps)
+     - Notes
+   * - global placement
+     - 12 min
+     - -270.8 (before repair)
+     -
+     - mesh band 5,982 cells
+   * - repair, with 606 gate copies
+     - 12 min
+     - -1.1 (TNS -1.1)
+     - -12.8
+     - ideal clocks
+   * - tree and balance (the stage, with both repairs below)
+     - 25 min
+     - -161.3
+     - -80.7
+     - 350 delay buffers for ``core_clk``, none for ``fabric_clk``
+   * - setup repair, 20 iterations
+     -
+     - -154.3 (TNS -14.9 ns)
+     -
+     - worst: ``u_router/g_bank[3].u_op_gate/u_icg_copy6/ENA``
+   * - hold repair
+     -
+     - -156.9 (TNS -14.9 ns)
+     - +1.5
+     - 2,900 endpoints, 4,501 hold buffers
+   * - global route
+     - 26 min
+     - -319.1 (TNS -157.5 ns)
+     - -28.5
+     - 1,299 overflows (M2 430, M4 305, M6 234)
+
+The overflows moved: 142 of the 649 congested cells in the report lie along
+the south edge east of the fill SRAM (x 220 to 240 um, y 0 to 20 um) and
+242 in the gap between the box rows (x 180 to 200 um, y 100 to 140 um),
+where the keep-outs of the box columns end; the strip under the south box
+row, run 16's worst, has none.
+
+At the tree stage, 885 of the 9,555 clock pins had more than the 60 ps
+clock slew limit on placement parasitics at SS, 215 of them in the miss
+queue and 195 in the read crossbar: registers behind gate copies with up to
+16 loads on ``ICGx4``, and the two ``u_fabric_reset`` stages (133 ps).
+
+Detailed routing, stopped
+-------------------------
+
+Detailed routing at 11 threads, on global routes with 1,299 overflows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - markers, run 17
+     - 34,953
+     - 12,351
+     - 10,189
+     - 4,941
+     - 4,029
+     - 3,399
+     - 3,227
+     - 3,044
+   * - minutes, run 17
+     - 24
+     - 28
+     - 16
+     - 23
+     - 13
+     - 12
+     - 9
+     - 12
+   * - markers, run 16
+     - 27,489
+     - 6,505
+     - 4,932
+     - 886
+     - 529
+     - 452
+     - 313
+     - 302
+
+With about 5% fewer markers an iteration from iteration 5 on, the four
+iterations left would have ended near 2,500 markers, above the 2,000 that
+the stage keeps a database with (``ROUTE_MAX_VIOLATIONS``), and the stage
+would have stopped without one. Routing was stopped after iteration 7, at
+2 h 20 min. So run 17 has no routed top, and ``make signoff`` went on to
+the top's ``signoff`` run without a final database: the groups that need
+none (function, constraints) ran, and every layout group failed on the
+missing files.
+
+The release build's sign-off runs
+---------------------------------
+
+``make signoff`` ended after 3 h 51 min with the top unrouted:
+
+- ``tag_bank``: SIGNOFF PASS (figures above).
+- ``llc_stack_slice``: SIGNOFF FAIL. With no final database, only the
+  groups that read the RTL and the synthesised netlist could judge: size,
+  design, bench (16 of 16), coverage (lines 100%, branches 99.75%) and
+  mutants (96.7% of all, 100% of control) pass, with 36,749 synthesised
+  cells; every layout group ends in an error on the missing files.
+- ``make own-checks``: the bank's scan shift (4 chains), both reset
+  simulations (21 control signals known in every cycle on the RTL and the
+  netlist) and the bank's Vt mix (SLVT 17.7% of 17,159 cells) pass; the
+  bank's clock-layer report has 6 faults on 4 nets (the root net's jogs of
+  0.03 to 0.10 um on M2 to M4, and ``clknet_3_7``, ``clknet_3_6`` and
+  ``clknet_3_3`` with 2.91, 11.30 and 0.53 um on M4); every check of the
+  top fails on its missing database.
+
+The bank's hand-off views, the box views and the long-life scripts were
+built in the same build (``make tag_bank-handoff``, 6 minutes at three
+threads).
 
 Delaying gated branches ahead of their gates (probes, not in run 17)
 --------------------------------------------------------------------
