@@ -65,17 +65,19 @@ if { $left && $fixup } {
   set left [violations $drc_report]
   puts "detailed route after fix-up: $left violations"
 }
+# The routed database is kept under a name of its own before the checks,
+# so that a failed check does not lose hours of routing: run 17's top was
+# stopped with no database at all once its markers were clearly going to
+# end above the limit below (runs/top_17_clean). Only the checked database
+# is the stage's result.
+write_db $::env(RESULTS_DIR)/5_route_unchecked.odb
+
 # A level may keep a database with markers left (ROUTE_MAX_VIOLATIONS), so
 # that sign-off lists them.
 set allowed [expr {[info exists ::env(ROUTE_MAX_VIOLATIONS)] ? $::env(ROUTE_MAX_VIOLATIONS) : 0}]
 if { $left > $allowed } {
   error "$left routing violations remain, see $drc_report"
 }
-
-# The routed database is kept under a name of its own before the checks,
-# so that a failed check does not lose hours of routing. Only the checked
-# database is the stage's result.
-write_db $::env(RESULTS_DIR)/5_route_unchecked.odb
 
 # CHECKS
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.rpt
