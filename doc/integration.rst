@@ -519,8 +519,11 @@ four Liberty views, SPEF, netlist, the four SDC files and the clock-layer
 report. In ``make check-handoff`` all 16 hand-off SDC files of both levels
 read in plain ``sta`` without an error. The release build of run 17 wrote
 the bank's hand-off views, the box views and the long-life scripts
-(``make tag_bank-handoff``); its top had not been routed when this was
-written (runs/top_17_clean).
+(``make tag_bank-handoff``); its top was not routed (runs/top_17_clean).
+There, the eight bank SDC files read in plain ``sta`` without an error, and
+the bank's views agree with the flat bank within 40 ps in ``func_aged`` and
+``func_fresh`` at SS and FF (widest +29.8 ps at ``op_valid`` in
+``func_aged`` at SS).
 
 Long-life scripts
 -----------------

@@ -220,7 +220,13 @@ The release build's sign-off runs
 
 The bank's hand-off views, the box views and the long-life scripts were
 built in the same build (``make tag_bank-handoff``, 6 minutes at three
-threads).
+threads). On them, ``make check-handoff-sdc`` read all eight bank SDC files
+at SS and FF without an error (the top's eight failed on its missing
+netlist), and ``make check-bank-abstract-alone`` found the bank's views
+within 40 ps of the flat bank in ``func_aged`` and ``func_fresh`` at SS and
+FF (widest +29.8 ps at ``op_valid``, ``func_aged`` SS), while its fault
+case, a view with 100 ps more on two arcs, failed on both pins as it must
+(``make check-bank-abstract-faults``).
 
 Delaying gated branches ahead of their gates (probes, not in run 17)
 --------------------------------------------------------------------
