@@ -432,8 +432,12 @@ Run 17 (runs/top_17_clean) adds to this:
   those tiles after global placement, but the global routes of run 17 had
   1,299 overflows, most of them in the gap between the box rows (x 140 to
   200 um, y 100 to 140 um) and along the south edge east of the fill SRAM
-  (x 200 to 240 um, y 0 to 20 um), where run 16 had few. The keep-outs
-  moved the crowding rather than removing it.
+  (x 200 to 240 um, y 0 to 20 um), where run 16 had few. A probe without
+  the keep-outs passed 1,304, so they are not the cause: the tree stage's
+  hold repair put 1,393 of 4,185 buffers into the 40 um tile south-east of
+  the fill SRAM, on the fill buffer's read data, whose hold after the tree
+  is the worst of the slice (-78 to -85 ps). CR-5 stays open, now at that
+  SRAM's clock against its capture registers.
 - A fault the review did not list: the gate copies are nodes of the tree,
   clocked at their leaf buffer, while the registers on ungated branches are
   clocked one leaf level later. In the probe of run 17's settings the

@@ -430,6 +430,23 @@ DRC are from global and detailed routing.
      - 1,299 passed on
      - 3,044 after iteration 7
      - 54,915 (after the tree)
+   * - :doc:`top_17_clean`, probe 18: run 17's settings without the
+       keep-outs
+     - global route
+     - -16.6 placed, -98.1 after the tree, -254.8 on the global routes
+     - -102, -26,024, -123,640
+     - +2.4 after the tree
+     - 1,304 passed on
+     - not run
+     - not counted
+   * - :doc:`top_17_clean`, probe 19: as probe 18 with ``ICGx8DC`` copies
+     - tree (hold repair not finished)
+     - -183.5 after the tree
+     - not counted
+     - not run
+     - not run
+     - not run
+     - not counted
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only
      - ``signoff --only ir``

@@ -278,3 +278,68 @@ the ``func_aged`` derates and after ``unset_timing_derate``: the two files
 differ only in the library name. ``write_timing_model`` takes no derate, as
 doc/integration.rst states, so a doubled derate is not the cause of the six
 bank pins that the bank-view comparison fails in ``func_aged`` at SS.
+
+Probes after the stop (keep-outs off, stronger gates)
+-----------------------------------------------------
+
+Two probes on run 17's synthesis and bank views, at four and five
+threads, started after routing was stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Repair (ps)
+     - After the tree (ps)
+     - After both repairs (ps)
+     - Global routes
+   * - 18: run 17's settings, ``BOX_KEEPOUT`` 0
+     - -16.6
+     - -134.9
+     - -98.1 (TNS -26.0 ns), hold +2.4, 4,611 hold buffers
+     - 1,304 overflows (M2 470, M4 298, M6 237, M7 200); setup -254.8 ps
+   * - 19: as 18, with ``ICGx8DC_ASAP7_75t_L`` for the strong gate copies
+     - -16.6 (the same placement and copies as 18)
+     - -183.5 (1,501 delay buffers)
+     - hold repair not finished when the session's runs ended
+     - not run
+
+Probe 18 shows that the keep-outs are not what raised run 17's overflow:
+without them the global routes pass 1,304 overflows, as many as run 17's
+1,299. 360 of probe 18's 632 congested cells in the report lie at x 220 to
+240 um, y 0 to 20 um, south of the fill SRAM's pin edge, and the tree
+stage's hold repair put 1,393 of its 4,185 ``hold*`` buffers into the 40
+um tile at x 200 to 240 um, y 0 to 40 um. The worst hold endpoints after
+the tree are the fill buffer's read-data registers
+(``u_fill_buffer/beat_data``, -77.9 to -85.1 ps in run 17 and each probe
+of this record that reached hold repair),
+fed by the fill SRAM's outputs on that edge. So the new congestion comes
+from hold buffers on the fill SRAM's read data, and its cause is the clock
+of that SRAM against its capture registers, not the floorplan.
+
+Probe 19: with the copies twice as strong, the gated branches arrive
+earlier, the balance step adds 1,501 delay buffers, and setup after the
+tree is 48.6 ps worse than probe 18's. A stronger gate alone is no fix for
+the clock slew.
+
+What the next run needs
+-----------------------
+
+- One ``make signoff`` started at the very beginning of a session: the
+  bank and the top's synthesis took 48 minutes, the top to global routes
+  1 h 15 min, and detailed routing more than two hours on a congested
+  placement; the top's ``signoff`` run takes about 90 minutes more.
+- Congestion at the cause, judged at global routing, before the release
+  run: the fill SRAM's read-data hold (about 1,400 hold
+  buffers in one 40 um tile), by its clock tap or the capture registers'
+  branch, judged by the hold-buffer count and the overflow at global
+  routing; the keep-outs, which made no difference there, can go.
+- The gate-enable paths: the router's op-gate enables come from the miss
+  queue's ownership compare through the router's select (about 750 ps of
+  logic) and are checked against the gate copy's early clock. Registering
+  the select a cycle ahead, as was done for the miss queue's request gate,
+  takes the compare off that path; it is an RTL change with this reason.
+- Clock slew at 60 ps: smaller gate clusters, or stronger copies with the
+  balance step's delay budget adjusted, judged at the tree stage.
+- The ``fabric_clk`` tree's first level and the two ``u_fabric_reset``
+  stages.
