@@ -435,9 +435,10 @@ Run 17 (runs/top_17_clean) adds to this:
   (x 200 to 240 um, y 0 to 20 um), where run 16 had few. A probe without
   the keep-outs passed 1,304, so they are not the cause: the tree stage's
   hold repair put 1,393 of 4,185 buffers into the 40 um tile south-east of
-  the fill SRAM, on the fill buffer's read data, whose hold after the tree
-  is the worst of the slice (-78 to -85 ps). CR-5 stays open, now at that
-  SRAM's clock against its capture registers.
+  the fill SRAM, beside the ``fill_data`` input ports, whose gated capture
+  registers (``u_fill_buffer/beat_data``) are clocked about 54 ps after the
+  ports' reference register and hold the worst hold of the slice after the
+  tree (-78 to -85 ps). CR-5 stays open, now at those registers' clock.
 - A fault the review did not list: the gate copies are nodes of the tree,
   clocked at their leaf buffer, while the registers on ungated branches are
   clocked one leaf level later. In the probe of run 17's settings the

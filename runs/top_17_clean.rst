@@ -310,12 +310,17 @@ without them the global routes pass 1,304 overflows, as many as run 17's
 240 um, y 0 to 20 um, south of the fill SRAM's pin edge, and the tree
 stage's hold repair put 1,393 of its 4,185 ``hold*`` buffers into the 40
 um tile at x 200 to 240 um, y 0 to 40 um. The worst hold endpoints after
-the tree are the fill buffer's read-data registers
-(``u_fill_buffer/beat_data``, -77.9 to -85.1 ps in run 17 and each probe
-of this record that reached hold repair),
-fed by the fill SRAM's outputs on that edge. So the new congestion comes
-from hold buffers on the fill SRAM's read data, and its cause is the clock
-of that SRAM against its capture registers, not the floorplan.
+the tree are the fill buffer's ``beat_data`` registers (-77.9 to -85.1 ps
+in run 17 and each probe of this record that reached hold repair), which
+capture the ``fill_data`` input ports on the south edge. The path at FF on
+run 17's tree: the port's minimum input delay of 0 counts from its
+reference register's clock pin (a scheduler register, 168.2 ps), while the
+``beat_data`` registers sit behind copies of ``u_fill_buffer``'s beat gate
+and are clocked at 222.0 ps, and the hold repair put up to six buffers on
+each ``fill_data`` bit beside its pin. So the new congestion comes from
+hold buffers at the ``fill_data`` ports, and its cause is the gated port
+registers clocked about 54 ps after the reference register (the
+port-register skew limit is 50 ps), not the floorplan.
 
 Probe 19: with the copies twice as strong, the gated branches arrive
 earlier, the balance step adds 1,501 delay buffers, and setup after the
@@ -330,10 +335,11 @@ What the next run needs
   1 h 15 min, and detailed routing more than two hours on a congested
   placement; the top's ``signoff`` run takes about 90 minutes more.
 - Congestion at the cause, judged at global routing, before the release
-  run: the fill SRAM's read-data hold (about 1,400 hold
-  buffers in one 40 um tile), by its clock tap or the capture registers'
-  branch, judged by the hold-buffer count and the overflow at global
-  routing; the keep-outs, which made no difference there, can go.
+  run: the hold of the ``fill_data`` ports (about 1,400 hold buffers in one
+  40 um tile), by clocking their gated capture registers within the
+  port-register skew of the reference register, judged by the hold-buffer
+  count and the overflow; the keep-outs, which made no difference there,
+  can go.
 - The gate-enable paths: the router's op-gate enables come from the miss
   queue's ownership compare through the router's select (about 750 ps of
   logic) and are checked against the gate copy's early clock. Registering
