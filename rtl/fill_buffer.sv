@@ -3,7 +3,6 @@ module fill_buffer (
   input  logic         core_clk,
   input  logic         core_reset,
   input  logic         ready_clear,
-  input  logic         scan_en,
   input  logic         clear_done,
 
   // FILL PORT
@@ -32,7 +31,6 @@ module fill_buffer (
   logic         beat_valid;
   logic         beat_last;
   logic [255:0] beat_data;
-  logic         beat_clk;
   logic         write_valid;
 
   // INPUT REGISTER
@@ -53,14 +51,12 @@ module fill_buffer (
     end
   end
 
-  clock_gate u_beat_gate (
-    .clk         (core_clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  // The data register takes the port every cycle on the free-running clock
+  // and is read only in the cycle after a beat is accepted. Behind a clock
+  // gate its registers were clocked about 54 ps after the port's reference
+  // register, which broke the port's hold budget and drew over 1,300 hold
+  // buffers to the ports (runs/top_17_clean).
+  always_ff @(posedge core_clk) begin
     beat_data <= fill_data;
   end
 

@@ -647,7 +647,6 @@ module llc_stack_slice
     .core_clk      (core_clk),
     .core_reset    (fill_reset),
     .ready_clear   (core_reset),
-    .scan_en       (scan_en),
     .clear_done    (&clear_done),
     .fill_valid    (fill_valid),
     .fill_ready    (fill_ready),

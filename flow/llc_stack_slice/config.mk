@@ -64,8 +64,11 @@ export BOX_SRAM_GAP = 20.0
 export FILL_SRAM_ORIENTATION = MY
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.0
-# Soft placement blockages beside the box cluster (flow/scripts/top_floorplan.tcl).
-export BOX_KEEPOUT = 8.0
+# Soft placement blockages beside the box cluster (flow/scripts/top_floorplan.tcl)
+# are off: on run 17's settings without them, the global routes had 1,304
+# overflows against run 17's 1,299, and setup after the tree's repairs was
+# -98.1 ps against -156.9 ps (probe 18, runs/top_17_clean).
+export BOX_KEEPOUT = 0.0
 export PIN_SCRIPT = top_pins.tcl
 
 # PLACEMENT
