@@ -41,6 +41,15 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Content stamp of one committed file, rewritten only when its content
+# changes, so that a fresh checkout's newer file dates rebuild nothing.
+$(B)/.content/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $*"; fi
+content = $(patsubst %,$(B)/.content/%.sha,$(1))
+.PRECIOUS: $(B)/.content/%.sha
+
 # LONG-LIFE LIBERTY
 # The stages time against the long-life copy of the kit's views.
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -57,7 +66,7 @@ $(B)/longlife/.inputs: FORCE
 	@echo $(KIT_VIEWS) | tr ' ' '\n' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(B)/longlife/.done: scripts/longlife_liberty.tcl $(B)/longlife/.inputs
+$(B)/longlife/.done: $(call content,scripts/longlife_liberty.tcl) $(B)/longlife/.inputs
 	tclsh scripts/longlife_liberty.tcl $(B)/longlife $(KIT_VIEWS)
 	touch $@
 
@@ -132,7 +141,7 @@ $(B)/%/3_repair.odb: $(B)/%/3_place.odb $(B)/%/.repair.inputs
 VIEW_SOURCE ?= final.odb
 VIEW_CORNERS := slow typical fast
 config_value = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
-$(B)/%/.views.done: $(B)/%/$(VIEW_SOURCE) flow/scripts/views.tcl $(B)/longlife/.done
+$(B)/%/.views.done: $(B)/%/$(VIEW_SOURCE) $(call content,flow/scripts/views.tcl) $(B)/longlife/.done
 	for corner in $(VIEW_CORNERS); do \
 	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) || exit 1; \

@@ -16,7 +16,7 @@ HANDOFF_MODES := func_aged func_fresh shift_aged shift_fresh
 HANDOFF_VIEWS := slow_aged:slow:func_aged slow_fresh:slow:func_fresh typical:typical:func_fresh fast:fast:func_fresh
 AGING_FACTOR := 1.06
 
-$(B)/aged/.done: $(B)/longlife/.done scripts/aged_liberty.tcl views/bond_box_slow.lib
+$(B)/aged/.done: $(B)/longlife/.done $(call content,scripts/aged_liberty.tcl views/bond_box_slow.lib)
 	rm -rf $(@D)
 	tclsh scripts/aged_liberty.tcl $(AGING_FACTOR) $(@D) $(B)/longlife/*_SS_*.lib \
 	  $(B)/longlife/fakeram_256x128.lib $(B)/longlife/fakeram7_64x256.lib views/bond_box_slow.lib
@@ -27,7 +27,7 @@ handoff_session = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handof
 
 # At the top, each bank is timed by the bank's hand-off view of the same name.
 define handoff_views
-$(HANDOFF)/$(1)/.views: $(B)/$(1)/final.odb flow/scripts/handoff_views.tcl $(B)/aged/.done $(2)
+$(HANDOFF)/$(1)/.views: $(B)/$(1)/final.odb $(call content,flow/scripts/handoff_views.tcl) $(B)/aged/.done $(2)
 	@mkdir -p $$(@D)
 	for view in $(HANDOFF_VIEWS); do \
 	  set -- $$$$(echo $$$$view | tr : ' '); \
@@ -55,7 +55,7 @@ $(HANDOFF)/tag_bank/.gds: $(B)/tag_bank/final.gds
 	cp $< $(@D)/tag_bank.gds
 	touch $@
 
-$(HANDOFF)/llc_stack_slice/.gds: $(B)/llc_stack_slice/final.gds $(B)/tag_bank/final.gds scripts/handoff_gds.py
+$(HANDOFF)/llc_stack_slice/.gds: $(B)/llc_stack_slice/final.gds $(B)/tag_bank/final.gds $(call content,scripts/handoff_gds.py)
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/handoff_gds.py $(B)/llc_stack_slice/final.gds $(B)/tag_bank/final.gds $(@D)/llc_stack_slice.gds
 	touch $@
@@ -70,7 +70,7 @@ clock_layer_report = CHECK_DB=$(2) CHECK_LEVEL=$(1) $(openroad_check) scripts/cl
   tail -n 1 $(3) | grep "^clock_layer_report: \($(1) passes\|[0-9]* faults in $(1)\)" \
   || { echo "the clock-layer report of $(1) has no verdict"; tail -n 3 $(3).log; exit 1; }
 
-$(HANDOFF)/%/.done: $(HANDOFF)/%/.views $(HANDOFF)/%/.gds $(B)/%/final.odb scripts/clock_layer_report.tcl
+$(HANDOFF)/%/.done: $(HANDOFF)/%/.views $(HANDOFF)/%/.gds $(B)/%/final.odb $(call content,scripts/clock_layer_report.tcl)
 	cp $(B)/$*/final.v $(@D)/$*.v
 	for corner in slow typical fast; do cp $(B)/$*/final_$$corner.spef $(@D)/$*_$$corner.spef; done
 	$(call clock_layer_report,$*,$(B)/$*/final.odb,$(B)/$*/logs/handoff_clock_layers.rpt)

@@ -2,7 +2,7 @@
 # Rebuilds every level to GDS with its views, then runs signoff on the bank
 # and the top and the project's own checks. Every step runs even when an
 # earlier one fails, and the target fails if any did.
-$(B)/views/bond_box.lef: scripts/bond_box_views.tcl
+$(B)/views/bond_box.lef: $(call content,scripts/bond_box_views.tcl)
 	@mkdir -p $(@D)
 	tclsh scripts/bond_box_views.tcl $(@D)
 
