@@ -312,9 +312,14 @@ module request_router
         op_valid[bank] <= 1'b0;
     end
 
+    // The register takes the candidate whenever the bank's slot is free, a
+    // superset of op_load, and the bank reads it only under op_valid. The
+    // gate's enable then comes from op_valid and the bank's op_ready
+    // registers, not through the issue decision, which missed setup at the
+    // gate by up to 169 ps after the tree (runs/top_17_clean).
     clock_gate u_op_gate (
       .clk         (core_clk),
-      .enable      (op_load),
+      .enable      (bank_free[bank]),
       .test_enable (scan_en),
       .gated_clk   (op_clk)
     );
