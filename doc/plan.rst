@@ -461,6 +461,14 @@ enable. An ``ICGx1`` meets the 60 ps clock transition at SS only up to about
 ten flops, so larger gated groups get a buffer tree below the gate, inside the
 insertion budget.
 
+An input port's capture register stays on the free-running clock. Behind a
+gate it is clocked later than the port's reference register by the gate's
+delay, and the port's hold budget then has to be bought with hold buffers at
+the pins: the fill buffer's 256 data registers, behind one gate until run 17,
+were clocked about 54 ps after the reference and drew 1,393 hold buffers to
+the fill port (runs/top_17_clean). They now take the port every cycle and
+are read only in the cycle after a beat is accepted.
+
 Floorplan
 ---------
 

@@ -150,7 +150,71 @@ proc raise_late_gates { clock } {
   }
 }
 
+# Clock pins of the registers that take an input port within
+# CLOCK_PORT_LEVELS cells. A port's input delay counts from the registers'
+# mean arrival, so a port register clocked after the mean pays in hold
+# buffers at the pins: in run 20 the fill port's data registers took two
+# delay buffers here at SS, arrived 62 ps after the port's reference at FF,
+# and drew 1,180 hold buffers into one 40 um tile. Their setup has the
+# port's whole budget to spare, so they are balanced CLOCK_BALANCE_PORT_LEAD
+# ahead of the other registers. Ports in CLOCK_PORT_EXCLUDE (the scan
+# enable, which reaches every flop) are left out.
+proc port_register_clock_pins { clock } {
+  set pins {}
+  if { ![info exists ::env(CLOCK_BALANCE_PORT_LEAD)] } {
+    return $pins
+  }
+  # Walk forward from each input pin, cell by cell, to the registers.
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getIoType] == "INPUT" && [$bterm getNet] != "NULL"
+         && [[$bterm getNet] getSigType] != "CLOCK"
+         && [lsearch -exact $::env(CLOCK_PORT_EXCLUDE) [$bterm getName]] < 0 } {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen {}
+  for {set level 0} {$level < $::env(CLOCK_PORT_LEVELS) && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] == "CLOCK" } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if { [dict exists $seen $name] } {
+          continue
+        }
+        dict set seen $name 1
+        set master [$inst getMaster]
+        if { [$master isBlock] } {
+          continue
+        }
+        if { [$master isSequential] } {
+          foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_register_clock==1"] {
+            if { [lsearch -exact [get_property $pin clocks] [get_clocks $clock]] >= 0 } {
+              dict set pins [get_full_name $pin] 1
+            }
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "clock balance $clock: [dict size $pins] port registers, [format %.1f $::env(CLOCK_BALANCE_PORT_LEAD)] ps ahead"
+  return $pins
+}
+
 proc balance_clock { clock insertion } {
+  set port_pins [port_register_clock_pins $clock]
+  set lead [expr {[info exists ::env(CLOCK_BALANCE_PORT_LEAD)] ? $::env(CLOCK_BALANCE_PORT_LEAD) : 0.0}]
   set block [ord::get_db_block]
   set window $::env(CLOCK_BALANCE_WINDOW)
   set added 0
@@ -180,13 +244,15 @@ proc balance_clock { clock insertion } {
         continue
       }
       set master [[$iterm getInst] getMaster]
+      set port 0
       if { [$master isBlock] } {
         set inside [expr {[dict exists $insertion [$master getName]] ? [dict get $insertion [$master getName]] : 0.0}]
         set arrival [expr {$arrival + $inside}]
       } else {
         lappend registers $arrival
+        set port [dict exists $port_pins [get_full_name $pin]]
       }
-      lappend sinks [list $iterm $arrival]
+      lappend sinks [list $iterm $arrival $port]
     }
     set registers [lsort -real $registers]
     set median [lindex $registers [expr {[llength $registers] / 2}]]
@@ -197,8 +263,8 @@ proc balance_clock { clock insertion } {
     # as a whole, otherwise only its early pins.
     set early {}
     foreach sink $sinks {
-      lassign $sink iterm arrival
-      if { $arrival < $floor } {
+      lassign $sink iterm arrival port
+      if { $arrival < $floor - ($port ? $lead : 0.0) } {
         dict lappend early [$iterm getNet] $iterm
       }
     }
