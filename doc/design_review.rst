@@ -450,3 +450,20 @@ Run 17 (runs/top_17_clean) adds to this:
   endpoint out of the lead in a probe, but left the whole worse (-100.5
   against -89.3 ps after the bounded repair); the fault stays open, with
   both probes in the run record.
+
+Runs 20 and 21 (runs/top_20_21) add to this:
+
+- CR-5: the fill port's ``beat_data`` register now runs on the free-running
+  ``core_clk`` (its gate removed). Run 20 still put 1,180 of 3,862 hold
+  buffers in the same tile: the register's clock leaf carries two balance
+  delay buffers (42 ps) and is clocked at 297.6 ps at FF against 235.3 ps
+  at the port's reference register. Run 21 let port capture registers stay
+  20 ps ahead of the balance floor (``CLOCK_BALANCE_PORT_LEAD``); it took
+  335 registers and left the tile's count at 1,143 (probe 20p without it:
+  1,143), since the lead does not take a delay off a leaf that the tree
+  clocks late. CR-5 stays open, at that leaf.
+- The gate-copy fault above: the router's op registers are now enabled
+  whenever a bank's slot is free (``!op_valid || op_ready``), so the enable
+  no longer runs through the issue decision. Probe 20p took the global
+  routes from -335.5 to -187.2 ps and the overflows from 1,163 to 912; run
+  21 repeated it (-200.4 ps, 919). The bench passes with the change.

@@ -447,6 +447,32 @@ DRC are from global and detailed routing.
      - not run
      - not run
      - not counted
+   * - :doc:`top_20_21`, run 20: fill port register on the free-running
+       clock, keep-outs off
+     - detailed route, stopped after iteration 3
+     - -62.7 after the tree, -335.5 on the global routes
+     - -24,400, -98,600
+     - -0.8, -83.5
+     - 1,163 passed on
+     - 4,220 after iteration 3
+     - not counted
+   * - :doc:`top_20_21`, probe 20p: run 20 with the router's op enable
+     - global route
+     - -91.8 after the tree, -187.2 on the global routes
+     - -25,600, -136,500
+     - +2.0, -23.1
+     - 912 passed on
+     - not run
+     - not counted
+   * - :doc:`top_20_21`, run 21 (release run): op enable and port-register
+       lead, empty build folder
+     - detailed route, iteration 11 of 11 (3,328 after iteration 9)
+     - -40.7 placed, -91.8 after the tree, -200.4 on the global routes
+     - -825, not counted, -127,143
+     - +2.0, -33.1
+     - 919 passed on
+     - 3,328 after iteration 9
+     - not counted
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only
      - ``signoff --only ir``
