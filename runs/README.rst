@@ -466,12 +466,12 @@ DRC are from global and detailed routing.
      - not counted
    * - :doc:`top_20_21`, run 21 (release run): op enable and port-register
        lead, empty build folder
-     - detailed route, iteration 11 of 11 (3,328 after iteration 9)
+     - detailed route, 11 iterations, over its marker limit
      - -40.7 placed, -91.8 after the tree, -200.4 on the global routes
      - -825, not counted, -127,143
      - +2.0, -33.1
      - 919 passed on
-     - 3,328 after iteration 9
+     - 2,946 after iteration 11
      - not counted
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only

@@ -144,17 +144,20 @@ Markers after each iteration:
      - 2
      - 3
      - 4 to 9
+     - 10, 11
    * - run 16 (714 overflows, converged to 167 after iteration 11)
      - 27,489
      - 6,505
      - 4,932
      - 886
      - 529, 452, 313, 302, 302, 276
+     - 219, 167
    * - run 20 (1,163 overflows, stopped at 09:30 after iteration 3)
      - 32,821
      - 11,889
      - 10,255
      - 4,220
+     - not run
      - not run
    * - run 21 (919 overflows)
      - 30,883
@@ -162,12 +165,16 @@ Markers after each iteration:
      - 9,735
      - 5,148
      - 4,280, 4,129, 3,958, 3,729, 3,572, 3,328
+     - 3,107, 2,946
 
 Run 21's iterations took about eight minutes each at 11 threads (30 GB).
-After iteration 9 (16:46) the count fell by 150 to 250 an iteration, and
-the stage ends after iteration 11 (``ROUTE_ITERATIONS``) far above its
-2,000-marker limit (``ROUTE_MAX_VIOLATIONS``), so run 21 gives no routed
-top either, and no top ``signoff`` run. Its overflows (919) sit between run
+From iteration 4 on the count fell by 150 to 250 an iteration, and the
+stage ended after iteration 11 (``ROUTE_ITERATIONS``, 17:21) with 2,946
+markers, above its 2,000-marker limit (``ROUTE_MAX_VIOLATIONS``): it kept
+``5_route_unchecked.odb`` and no routed database, so run 21 gives no routed
+top either. The top's ``signoff`` run then judged what had no layout input
+(``design``, ``size`` and the function groups) and failed at the missing
+final database (``equiv``: no ``final.odb``). Its overflows (919) sit between run
 16's (714) and run 20's (1,163), and the markers track the overflows: M2,
 M4 and M6 carry three quarters of them, and a third of the hold buffers
 lie in one 40 um tile at the fill port, where the overflow map of run 17
