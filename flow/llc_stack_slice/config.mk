@@ -145,7 +145,8 @@ export CLOCK_BALANCE_CLOCKS = core_clk fabric_clk
 export CLOCK_BALANCE_WINDOW = 30
 export CLOCK_BALANCE_SPREAD = 60
 # Registers within CLOCK_PORT_LEVELS cells of an input port may stay up to
-# CLOCK_BALANCE_PORT_LEAD ahead of the others' floor (clock_balance.tcl).
+# CLOCK_BALANCE_PORT_LEAD ahead of the registers' mean arrival or of the
+# others' floor, whichever is earlier (clock_balance.tcl).
 export CLOCK_BALANCE_PORT_LEAD = 20
 export CLOCK_PORT_LEVELS = 4
 export CLOCK_PORT_EXCLUDE = scan_en core_clk fabric_clk

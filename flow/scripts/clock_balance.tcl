@@ -157,8 +157,9 @@ proc raise_late_gates { clock } {
 # delay buffers here at SS, arrived 62 ps after the port's reference at FF,
 # and drew 1,180 hold buffers into one 40 um tile. Their setup has the
 # port's whole budget to spare, so they are balanced CLOCK_BALANCE_PORT_LEAD
-# ahead of the other registers. Ports in CLOCK_PORT_EXCLUDE (the scan
-# enable, which reaches every flop) are left out.
+# ahead of the registers' mean or of the others' floor, whichever is
+# earlier. Ports in CLOCK_PORT_EXCLUDE (the scan enable, which reaches every
+# flop) are left out.
 proc port_register_clock_pins { clock } {
   set pins {}
   if { ![info exists ::env(CLOCK_BALANCE_PORT_LEAD)] } {
@@ -258,18 +259,26 @@ proc balance_clock { clock insertion } {
     set median [lindex $registers [expr {[llength $registers] / 2}]]
     set latest [lindex $registers end]
     set floor [expr {max($median - $window, $latest - $::env(CLOCK_BALANCE_SPREAD))}]
+    # A port register is raised to no more than CLOCK_BALANCE_PORT_LEAD
+    # ahead of the registers' mean, which the port delays count from, nor
+    # past the others' floor. Where the late registers set the floor (their
+    # latest less the spread), it lay above the mean: in run 21 the fill
+    # port's registers were raised to it, clocked about 60 ps after the
+    # mean at FF, and drew 1,143 hold buffers into one tile.
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set port_floor [expr {min($floor, $mean) - $lead}]
 
     # Early sinks by net: a net whose loads are all early sinks is delayed
     # as a whole, otherwise only its early pins.
     set early {}
     foreach sink $sinks {
       lassign $sink iterm arrival port
-      if { $arrival < $floor - ($port ? $lead : 0.0) } {
+      if { $arrival < ($port ? $port_floor : $floor) } {
         dict lappend early [$iterm getNet] $iterm
       }
     }
-    puts [format "clock balance %s round %d: median %.1f ps, latest %.1f ps, %d early nets" $clock $round $median \
-      $latest [dict size $early]]
+    puts [format "clock balance %s round %d: median %.1f ps, mean %.1f ps, latest %.1f ps, floor %.1f ps, port floor %.1f ps, %d early nets" \
+      $clock $round $median $mean $latest $floor $port_floor [dict size $early]]
     if { ![dict size $early] } {
       break
     }
