@@ -145,9 +145,15 @@ export CLOCK_BALANCE_CLOCKS = core_clk fabric_clk
 export CLOCK_BALANCE_WINDOW = 30
 export CLOCK_BALANCE_SPREAD = 60
 # Registers within CLOCK_PORT_LEVELS cells of an input port may stay up to
-# CLOCK_BALANCE_PORT_LEAD ahead of the registers' mean arrival or of the
-# others' floor, whichever is earlier (clock_balance.tcl).
+# CLOCK_BALANCE_PORT_LEAD ahead of the others' floor, and a delay buffer
+# that takes them further past it than they were short is made stronger
+# (CLOCK_PORT_DELAY_BUFFERS, in order) or taken out again, unless that left
+# them more than CLOCK_PORT_MAX_LEAD ahead of the registers' mean at SS
+# (late arrivals on placement parasitics; the port-register skew limit is
+# 50 ps on the mean of early and late), see clock_balance.tcl.
 export CLOCK_BALANCE_PORT_LEAD = 20
+export CLOCK_PORT_MAX_LEAD = 45
+export CLOCK_PORT_DELAY_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_PORT_LEVELS = 4
 export CLOCK_PORT_EXCLUDE = scan_en core_clk fabric_clk
 export CLOCK_BALANCE_ROUNDS = 12

@@ -157,9 +157,8 @@ proc raise_late_gates { clock } {
 # delay buffers here at SS, arrived 62 ps after the port's reference at FF,
 # and drew 1,180 hold buffers into one 40 um tile. Their setup has the
 # port's whole budget to spare, so they are balanced CLOCK_BALANCE_PORT_LEAD
-# ahead of the registers' mean or of the others' floor, whichever is
-# earlier. Ports in CLOCK_PORT_EXCLUDE (the scan enable, which reaches every
-# flop) are left out.
+# ahead of the other registers. Ports in CLOCK_PORT_EXCLUDE (the scan
+# enable, which reaches every flop) are left out.
 proc port_register_clock_pins { clock } {
   set pins {}
   if { ![info exists ::env(CLOCK_BALANCE_PORT_LEAD)] } {
@@ -219,6 +218,8 @@ proc balance_clock { clock insertion } {
   set block [ord::get_db_block]
   set window $::env(CLOCK_BALANCE_WINDOW)
   set added 0
+  set trials {}
+  set settled {}
   for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     estimate_parasitics -placement
 
@@ -259,20 +260,95 @@ proc balance_clock { clock insertion } {
     set median [lindex $registers [expr {[llength $registers] / 2}]]
     set latest [lindex $registers end]
     set floor [expr {max($median - $window, $latest - $::env(CLOCK_BALANCE_SPREAD))}]
-    # A port register is raised to no more than CLOCK_BALANCE_PORT_LEAD
-    # ahead of the registers' mean, which the port delays count from, nor
-    # past the others' floor. Where the late registers set the floor (their
-    # latest less the spread), it lay above the mean: in run 21 the fill
-    # port's registers were raised to it, clocked about 60 ps after the
-    # mean at FF, and drew 1,143 hold buffers into one tile.
     set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-    set port_floor [expr {min($floor, $mean) - $lead}]
+    set port_floor [expr {$floor - $lead}]
+
+    # A delay buffer on a net of port registers stays only if it brought
+    # them nearer their floor than they were. One BUFx4 on a leaf of 20
+    # registers adds about 54 ps at SS: in run 21 it took the fill port's
+    # registers from about 11 ps short of their floor to 34 ps past it, and
+    # they were clocked after the mean, which the port delays count from, at
+    # every corner; their hold drew 1,143 buffers into one tile. A buffer
+    # that overshoots by more than the shortfall is made stronger, or taken
+    # out again with its registers left early.
+    set undone 0
+    set kept {}
+    dict for {name entry} $trials {
+      lassign $entry target shortfall
+      set buffer [$block findInst $name]
+      set in_net "NULL"
+      set out_net "NULL"
+      foreach iterm [$buffer getITerms] {
+        if { [$iterm isInputSignal] } { set in_net [$iterm getNet] }
+        if { [$iterm isOutputSignal] } { set out_net [$iterm getNet] }
+      }
+      set values {}
+      foreach load [$out_net getITerms] {
+        if { [$load getInst] == $buffer } {
+          continue
+        }
+        set arrival [arrival_of [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+        if { $arrival != "" } {
+          lappend values $arrival
+        }
+      }
+      set now [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      if { $now - $target <= $shortfall } {
+        continue
+      }
+      # A stronger cell of CLOCK_PORT_DELAY_BUFFERS, with less delay, is
+      # tried before the buffer is taken out.
+      set stronger {}
+      if { [info exists ::env(CLOCK_PORT_DELAY_BUFFERS)] } {
+        set cells $::env(CLOCK_PORT_DELAY_BUFFERS)
+        set at [lsearch -exact $cells [[$buffer getMaster] getName]]
+        set stronger [lindex $cells [expr {$at + 1}]]
+      }
+      if { $stronger != "" } {
+        puts [format "clock balance: %s %.1f ps past the port floor against %.1f ps short before, now %s" \
+          $name [expr {$now - $target}] $shortfall $stronger]
+        $buffer swapMaster [[ord::get_db] findMaster $stronger]
+        dict set kept $name $entry
+        incr undone
+        continue
+      }
+      # Port registers must stay near the mean (the port-register skew
+      # check), so the strongest buffer stays where its registers were more
+      # than CLOCK_PORT_MAX_LEAD ahead of the mean without it.
+      set before [expr {$target - $shortfall}]
+      if { [info exists ::env(CLOCK_PORT_MAX_LEAD)] && $mean - $before > $::env(CLOCK_PORT_MAX_LEAD) } {
+        puts [format "clock balance: %s kept, %.1f ps past the port floor; %.1f ps ahead of the mean without it" \
+          $name [expr {$now - $target}] [expr {$mean - $before}]]
+        continue
+      }
+      foreach load [$out_net getITerms] {
+        if { [$load getInst] == $buffer } {
+          continue
+        }
+        dict set settled [[$load getInst] getName]/[[$load getMTerm] getName] 1
+        $load disconnect
+        $load connect $in_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+      incr undone
+      incr added -1
+      puts [format "clock balance: %s taken out, %.1f ps past the port floor against %.1f ps short before" \
+        $name [expr {$now - $target}] $shortfall]
+    }
+    set trials $kept
+    if { $undone } {
+      continue
+    }
 
     # Early sinks by net: a net whose loads are all early sinks is delayed
     # as a whole, otherwise only its early pins.
     set early {}
     foreach sink $sinks {
       lassign $sink iterm arrival port
+      if { [dict exists $settled [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] } {
+        continue
+      }
       if { $arrival < ($port ? $port_floor : $floor) } {
         dict lappend early [$iterm getNet] $iterm
       }
@@ -310,6 +386,17 @@ proc balance_clock { clock insertion } {
       if { [info exists ::env(CLOCK_DELAY_BUFFER_STRONG)] && $count > $::env(CLOCK_DELAY_WEAK_LOADS) } {
         set cell $::env(CLOCK_DELAY_BUFFER_STRONG)
       }
+      # Nets of port registers alone are trials (see above).
+      set ports_only 1
+      set values {}
+      foreach iterm $iterms {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if { ![dict exists $port_pins [get_full_name $pin]] } {
+          set ports_only 0
+        }
+        lappend values [arrival_of $pin]
+      }
+      set shortfall [expr {$port_floor - [tcl::mathop::+ {*}$values] / $count}]
       if { $loads != $count || [$net getBTerms] != "" } {
         set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
         insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
@@ -317,6 +404,11 @@ proc balance_clock { clock insertion } {
       } else {
         insert_buffer -buffer_cell $cell -net [$net getName] \
           -location $location -buffer_name $name -net_name ${name}_net
+      }
+      # The tool appends a number to the name: the buffer is the new driver.
+      if { $ports_only } {
+        set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+        dict set trials [$buffer getName] [list $port_floor $shortfall]
       }
       incr added
     }
