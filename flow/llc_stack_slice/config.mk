@@ -213,7 +213,12 @@ export REPAIR_SLEW_MARGIN = 40
 
 # DETAILED ROUTE
 # Markers that the router leaves stay in the database for sign-off to list.
-export ROUTE_MAX_VIOLATIONS = 2000
+# With 2,000, runs 20 and 21 kept no routed top (2,946 markers after
+# iteration 11 in run 21), so no top sign-off run and no hand-off views came
+# from them. The limit only decides whether the database goes on to
+# sign-off, whose drc and lvs checks judge the markers; it is 5,000 until the
+# fill port's congestion is resolved.
+export ROUTE_MAX_VIOLATIONS = 5000
 # Fillers of every Vt, each matching the implant of its neighbours.
 export FILLER_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
