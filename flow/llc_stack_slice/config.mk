@@ -77,8 +77,12 @@ export PIN_SCRIPT = top_pins.tcl
 # (runs/top_09_widened). Its cells now keep to the channel between the bank
 # rows, which passes between the rows of boxes. In a band as wide as the
 # column (run 10) they crowded the gap between the box rows, so the band
-# spans most of the die.
-export MESH_BAND_WIDTH = 40.0
+# spans most of the die. The south and north groups had a band of 40 um on
+# the centre line, which put about 2,000 of u_mesh0's cells beside the fill
+# SRAM and the fill port, where 490 of run 23's 589 global-route congestion
+# entries lay (M2, M4 and M6 across y 9 to 24 um at x 220 um). With a band
+# of 300 um (probe 24) none are left there.
+export MESH_BAND_WIDTH = 300.0
 export MESH_MIDDLE_GROUP = u_mesh1
 export MESH_MIDDLE_BAND_WIDTH = 300.0
 export PLACE_DENSITY = 0.60
@@ -100,6 +104,11 @@ export TNS_END_PERCENT = 25
 export SCAN_CHAINS = core_clk:16:25 fabric_clk:26:27
 export SCAN_MAX_LENGTH = 1200
 export SCAN_SYNC_FIRST = */first_stage*
+# The fabric_clk flops stand in the three mesh channels, between which the
+# banks block every layer: their chains run along the channels and pass
+# between them on the centre line (flow/scripts/scan_stitch.tcl).
+export SCAN_ROW_CLOCKS = fabric_clk
+export SCAN_CHANNEL_GAP = 20
 
 # CLOCK GATES
 # Each clock gate drives its registers directly, cloned per cluster of at
