@@ -467,3 +467,31 @@ Runs 20 and 21 (runs/top_20_21) add to this:
   no longer runs through the issue decision. Probe 20p took the global
   routes from -335.5 to -187.2 ps and the overflows from 1,163 to 912; run
   21 repeated it (-200.4 ps, 919). The bench passes with the change.
+
+Runs 22 to 24 (runs/top_22_24) add to this:
+
+- CR-5: the late leaf at ``beat_data`` is one ``BUFx4`` balance delay buffer
+  on each of the fill port's 14 leaf nets: the leaves stood 8.6 to 20.1 ps
+  short of the balance floor, and the buffer, about 54 ps at SS with 20
+  loads, took them 24.4 to 39.7 ps past it. A delay buffer on a net of port
+  registers is now a trial: one that overshoots by more than the shortfall
+  is made stronger (BUFx8, then BUFx12f) and then taken out, unless its
+  registers would stand more than 45 ps ahead of the mean (the
+  port-register skew limit is 50 ps). Taken out (run 22), the fill port's
+  hold buffers fell from 1,143 to 620; with the BUFx12f kept (run 23), to
+  865.
+- CR-5, the congestion itself: run 22 had fewer hold buffers in the tile
+  than run 21 but more global-route overflows (1,250 against 919), so the
+  hold buffers were not what crowded it. The congestion report put 490 of
+  run 23's 589 entries in the tile, on nets of ``u_mesh0``, the fill
+  buffer, the ``fill_data`` ports and the write crossbar: the south mesh
+  group's 40 um band on the centre line held about 2,000 of its cells
+  beside the fill SRAM and the fill port. With a 300 um band (probe 24) the
+  tile had none, and with the fabric_clk chains stitched along the mesh
+  channels (probe 24b) the global routes had 410 overflows against run
+  23's 1,194. CR-5 stays open until a routed top confirms it.
+- A fault that probe 24b shows: ``u_fabric_reset`` is placed in the south
+  margin under the south-east bank, and one net of the reset's buffer tree
+  to ``u_mesh2`` crosses the north-east bank, which blocks every layer
+  (150 of the 410 overflows). The synchroniser belongs on the centre column
+  with the reset's tree rising there; it is open.

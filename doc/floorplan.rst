@@ -192,8 +192,9 @@ Placement
        run 15)
      - R0
    * - ``u_mesh0``, ``u_mesh2``
-     - band of 40 um on the vertical centre line in the south and north
-       margins
+     - band of 300 um across the south and north margins (40 um on the
+       vertical centre line up to run 23, which crowded the fill port's
+       tile; runs/top_22_24); their scan chains run along the channels
      - none
    * - ``u_mesh1``
      - the channel between the bank rows, in a band of 300 um across the

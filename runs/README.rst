@@ -473,6 +473,43 @@ DRC are from global and detailed routing.
      - 919 passed on
      - 2,946 after iteration 11
      - not counted
+   * - :doc:`top_22_24`, run 22: run 21's inputs, port-register delay
+       buffers taken out where they overshoot
+     - global route
+     - -40.7 placed, -91.7 after the tree, -194.1 on the global routes
+     - not counted, -26,600, -114,600
+     - +2.5, -27.7
+     - 1,250 passed on
+     - not run
+     - not counted
+   * - :doc:`top_22_24`, run 23 (release run, 2a872af): port-register
+       delay trials with stronger cells, marker limit 5,000, empty build
+       folder
+     - signoff (top routed with 3,199 markers)
+     - -40.7 placed, -91.8 after the tree, -200.9 on the global routes,
+       -202.6 routed (flow report)
+     - -825, -25,400, -121,100, -101,500
+     - +3.1, -29.7, -8.5
+     - 1,194 passed on
+     - 3,199 after iteration 11; signoff drc and lvs fail at the fill port
+     - 54,703
+   * - :doc:`top_22_24`, probe 24: south and north mesh bands of 300 um
+     - global route
+     - -40.7 placed, -93.7 after the tree, -237.4 on the global routes
+     - -836, -31,300, -193,600
+     - +2.9, -27.8
+     - 1,130 (903 on six scan nets over the banks)
+     - not run
+     - not counted
+   * - :doc:`top_22_24`, probe 24b: probe 24 with the fabric_clk chains
+       along the channels (968425a)
+     - global route
+     - -40.7 placed, -93.7 after the tree, -246.6 on the global routes
+     - -836, -31,300, -210,200
+     - +2.9, -46.7
+     - 410 (150 on one reset net over a bank)
+     - 25,211 after iteration 0; stopped by the memory guard
+     - not counted
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only
      - ``signoff --only ir``
