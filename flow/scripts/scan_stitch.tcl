@@ -193,31 +193,8 @@ foreach spec $::env(SCAN_CHAINS) {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set slice [lrange $by_x [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
     set bit [expr {$first + $chain}]
-    if { $rows } {
-      set order [lmap item $slice {lindex $item 2}]
-      set scan_out [scan_port $block "scan_out\[$bit\]"]
-      lassign [port_centre $scan_out] port_x port_y
-      set nearest {}
-      foreach item $slice {
-        lassign $item x y inst
-        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-        if { $nearest == {} || $distance < [lindex $nearest 0] } {
-          set nearest [list $distance $inst]
-        }
-      }
-      set last [lindex $nearest 1]
-      set index [lsearch -exact $order $last]
-      set order [concat [lreplace $order $index $index] [list $last]]
-      stitch_chain $block $bit $order $sync_pattern
-      incr stitched [llength $order]
-      puts "scan chain $bit on $clock: [llength $order] flops, by rows"
-      continue
-    }
 
-    # SNAKE ORDER
-    # The flop nearest the port ends the chain, and its column is walked
-    # last, towards the port. Columns east of it come first, from the east,
-    # and the chain then starts again at the west end of the slice.
+    # The flop nearest the scan_out port ends the chain.
     set scan_out [scan_port $block "scan_out\[$bit\]"]
     lassign [port_centre $scan_out] port_x port_y
     set nearest {}
@@ -229,6 +206,21 @@ foreach spec $::env(SCAN_CHAINS) {
       }
     }
     lassign $nearest distance end_x last
+
+    if { $rows } {
+      set order [lmap item $slice {lindex $item 2}]
+      set index [lsearch -exact $order $last]
+      set order [concat [lreplace $order $index $index] [list $last]]
+      stitch_chain $block $bit $order $sync_pattern
+      incr stitched [llength $order]
+      puts "scan chain $bit on $clock: [llength $order] flops, by rows"
+      continue
+    }
+
+    # SNAKE ORDER
+    # The nearest flop's column is walked last, towards the port. Columns
+    # east of it come first, from the east, and the chain then starts again
+    # at the west end of the slice.
     set end_column [expr {$end_x / $column_width}]
 
     set columns [dict create]
