@@ -242,11 +242,27 @@ core, ``5_route.log``).
    * - electrical (from the same reports)
      - 2,195 pins over the 100 ps data slew limit at SS, 1,199 at TT, 1,013
        at FF; 1 over its capacitance limit
-   * - routing, macros, crossings, electrical, slack, exceptions,
-       constrained, clocks, sdc and the rest
-     - still running at 23:10, 64 minutes into the run, when this record
-       was written; the run's verdict line and the project's own checks
-       after it are not in this record
+   * - crossings, exceptions, constrained, sdc, macros, levels, goals
+     - pass
+   * - routing, slack, clocks, electrical
+     - open (listed in ``signoff/pending``): slack 62 of 72 items, setup
+       missed at 1,401 of 19,844 endpoints at SS ``func_aged``, hold at
+       FF -8.5 ps and in the shift modes -4.7 ps (``u_mesh1`` SI paths);
+       clocks 28 of 32 items, clock slew up to 104.3 ps at TT at
+       ``u_fabric_reset/second_stage``, 66 of 8,840 clock pins over 60 ps;
+       electrical 1 of 25 items
+   * - record
+     - fail, 12 of 18 items: ``runs/signoff.csv`` holds an earlier run's
+       top figures (setup -238.0 ps, hold -62.3 ps) and no ``die_aspect``
+   * - verdict
+     - SIGNOFF FAIL: 23 passed; failed drc, lvs, record; open routing,
+       slack, clocks, electrical (about 90 minutes at 14 jobs)
+   * - ``make own-checks``
+     - the clock-layer report fails at both levels (236 faults at the top,
+       run 16: 430; 6 at the bank); flat timing fails on setup -202.6 ps,
+       hold -8.5 ps, the slew pins and ``core_clk`` skew 108.9 ps at SS
+       ``func_aged`` (from ``u_core_reset/first_stage`` to ``u_bank0``'s
+       registers, limit 100 ps; run 16: 92.3 ps)
 
 The bank's ``signoff`` run in run 23's build: SIGNOFF PASS (28 passed; not
 applicable: lock, frozen, antenna, rebuilt, levels, faults), setup
@@ -261,4 +277,5 @@ at 22:12 by a guard script when the machine had under 2.5 GB of memory
 left, before its first pass ended. Started again at 22:36 at six threads,
 its first pass left 25,211 markers (run 23: 31,714; run 16: 27,489); the
 guard stopped it again at 23:01, during the second pass, while run 23's
-``ir`` check ran. It is to be routed to the end in a run of its own.
+``ir`` check ran, and a third time at 23:41 while run 23's own checks ran.
+It is to be routed to the end in a run of its own.
