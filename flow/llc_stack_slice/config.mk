@@ -85,6 +85,9 @@ export PIN_SCRIPT = top_pins.tcl
 export MESH_BAND_WIDTH = 300.0
 export MESH_MIDDLE_GROUP = u_mesh1
 export MESH_MIDDLE_BAND_WIDTH = 300.0
+# The fabric reset synchroniser, placed on the centre line in the channel
+# between the bank rows (global_place.tcl).
+export MESH_RESET_CELLS = u_fabric_reset/*
 export PLACE_DENSITY = 0.60
 # The routability pass diverged in the mesh regions of the first runs and
 # stopped (GPL-0307). The regions are gone, and the timing pass pulls the

@@ -71,6 +71,30 @@ if { [info exists ::env(MESH_BAND_WIDTH)] } {
     incr moved
   }
   puts "mesh band: $moved cells drawn to the centre line"
+
+  # The fabric reset's synchroniser serves all three groups. Left to global
+  # placement, which ignores its high-fanout output, it followed its other
+  # nets to the south-east corner, and its reset tree to the north group
+  # crossed a bank. It goes where the centre line meets the channel between
+  # the bank rows, the crossing of the cluster's gaps, so that its tree runs
+  # north and south along the centre line.
+  if { [info exists ::env(MESH_RESET_CELLS)] } {
+    set reset_y [expr {($channel_bottom + $channel_top) / 2}]
+    set reset_cells 0
+    foreach inst [$block getInsts] {
+      foreach pattern $::env(MESH_RESET_CELLS) {
+        if { [string match $pattern [$inst getName]] } {
+          $inst setLocation $centre $reset_y
+          incr reset_cells
+          break
+        }
+      }
+    }
+    if { $reset_cells == 0 } {
+      error "MESH_RESET_CELLS ($::env(MESH_RESET_CELLS)) matches no cell"
+    }
+    puts "mesh reset: $reset_cells cells moved to the centre line"
+  }
 }
 
 # SCAN CHAINS
