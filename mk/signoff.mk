@@ -12,6 +12,10 @@ $(B)/views/bond_box.lef: $(call content,scripts/bond_box_views.tcl)
 # one at a time, each with FLOW_THREADS.
 SIGNOFF_CORES_tag_bank ?= 4
 SIGNOFF_CORES_llc_stack_slice ?= 14
+# A release run writes its figures to runs/signoff.csv (SIGNOFF_RECORD=1),
+# which is then committed; a later run's record check compares against them.
+SIGNOFF_RECORD ?=
+SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record)
 
 .PHONY: signoff-inputs signoff
 signoff-inputs: tag_bank-final tag_bank-views llc_stack_slice-final llc_stack_slice-views \
@@ -21,10 +25,10 @@ signoff:
 	$(MAKE) --no-print-directory tag_bank-final tag_bank-views
 	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run -j $(SIGNOFF_CORES_tag_bank) signoff/tag_bank.toml > $(SIGNOFF_OUT)/tag_bank.log 2>&1 & bank=$$!; \
+	signoff run -j $(SIGNOFF_CORES_tag_bank) $(SIGNOFF_FLAGS) signoff/tag_bank.toml > $(SIGNOFF_OUT)/tag_bank.log 2>&1 & bank=$$!; \
 	$(MAKE) --no-print-directory signoff-inputs || status=1; \
 	wait $$bank || status=1; \
 	cat $(SIGNOFF_OUT)/tag_bank.log; \
-	signoff run -j $(SIGNOFF_CORES_llc_stack_slice) signoff/llc_stack_slice.toml || status=1; \
+	signoff run -j $(SIGNOFF_CORES_llc_stack_slice) $(SIGNOFF_FLAGS) signoff/llc_stack_slice.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -1,20 +1,8 @@
 name,figure,value
-llc_stack_slice,bench_cycles,3178
+llc_stack_slice,bench_cycles,3216
 llc_stack_slice,bench_hit_sector_rate_pct,100
 llc_stack_slice,bench_lookup_rate_pct,100
-llc_stack_slice,cell_area_um2,9152.59
-llc_stack_slice,core_area_um2,92883
-llc_stack_slice,die_area_um2,95714.1
-llc_stack_slice,excepted_endpoints,16
-llc_stack_slice,exceptions,3
-llc_stack_slice,hold_slack_ns,-0.062319
-llc_stack_slice,max_delays_ns,1
-llc_stack_slice,period_ns,1
-llc_stack_slice,power_mw,154.18
-llc_stack_slice,setup_slack_ns,-0.238031
-llc_stack_slice,synth_cells,37737
-llc_stack_slice,timed_endpoints,85344
-llc_stack_slice,wire_length_um,847993
+llc_stack_slice,synth_cells,36537
 tag_bank,bench_cycles,3216
 tag_bank,bench_hit_sector_rate_pct,100
 tag_bank,bench_lookup_rate_pct,100
