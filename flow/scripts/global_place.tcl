@@ -10,11 +10,60 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The channel between the bank rows: the lowest row above the south banks
+# and the highest row below the north banks.
+proc bank_channel { block } {
+  set row_tops {}
+  set row_bottoms {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "tag_bank" } {
+      lappend row_bottoms [[$inst getBBox] yMin]
+      lappend row_tops [[$inst getBBox] yMax]
+    }
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  return [list [tcl::mathfunc::min {*}$row_tops] [expr {[tcl::mathfunc::max {*}$row_bottoms] - $row_height}]]
+}
+
 # PLACEMENT WITHOUT PINS
 # A first pass places the cells with the pins ignored, so that the pins can
 # then be ordered along their edges by the cells they serve.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $::env(FLOW_SCRIPTS)/$::env(PIN_SCRIPT)
+
+# FABRIC RESET
+# The fabric reset's synchroniser serves all three mesh groups. Left to
+# global placement, which ignores its high-fanout output, it followed its
+# scan and input nets to the south-east corner (probe 24b), and the reset's
+# buffer tree, which the timing-driven pass builds and keeps, crossed a bank
+# to the north group. Moved after that pass (probe 25), it left the tree
+# behind, and the reset ran from the centre out to the old root and back.
+# It is fixed where the centre line meets the channel between the bank
+# rows, the crossing of the cluster's gaps, before the timing-driven pass,
+# so that the tree grows from there; it is legalised with the rest below.
+set reset_cells {}
+if { [info exists ::env(MESH_RESET_CELLS)] } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  lassign [bank_channel $block] channel_bottom channel_top
+  set reset_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set reset_y [expr {($channel_bottom + $channel_top) / 2}]
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(MESH_RESET_CELLS) {
+      if { [string match $pattern [$inst getName]] } {
+        $inst setLocation $reset_x $reset_y
+        $inst setPlacementStatus FIRM
+        lappend reset_cells $inst
+        break
+      }
+    }
+  }
+  if { [llength $reset_cells] == 0 } {
+    error "MESH_RESET_CELLS ($::env(MESH_RESET_CELLS)) matches no cell"
+  }
+  puts "mesh reset: [llength $reset_cells] cells fixed at\
+    ([ord::dbu_to_microns $reset_x], [ord::dbu_to_microns $reset_y]) um"
+}
 
 # GLOBAL PLACEMENT
 set modes {}
@@ -25,6 +74,9 @@ if { $::env(GPL_ROUTABILITY_DRIVEN) } {
   lappend modes -routability_driven
 }
 global_placement -density $::env(PLACE_DENSITY) {*}$modes
+foreach inst $reset_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # MESH GROUPS
 # Each pass-through group sits between its pins on the west and east edges,
@@ -38,17 +90,7 @@ if { [info exists ::env(MESH_BAND_WIDTH)] } {
   set span [expr {double([$core xMax] - [$core xMin])}]
 
   # The channel between the bank rows, which the middle group keeps to.
-  set row_tops {}
-  set row_bottoms {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] == "tag_bank" } {
-      lappend row_bottoms [[$inst getBBox] yMin]
-      lappend row_tops [[$inst getBBox] yMax]
-    }
-  }
-  set channel_bottom [tcl::mathfunc::min {*}$row_tops]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set channel_top [expr {[tcl::mathfunc::max {*}$row_bottoms] - $row_height}]
+  lassign [bank_channel $block] channel_bottom channel_top
   set moved 0
   foreach inst [$block getInsts] {
     if { ![string match u_mesh*/* [$inst getName]] } {
@@ -72,29 +114,6 @@ if { [info exists ::env(MESH_BAND_WIDTH)] } {
   }
   puts "mesh band: $moved cells drawn to the centre line"
 
-  # The fabric reset's synchroniser serves all three groups. Left to global
-  # placement, which ignores its high-fanout output, it followed its other
-  # nets to the south-east corner, and its reset tree to the north group
-  # crossed a bank. It goes where the centre line meets the channel between
-  # the bank rows, the crossing of the cluster's gaps, so that its tree runs
-  # north and south along the centre line.
-  if { [info exists ::env(MESH_RESET_CELLS)] } {
-    set reset_y [expr {($channel_bottom + $channel_top) / 2}]
-    set reset_cells 0
-    foreach inst [$block getInsts] {
-      foreach pattern $::env(MESH_RESET_CELLS) {
-        if { [string match $pattern [$inst getName]] } {
-          $inst setLocation $centre $reset_y
-          incr reset_cells
-          break
-        }
-      }
-    }
-    if { $reset_cells == 0 } {
-      error "MESH_RESET_CELLS ($::env(MESH_RESET_CELLS)) matches no cell"
-    }
-    puts "mesh reset: $reset_cells cells moved to the centre line"
-  }
 }
 
 # SCAN CHAINS
