@@ -200,6 +200,11 @@ Placement
      - the channel between the bank rows, in a band of 300 um across the
        die, so that few of its cells stand between the box rows
      - none
+   * - ``u_fabric_reset`` (synchroniser)
+     - fixed where the centre line meets the channel between the bank rows
+       during the timing-driven placement pass, then legalised; the reset's
+       buffer tree to the three mesh groups grows from there (runs/top_25)
+     - none
 
 Bank k goes east when bit 0 of k is set and north when bit 1 is set, and the
 boxes follow the same rule. The west banks keep their interface strip on the

@@ -85,9 +85,12 @@ export PIN_SCRIPT = top_pins.tcl
 export MESH_BAND_WIDTH = 300.0
 export MESH_MIDDLE_GROUP = u_mesh1
 export MESH_MIDDLE_BAND_WIDTH = 300.0
-# The fabric reset synchroniser, placed on the centre line in the channel
-# between the bank rows (global_place.tcl).
+# The fabric reset synchroniser, fixed on the centre line in the channel
+# between the bank rows during global placement, with the cells its output
+# drives where they are at most MESH_RESET_FANOUT (each mesh group's reset
+# inverter; global_place.tcl).
 export MESH_RESET_CELLS = u_fabric_reset/*
+export MESH_RESET_FANOUT = 8
 export PLACE_DENSITY = 0.60
 # The routability pass diverged in the mesh regions of the first runs and
 # stopped (GPL-0307). The regions are gone, and the timing pass pulls the

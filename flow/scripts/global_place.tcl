@@ -25,12 +25,6 @@ proc bank_channel { block } {
   return [list [tcl::mathfunc::min {*}$row_tops] [expr {[tcl::mathfunc::max {*}$row_bottoms] - $row_height}]]
 }
 
-# PLACEMENT WITHOUT PINS
-# A first pass places the cells with the pins ignored, so that the pins can
-# then be ordered along their edges by the cells they serve.
-global_placement -skip_io -density $::env(PLACE_DENSITY)
-source $::env(FLOW_SCRIPTS)/$::env(PIN_SCRIPT)
-
 # FABRIC RESET
 # The fabric reset's synchroniser serves all three mesh groups. Left to
 # global placement, which ignores its high-fanout output, it followed its
@@ -38,9 +32,13 @@ source $::env(FLOW_SCRIPTS)/$::env(PIN_SCRIPT)
 # buffer tree, which the timing-driven pass builds and keeps, crossed a bank
 # to the north group. Moved after that pass (probe 25), it left the tree
 # behind, and the reset ran from the centre out to the old root and back.
-# It is fixed where the centre line meets the channel between the bank
-# rows, the crossing of the cluster's gaps, before the timing-driven pass,
-# so that the tree grows from there; it is legalised with the rest below.
+# Fixed before the timing-driven pass alone (probe 25b), it left each mesh
+# group's reset inverter where the first pass had put them, beside its old
+# place, and the tree still crossed the north-east bank. It is fixed where
+# the centre line meets the channel between the bank rows, the crossing of
+# the cluster's gaps, before both passes, with the few cells that its
+# output drives (each group's reset inverter), so that the groups' trees
+# grow from there; all are legalised with the rest below.
 set reset_cells {}
 if { [info exists ::env(MESH_RESET_CELLS)] } {
   set block [ord::get_db_block]
@@ -61,9 +59,41 @@ if { [info exists ::env(MESH_RESET_CELLS)] } {
   if { [llength $reset_cells] == 0 } {
     error "MESH_RESET_CELLS ($::env(MESH_RESET_CELLS)) matches no cell"
   }
+  # The cells that the synchroniser's output drives, when they are few.
+  set drivers $reset_cells
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net == "NULL" } {
+        continue
+      }
+      set sinks {}
+      foreach sink [$net getITerms] {
+        set sink_inst [$sink getInst]
+        if { [$sink isInputSignal] && [lsearch -exact $reset_cells $sink_inst] < 0 } {
+          lappend sinks $sink_inst
+        }
+      }
+      if { [llength $sinks] > $::env(MESH_RESET_FANOUT) } {
+        puts "mesh reset: [$net getName] drives [llength $sinks] cells, left to placement"
+        continue
+      }
+      foreach sink_inst $sinks {
+        $sink_inst setLocation $reset_x $reset_y
+        $sink_inst setPlacementStatus FIRM
+        lappend reset_cells $sink_inst
+      }
+    }
+  }
   puts "mesh reset: [llength $reset_cells] cells fixed at\
     ([ord::dbu_to_microns $reset_x], [ord::dbu_to_microns $reset_y]) um"
 }
+
+# PLACEMENT WITHOUT PINS
+# A first pass places the cells with the pins ignored, so that the pins can
+# then be ordered along their edges by the cells they serve.
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+source $::env(FLOW_SCRIPTS)/$::env(PIN_SCRIPT)
 
 # GLOBAL PLACEMENT
 set modes {}
