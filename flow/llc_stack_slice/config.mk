@@ -140,6 +140,9 @@ export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_CLUSTER_SIZE = 20
 export CLOCK_CLUSTER_DIAMETER = 30
 export CLOCK_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+# One tap a mesh group on the centre line, so that the fabric_clk trunk
+# rises there and each group's tree stays in its band (cts.tcl).
+export CLOCK_GROUP_TAPS = fabric_clk:u_mesh0/* fabric_clk:u_mesh2/* fabric_clk:*
 export CLOCK_MACRO_LEVELS = 2
 export CLOCK_DETACHED_MASTERS = fakeram7_64x256
 # The banks' clock pins are tapped from the tree ahead of the registers by

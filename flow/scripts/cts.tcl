@@ -50,6 +50,60 @@ if { [info exists ::env(CLOCK_GATE_CLUSTER_SIZE)] } {
   detailed_placement -max_displacement {1000 200}
 }
 
+# CLOCK GROUP TAPS
+# The stock tree over the three mesh groups put its upper levels in the
+# channel between the bank rows and drove the south and north groups'
+# leaves from there, across a bank (probe 25c: 151 global-route congestion
+# entries on one fabric_clk net over the south-east bank). Each group gets a
+# tap instead: a buffer on the centre line at its registers' mean height,
+# which takes its registers off the clock net. The tree builder then builds
+# the trunk from the port to the taps, up the centre column, and a tree of
+# each group within its band. CLOCK_GROUP_TAPS lists PORT:PATTERN in order;
+# a register goes to the first pattern that matches its instance name.
+if { [info exists ::env(CLOCK_GROUP_TAPS)] } {
+  set core [$block getCoreArea]
+  set tap_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set tap_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
+  set taken {}
+  set index 0
+  foreach spec $::env(CLOCK_GROUP_TAPS) {
+    lassign [split $spec :] port pattern
+    set root [[$block findBTerm $port] getNet]
+    set sinks {}
+    set height 0
+    foreach iterm [$root getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match $pattern [$inst getName]] && $inst ni $taken } {
+        lappend sinks $iterm
+        lappend taken $inst
+        lassign [$inst getLocation] x y
+        incr height $y
+      }
+    }
+    if { [llength $sinks] == 0 } {
+      error "CLOCK_GROUP_TAPS: $spec matches no register on $port"
+    }
+    set tap [odb::dbInst_create $block $tap_master clktap_${index}_$port]
+    lappend taken $tap
+    set net [odb::dbNet_create $block clknet_tap_${index}_$port]
+    $net setSigType CLOCK
+    [$tap findITerm A] connect $root
+    [$tap findITerm Y] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set tap_y [expr {$height / [llength $sinks]}]
+    $tap setLocation $tap_x $tap_y
+    $tap setPlacementStatus PLACED
+    puts "clock tap: [$tap getName] at ([ord::dbu_to_microns $tap_x], [ord::dbu_to_microns $tap_y]) um,\
+      [llength $sinks] registers of $pattern"
+    incr index
+  }
+  global_connect
+  detailed_placement -max_displacement {1000 200}
+}
+
 # TREE
 # With CLOCK_BALANCE the tree builder leaves the blocks' inner delay out,
 # since it answered that delay and its clock gates' subtrees with up to 14
