@@ -495,3 +495,23 @@ Runs 22 to 24 (runs/top_22_24) add to this:
   to ``u_mesh2`` crosses the north-east bank, which blocks every layer
   (150 of the 410 overflows). The synchroniser belongs on the centre column
   with the reset's tree rising there; it is open.
+
+Runs 25 and 26 (runs/top_25_26) add to this:
+
+- The fabric reset fault above: the timing-driven placement pass builds the
+  reset's buffer tree and keeps it, and each mesh group's reset inverter
+  floats, since the placer ignores its wide output net. Moving the
+  synchroniser after that pass left the tree behind (probe 25), and fixing
+  it before that pass alone left the inverters behind (probe 25b). The
+  synchroniser and the cells its output drives are now fixed at the
+  crossing of the centre line and the channel before both passes, and
+  each group's reset tree runs up or down the centre column (probe 25c,
+  run 25). Closed for placement; run 25 is the routed run that carries it.
+- A fault the review did not list: the stock fabric_clk tree put its upper
+  levels in the channel between the bank rows and drove the south group's
+  leaves across the south-east bank (probe 25c: 151 congestion entries on
+  one tree net, 301 overflows in the trunk-layer pass). Each mesh group now
+  has a clock tap on the centre line, and the trunk runs from the port to
+  the taps (``CLOCK_GROUP_TAPS``); probe 26 had no overflow in the
+  trunk-layer pass. This is the ``fabric_clk`` trunk of the closure plan.
+  It was judged at global routing only; run 25 does not carry it.

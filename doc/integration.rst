@@ -200,7 +200,7 @@ on M7 up the centre column and clocks only the 576 pass-through flops and
 their reset synchroniser. No path runs between the two clocks.
 
 Insertion from the clock pins, flat across both levels on extracted
-parasitics at SS in ``func_aged`` (routed run 13, the latest measured):
+parasitics at SS in ``func_aged`` (release run 25, ``make own-checks``):
 
 .. list-table::
    :header-rows: 1
@@ -211,18 +211,22 @@ parasitics at SS in ``func_aged`` (routed run 13, the latest measured):
      - Skew (ps)
      - Limits (ps)
    * - ``core_clk``
-     - 369.6 (``u_victim_buffer``)
-     - 512.8 (behind ``u_bank2``)
-     - 143.3
+     - 316.4 (``u_core_reset/first_stage``)
+     - 422.4 (behind ``u_bank1``)
+     - 106.0
      - insertion 595, skew 100
    * - ``fabric_clk``
-     -
-     - 278.1
-     - 61.9
+     - 228.4 (``u_mesh1``)
+     - 274.3 (``u_mesh0``)
+     - 45.9
      - insertion 595, skew 100
 
-The ``core_clk`` skew is over its limit in run 13 and stands in
-``signoff/pending``. Inside a bank, the bank's own tree takes 113 ps to its
+The ``core_clk`` skew is over its limit in run 25 (one early register, the
+core reset's first synchroniser stage) and stands in ``signoff/pending``.
+At FF the figures are 278.7 ps and 86.9 ps for ``core_clk`` and 193.5 ps
+and 41.9 ps for ``fabric_clk``. In the head, each mesh group has a clock
+tap of its own on the centre line (``CLOCK_GROUP_TAPS``), which run 25
+does not carry. Inside a bank, the bank's own tree takes 113 ps to its
 SRAM clock pins and 195 ps to its latest flop at SS, and 71 ps and 130 ps at
 FF (the bank's views of run 15, clock tree arcs of ``core_clk``).
 
@@ -513,11 +517,13 @@ at SS as the committed constraints (+12.7 ps and +38.9 ps on the routed bank
 of run 15), and ``shift_fresh`` lies 2.1 ps apart, because its reference
 register is chosen with the parasitics in place.
 
-The slice's views were built by ``make handoff`` from routed run 16 with
-bank run 15 (runs/top_16_routed): the GDS with the bank merged, LEF, the
-four Liberty views, SPEF, netlist, the four SDC files and the clock-layer
-report. In ``make check-handoff`` all 16 hand-off SDC files of both levels
-read in plain ``sta`` without an error. The release build of run 17 wrote
+The released views are built by ``make handoff`` from release run 25
+(runs/top_25_26), in the same build as its ``make signoff``: for both
+levels the GDS (the bank merged into the top's), LEF, the four Liberty
+views, SPEF, netlist, the four SDC files and the clock-layer report. In
+``make check-handoff`` all 16 hand-off SDC files of both levels read in
+plain ``sta`` without an error at SS and FF. Routed run 16 with bank run 15
+(runs/top_16_routed) gave the first such set. The release build of run 17 wrote
 the bank's hand-off views, the box views and the long-life scripts
 (``make tag_bank-handoff``); its top was not routed (runs/top_17_clean).
 There, the eight bank SDC files read in plain ``sta`` without an error, and
@@ -664,15 +670,47 @@ The four ``corrected_count[15]`` outputs are pessimistic on the aged view by
 46 to 51 ps, and two ``inject_bits`` inputs of ``u_bank2`` optimistic by
 about 41 ps. The cause is not yet found.
 
+On release run 25, with its own bank views, the comparison fails in the
+same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Pins compared
+     - Widest difference (ps)
+     - Pin
+   * - ``func_aged``, SS
+     - 859
+     - -49.1 (10 pins beyond 40)
+     - ``u_bank0/corrected_count[14]``
+   * - ``func_aged``, FF
+     - 858
+     - +37.9
+     - ``u_bank1/res_victim_dirty[3]``
+   * - ``func_fresh``, SS
+     - 859
+     - -40.1 (2 pins beyond 40)
+     - ``u_bank0/uncorrectable_count[13]``
+   * - ``func_fresh``, FF
+     - 858
+     - +32.9
+     - ``u_bank2/res_kind[1]``
+
+Nine of the ten aged pins are ``corrected_count`` and
+``uncorrectable_count`` outputs, pessimistic by 48.8 to 49.1 ps;
+``u_bank3/inject_bits[11]`` is optimistic by 40.7 ps.
+
 Known limitations
 -----------------
 
 - The slice is not signed off. Its setup, hold, slew, clock skew and IR
   misses stand in ``signoff/pending`` with their figures (README).
 - The timing views carry no on-chip variation inside a level, and give the
-  late clock-to-output delay for the early side as well. Inside routed run
-  16 they agree with flat timing within 40 ps but for six bank pins in
-  ``func_aged`` at SS (up to 50.9 ps); on the bank alone they were up to
+  late clock-to-output delay for the early side as well. Inside release
+  run 25 they agree with flat timing within 40 ps but for ten bank pins in
+  ``func_aged`` at SS (up to 49.1 ps) and two in ``func_fresh`` at SS
+  (40.1 ps); on the bank alone they were up to
   30.0 ps optimistic on an input's setup and 25.8 ps on an output's hold
   at FF.
 - The views that the flow writes for the top's own runs and sign-off
@@ -700,8 +738,8 @@ Known limitations
   the upper die.
 - The bump grid is an assumption of this block. It has not been checked
   against a chip bump map.
-- The clock-layer report of the routed bank of run 15 has 8 faults on 4 of
-  its 15 nets above the leaf level (runs/bank_16_clock_layers). The slice's
-  report of run 16 has 430 faults, most of them short nets between the
-  balance step's delay buffers.
+- The clock-layer report of the routed bank has 6 faults on 4 of its 15
+  nets above the leaf level (run 25; runs/bank_16_clock_layers). The
+  slice's report of run 25 has 269 faults, 154 on leaf-buffer nets and 125
+  on nets of the balance step's delay buffers without wire on M6 or M7.
 

@@ -510,6 +510,45 @@ DRC are from global and detailed routing.
      - 410 (150 on one reset net over a bank)
      - 25,211 after iteration 0; stopped by the memory guard
      - not counted
+   * - :doc:`top_25_26`, probe 25: fabric reset synchroniser moved to the
+       centre line after the timing-driven pass (173a8df)
+     - global route
+     - -29.1 after repair, -96.9 after the tree's repairs, -295.5 on the
+       global routes
+     - -2,204, not counted, -356,500
+     - +2.9, -23.8
+     - 297
+     - not run
+     - not counted
+   * - :doc:`top_25_26`, probe 25c: synchroniser and the groups' reset
+       inverters fixed on the centre line before both passes (96e6707)
+     - global route
+     - -8.2 after repair, -68.0 after the tree's repairs, -276.4 on the
+       global routes
+     - -355, -24,500, -180,600
+     - +3.1, -30.2
+     - 581 (151 entries on one fabric_clk net over a bank)
+     - not run
+     - not counted
+   * - :doc:`top_25_26`, run 25 (release run, 96e6707): probe 25c's
+       settings, empty build folder
+     - signoff (top routed with 90 markers)
+     - -8.2 after repair, -68.0 after the tree's repairs, -207.3 on the
+       global routes, -239.7 routed (signoff)
+     - -355, -24,500, -156,000, -139,900
+     - +3.1, -32.0, -3.8
+     - 666 passed on
+     - 90 after iteration 11, at the cluster's central crossing; signoff
+       drc and lvs open there
+     - 54,480
+   * - :doc:`top_25_26`, probe 26: one clock tap a mesh group (9ee99c9)
+     - global route
+     - -68.0 after the tree's repairs, -219.8 on the global routes
+     - -24,500, -140,500
+     - +3.1, -33.7
+     - 517, none in the trunk-layer pass
+     - not run
+     - not counted
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only
      - ``signoff --only ir``

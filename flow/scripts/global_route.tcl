@@ -112,7 +112,9 @@ foreach net [[ord::get_db_block] getNets] {
 set_routing_layers -signal $::env(CLOCK_TRUNK_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
 # A level that passes overflow on passes it here too: run 15's top, with a
 # trunk net for every clock-gate copy, stopped on overflow in this pass.
-global_route {*}$congestion -verbose
+# Its congestion report gets a name of its own: without one, the router
+# wrote it to a file with an unprintable name in the working folder (run 25).
+global_route {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_trunks.rpt -verbose
 foreach net $held {
   $net clearSpecial
 }
