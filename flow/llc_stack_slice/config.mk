@@ -69,6 +69,10 @@ export MACRO_HALO = 1.0
 # overflows against run 17's 1,299, and setup after the tree's repairs was
 # -98.1 ps against -156.9 ps (probe 18, runs/top_17_clean).
 export BOX_KEEPOUT = 0.0
+# Hard placement blockages at the four corners of the crossing in the middle
+# of the box cluster (flow/scripts/top_floorplan.tcl), where run 25 left all
+# of its routing markers.
+export BOX_CORNER_KEEPOUT = 4.0
 export PIN_SCRIPT = top_pins.tcl
 
 # PLACEMENT
@@ -126,7 +130,11 @@ export SCAN_CHANNEL_GAP = 20
 # with the tree in run 15, their enables were left 250 to 400 ps short.
 export CLOCK_GATE_CLUSTER_SIZE = 16
 export CLOCK_GATE_CLUSTER_DIAMETER = 25
-export CLOCK_GATE_WEAK_SINKS = 6
+# Copies with more than CLOCK_GATE_WEAK_SINKS registers get the strong
+# gate. With 6, release run 25's worst clock pin, 85.5 ps at TT against
+# 60 ps, sat on an ICGx1 copy driving six registers spread over 11 by 12 um
+# (u_miss_queue/g_entry[10].u_request_gate/u_icg_copy5); 128 pins were over.
+export CLOCK_GATE_WEAK_SINKS = 3
 export CLOCK_GATE_STRONG = ICGx4_ASAP7_75t_R
 
 # CLOCK TREE
@@ -147,8 +155,13 @@ export CLOCK_MACRO_LEVELS = 2
 export CLOCK_DETACHED_MASTERS = fakeram7_64x256
 # The banks' clock pins are tapped from the tree ahead of the registers by
 # the banks' own insertion and one buffer (flow/scripts/cts.tcl).
+# CLOCK_TAP_LEAD stands for the bank pin's own buffer and the wire to it,
+# which the walk up the tree does not see: in release run 25 they took 41
+# to 45 ps at SS (clkbuf_macro_* at the four bank pins), against the 25 ps
+# allowed, and the banks' latest registers came 106 ps after the top's
+# earliest in the flat timing (limit 100 ps).
 export CLOCK_TAPPED_MASTERS = tag_bank
-export CLOCK_TAP_LEAD = 25
+export CLOCK_TAP_LEAD = 45
 # The tree is balanced after it is built: sinks more than 30 ps ahead of
 # the registers' median or 60 ps ahead of the latest get delay buffers, the
 # banks counted with the delay inside them (flow/scripts/clock_balance.tcl).
@@ -208,10 +221,14 @@ export CTS_HOLD_REPAIR = 1
 export HOLD_ALLOW_SETUP_VIOLATIONS = 1
 
 # ROUTING
-# Setup repair stays off at the top until its control paths are near
-# closure (runs/top_06_first_tree). Hold repair waits for that too.
-export GRT_SETUP_REPAIR = 0
-export GRT_HOLD_REPAIR = 0
+# One round of repair on the global routes: slew and capacitance, setup
+# (bounded as after the tree) and hold. The placement's estimates miss the
+# detours round the banks and the box cluster: on release run 25's global
+# routes, 1,555 pins broke the slew or capacitance limit (the worst at
+# 278 ps, 56 ps on the placement's estimate) and setup stood at -224.1 ps.
+export GRT_SETUP_REPAIR = 1
+export GRT_SETUP_ITERATIONS = 20
+export GRT_HOLD_REPAIR = 1
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 # About 400 overflows stay beside the fill SRAM after ten congestion
 # iterations (runs/top_12_box_gap). They go on to the detailed router. The
@@ -223,11 +240,15 @@ export GRT_CONGESTION_ITERATIONS = 10
 # about three minutes, and the router dropped their rules a few nets at a
 # time between rounds. The rules are taken off before routing.
 export GRT_DROP_CLOCK_NDR = 1
-# The first repair on the global routes had not finished its first batch of
-# nets after 25 minutes, so the routed pass keeps the placement's and the
-# tree's repairs.
-export GRT_REPAIR_ROUNDS = 0
-export REPAIR_SLEW_MARGIN = 40
+# The slew repair on the global routes aims 10% under the limit. With 40%,
+# on run 25's global routes it took 29 minutes, put 6,555 buffers on 3,382
+# nets and took setup from -224.1 to -336.9 ps: it split long routes into
+# chains of small buffers (eight BUFx3 in a row, 270 ps, on one u_scheduler
+# net of the worst path). With 10% it took 3 minutes, 1,520 buffers on 803
+# nets, left setup at -222.3 ps and as few pins over (109). The setup repair
+# after it then starts from the routes' own misses.
+export GRT_REPAIR_ROUNDS = 1
+export REPAIR_SLEW_MARGIN = 10
 
 # DETAILED ROUTE
 # Markers that the router leaves stay in the database for sign-off to list.

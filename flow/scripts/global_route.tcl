@@ -19,9 +19,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # GLOBAL ROUTE
 # A level may pass a small overflow on to the detailed router
 # (GRT_ALLOW_CONGESTION), which the congestion report then lists.
-set congestion {}
+set ::congestion {}
 if { [info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) } {
-  set congestion [list -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)]
+  set ::congestion [list -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)]
 }
 # A level may take the tree's non-default rules off its clock nets
 # (GRT_DROP_CLOCK_NDR), which the router otherwise drops a few at a time
@@ -37,14 +37,16 @@ if { [info exists ::env(GRT_DROP_CLOCK_NDR)] && $::env(GRT_DROP_CLOCK_NDR) } {
   puts "non-default rules taken off $dropped nets"
 }
 pin_access
-global_route {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+global_route {*}$::congestion -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
 # Each round repairs on the global routes, legalises and routes the changed
 # nets again. The second round takes back what legalisation and rerouting
-# cost the first. A level may run fewer rounds (GRT_REPAIR_ROUNDS). Extracted wires load long nets more than global routes
-# do, so slew is repaired with a wide margin, and again after the timing
-# repairs, which can leave long nets on small buffers.
+# cost the first. A level may run fewer rounds (GRT_REPAIR_ROUNDS). Slew is
+# repaired to REPAIR_SLEW_MARGIN, and again after the timing repairs, which
+# can leave long nets on small buffers. The incremental route passes on
+# overflow as the first route does (GRT_ALLOW_CONGESTION): without that it
+# stopped with GRT-0116 after a setup repair on run 25's global routes.
 proc repair_round { } {
   estimate_parasitics -global_routing
   report_worst_slack -max
@@ -63,7 +65,7 @@ proc repair_round { } {
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin 10
   global_route -start_incremental
   detailed_placement -max_displacement {1000 200}
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+  global_route -end_incremental {*}$::congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 }
 set rounds [expr {[info exists ::env(GRT_REPAIR_ROUNDS)] ? $::env(GRT_REPAIR_ROUNDS) : 2}]
 for { set round 0 } { $round < $rounds } { incr round } {
@@ -114,7 +116,7 @@ set_routing_layers -signal $::env(CLOCK_TRUNK_LAYERS) -clock $::env(CLOCK_TRUNK_
 # trunk net for every clock-gate copy, stopped on overflow in this pass.
 # Its congestion report gets a name of its own: without one, the router
 # wrote it to a file with an unprintable name in the working folder (run 25).
-global_route {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_trunks.rpt -verbose
+global_route {*}$::congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_trunks.rpt -verbose
 foreach net $held {
   $net clearSpecial
 }

@@ -222,6 +222,33 @@ if { [info exists ::env(BOX_KEEPOUT)] && $::env(BOX_KEEPOUT) > 0 } {
   }
 }
 
+# CROSSING CORNER KEEP-OUTS
+# Release run 25 left all of its 90 routing markers within 1.5 um of two
+# box corners that face the crossing in the middle of the cluster (u_box0's
+# north-east corner and u_box2's south-east corner): spacing between the
+# boxes' obstructions and wires on M2 to M7, and end-of-line keep-outs
+# between wires, where the routes between the cluster's halves turn round
+# the corners among cells placed up to the halo. A hard placement blockage
+# of BOX_CORNER_KEEPOUT square at each of the four corners of the crossing
+# keeps cells and their pins out of those turns.
+if { [info exists ::env(BOX_CORNER_KEEPOUT)] && $::env(BOX_CORNER_KEEPOUT) > 0 } {
+  set corner $::env(BOX_CORNER_KEEPOUT)
+  set crossing_west [expr {$box_west + $box_width}]
+  set crossing_east [expr {$crossing_west + $gap}]
+  set crossing_south [expr {$box_south + $box_height}]
+  set crossing_north [expr {$crossing_south + $gap}]
+  set areas [list \
+    [list $crossing_west $crossing_south [expr {$crossing_west + $corner}] [expr {$crossing_south + $corner}]] \
+    [list [expr {$crossing_east - $corner}] $crossing_south $crossing_east [expr {$crossing_south + $corner}]] \
+    [list $crossing_west [expr {$crossing_north - $corner}] [expr {$crossing_west + $corner}] $crossing_north] \
+    [list [expr {$crossing_east - $corner}] [expr {$crossing_north - $corner}] $crossing_east $crossing_north]]
+  foreach area $areas {
+    lassign [lmap edge $area {ord::microns_to_dbu $edge}] x1 y1 x2 y2
+    odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+    puts [format "crossing corner keep-out (%.1f, %.1f) to (%.1f, %.1f) um" {*}$area]
+  }
+}
+
 # ROWS AND TAPS
 set halo $::env(MACRO_HALO)
 tapcell -distance 25 \
