@@ -222,6 +222,13 @@ if { [info exists ::env(BOX_KEEPOUT)] && $::env(BOX_KEEPOUT) > 0 } {
   }
 }
 
+# ROWS AND TAPS
+set halo $::env(MACRO_HALO)
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo -halo_width_y $halo
+
 # CROSSING CORNER KEEP-OUTS
 # Release run 25 left all of its 90 routing markers within 1.5 um of two
 # box corners that face the crossing in the middle of the cluster (u_box0's
@@ -230,31 +237,69 @@ if { [info exists ::env(BOX_KEEPOUT)] && $::env(BOX_KEEPOUT) > 0 } {
 # between wires, where the routes between the cluster's halves turn round
 # the corners among cells placed up to the halo. A hard placement blockage
 # of BOX_CORNER_KEEPOUT square at each of the four corners of the crossing
-# keeps cells and their pins out of those turns.
+# keeps cells and their pins out of those turns. The blockages are made
+# after the taps: the rows in the gap between the box columns end in
+# locked end caps at the halo, and a blockage over them failed the
+# detailed placement's row check (DPL-0033 in run 27's first start), so
+# each blockage begins past the end caps and taps beside it.
 if { [info exists ::env(BOX_CORNER_KEEPOUT)] && $::env(BOX_CORNER_KEEPOUT) > 0 } {
   set corner $::env(BOX_CORNER_KEEPOUT)
   set crossing_west [expr {$box_west + $box_width}]
   set crossing_east [expr {$crossing_west + $gap}]
   set crossing_south [expr {$box_south + $box_height}]
   set crossing_north [expr {$crossing_south + $gap}]
-  set areas [list \
-    [list $crossing_west $crossing_south [expr {$crossing_west + $corner}] [expr {$crossing_south + $corner}]] \
-    [list [expr {$crossing_east - $corner}] $crossing_south $crossing_east [expr {$crossing_south + $corner}]] \
-    [list $crossing_west [expr {$crossing_north - $corner}] [expr {$crossing_west + $corner}] $crossing_north] \
-    [list [expr {$crossing_east - $corner}] [expr {$crossing_north - $corner}] $crossing_east $crossing_north]]
-  foreach area $areas {
-    lassign [lmap edge $area {ord::microns_to_dbu $edge}] x1 y1 x2 y2
-    odb::dbBlockage_create $block $x1 $y1 $x2 $y2
-    puts [format "crossing corner keep-out (%.1f, %.1f) to (%.1f, %.1f) um" {*}$area]
+  foreach side {west east} {
+    foreach end {south north} {
+      if { $side == "west" } {
+        set x1 $crossing_west
+        set x2 [expr {$crossing_west + $corner}]
+      } else {
+        set x1 [expr {$crossing_east - $corner}]
+        set x2 $crossing_east
+      }
+      if { $end == "south" } {
+        set y1 $crossing_south
+        set y2 [expr {$crossing_south + $corner}]
+      } else {
+        set y1 [expr {$crossing_north - $corner}]
+        set y2 $crossing_north
+      }
+      # Step the blockage's inner edge past every fixed cell in it.
+      foreach inst [$block getInsts] {
+        if { [[$inst getMaster] isBlock] || ![$inst isFixed] } {
+          continue
+        }
+        set box [$inst getBBox]
+        set cx1 [ord::dbu_to_microns [$box xMin]]
+        set cx2 [ord::dbu_to_microns [$box xMax]]
+        set cy1 [ord::dbu_to_microns [$box yMin]]
+        set cy2 [ord::dbu_to_microns [$box yMax]]
+        if { $cx2 <= $x1 || $cx1 >= $x2 || $cy2 <= $y1 || $cy1 >= $y2 } {
+          continue
+        }
+        if { $side == "west" } {
+          set x1 [expr {max($x1, $cx2)}]
+          set x2 [expr {$x1 + $corner}]
+        } else {
+          set x2 [expr {min($x2, $cx1)}]
+          set x1 [expr {$x2 - $corner}]
+        }
+      }
+      foreach inst [$block getInsts] {
+        if { [[$inst getMaster] isBlock] || ![$inst isFixed] } {
+          continue
+        }
+        set box [$inst getBBox]
+        if { [ord::dbu_to_microns [$box xMax]] > $x1 && [ord::dbu_to_microns [$box xMin]] < $x2 &&
+             [ord::dbu_to_microns [$box yMax]] > $y1 && [ord::dbu_to_microns [$box yMin]] < $y2 } {
+          error "crossing corner keep-out ($x1, $y1) to ($x2, $y2) um holds the fixed cell [$inst getName]"
+        }
+      }
+      odb::dbBlockage_create $block {*}[lmap edge [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $edge}]
+      puts [format "crossing corner keep-out (%.3f, %.3f) to (%.3f, %.3f) um" $x1 $y1 $x2 $y2]
+    }
   }
 }
-
-# ROWS AND TAPS
-set halo $::env(MACRO_HALO)
-tapcell -distance 25 \
-  -tapcell_master $::env(TAP_CELL_NAME) \
-  -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $halo -halo_width_y $halo
 
 # MESH GROUPS
 # The pass-through flops are drawn to the vertical centre line after global
