@@ -221,14 +221,18 @@ export CTS_HOLD_REPAIR = 1
 export HOLD_ALLOW_SETUP_VIOLATIONS = 1
 
 # ROUTING
-# One round of repair on the global routes: slew and capacitance, setup
-# (bounded as after the tree) and hold. The placement's estimates miss the
+# One round of repair on the global routes: slew and capacitance, and setup
+# (bounded as after the tree). The placement's estimates miss the
 # detours round the banks and the box cluster: on release run 25's global
 # routes, 1,555 pins broke the slew or capacitance limit (the worst at
 # 278 ps, 56 ps on the placement's estimate) and setup stood at -224.1 ps.
 export GRT_SETUP_REPAIR = 1
 export GRT_SETUP_ITERATIONS = 20
-export GRT_HOLD_REPAIR = 1
+# Hold waits for the routed database: in run 27's first pass the hold repair
+# on the global routes (918 endpoints, -56.0 ps at FF, on scan inputs) had
+# not finished after 16 minutes and was stopped. Run 25's global routes read
+# -32.0 ps of hold, and its routed database -3.8 ps.
+export GRT_HOLD_REPAIR = 0
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 # About 400 overflows stay beside the fill SRAM after ten congestion
 # iterations (runs/top_12_box_gap). They go on to the detailed router. The
