@@ -515,3 +515,31 @@ Runs 25 and 26 (runs/top_25_26) add to this:
   the taps (``CLOCK_GROUP_TAPS``); probe 26 had no overflow in the
   trunk-layer pass. This is the ``fabric_clk`` trunk of the closure plan.
   It was judged at global routing only; run 25 does not carry it.
+
+Run 27 (runs/top_27) adds to this:
+
+- CR-2: the bank pins' own clock buffer and its wire took 41 to 45 ps in
+  run 25, against the 25 ps that ``CLOCK_TAP_LEAD`` allowed, and the banks'
+  latest registers came 219 ps after their pins at SS aged, against the
+  160.2 ps mean of the Liberty's two clock tree paths that the tap uses.
+  With a lead of 45 ps the banks were tapped one level higher (109 ps
+  against 140 ps on the tree stage's estimate), but the tree as a whole
+  came out later, and the flat skew fell only from 106.0 to 102.1 ps. CR-2
+  stays open: the tap should aim the banks' latest registers, not their
+  mean, at the top's latest.
+- CR-1, the gate copies: a copy of ``ICGx1`` with six registers over 11 by
+  12 um gave run 25's worst clock pin (85.5 ps at TT). Copies of four
+  registers or more now get ``ICGx4``; three ``u_miss_queue`` result-gate
+  enables are then among run 27's worst endpoints on the global routes.
+- Item 5 of the closure (why slew repair on the global routes cost setup):
+  with its slew target 40% under the limit, the repair split long routes
+  into chains of small buffers (eight ``BUFx3`` in a row, 270 ps, on one net
+  of run 25's worst path, probe 27a). At 10% it reached the same pins over
+  the limit with a quarter of the buffers and no loss (probe 27b). Run 27
+  carries that repair and a bounded setup repair after it; its routed top
+  has 411 slew pins at SS against run 25's 1,940, and setup is worse
+  (-293.5 ps against -239.7 ps), most of it lost in the legalisation and
+  incremental route after the repair.
+- The crossing's corners: hard keep-outs of 4 by 4 um there did not clear
+  the markers (101 against 90), and 220 more stood at the middle of
+  ``u_box0``'s east edge on the boxes' down data. Open.

@@ -549,6 +549,44 @@ DRC are from global and detailed routing.
      - 517, none in the trunk-layer pass
      - not run
      - not counted
+   * - :doc:`top_27`, probe 27a: slew repair at 40% on run 25's global
+       routes
+     - global route (repair only)
+     - -224.1 before, -336.9 after
+     - -140,489, -246,507
+     - not read at FF
+     - not counted
+     - not run
+     - not counted
+   * - :doc:`top_27`, probe 27b: slew repair at 10% on run 25's global
+       routes
+     - global route (repair only)
+     - -224.1 before, -238.9 after
+     - -140,489, -156,972
+     - not read at FF
+     - not counted
+     - not run
+     - not counted
+   * - :doc:`top_27`, probe 27c: setup repair, 20 iterations, on probe
+       27a's result
+     - global route (repair only)
+     - -188.2 before the incremental route, which stopped (GRT-0116)
+     - -144,109
+     - not read at FF
+     - not counted
+     - not run
+     - not counted
+   * - :doc:`top_27`, run 27 (df5e95f): repair on the global routes,
+       crossing keep-outs, bank taps, strong gate copies
+     - signoff (top routed with 373 markers)
+     - -10.5 after repair, -91.4 after the tree's repairs, -297.7 on the
+       global routes after their repair, -293.5 routed (flat timing)
+     - -128, -47,404, -280,181, -271,754
+     - +1.7, -33.6, -8.7
+     - 654 passed on
+     - 373 after iteration 11: 220 at ``u_box0``'s east edge, 101 at the
+       crossing's west corners
+     - 54,737
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only
      - ``signoff --only ir``

@@ -128,7 +128,9 @@ the same build folder beside the top's ``signoff`` run.
        -207.3 ps (probe 25c: -276.4 ps), hold -32.0 ps. The global router
        does not give the same result at eleven threads as at four
    * - Top, detailed routing
-     - 4,310 markers after iteration 0 (run 23: 31,714), 90 after
+     - 25,865 markers after iteration 0 (run 23: 31,714) and 4,310 after
+       iteration 2 (this row first gave the 4,310 as iteration 0's; corrected
+       from the log in runs/top_27), 90 after
        iteration 11 (run 23: 3,199), every one at the two box corners that
        face the cluster's central crossing: ``u_box0``'s north-east corner
        (183.5, 110.2) um and ``u_box2``'s south-east corner (183.5, 134.1)
