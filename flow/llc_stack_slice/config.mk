@@ -70,9 +70,12 @@ export MACRO_HALO = 1.0
 # -98.1 ps against -156.9 ps (probe 18, runs/top_17_clean).
 export BOX_KEEPOUT = 0.0
 # Hard placement blockages at the four corners of the crossing in the middle
-# of the box cluster (flow/scripts/top_floorplan.tcl), where run 25 left all
-# of its routing markers.
-export BOX_CORNER_KEEPOUT = 4.0
+# of the box cluster (flow/scripts/top_floorplan.tcl) are off. Run 27 had
+# them at 4 um, where run 25 left all of its 90 routing markers: 101 markers
+# stayed between the box corners and the keep-outs, and the row pieces that
+# they left between them had three n-wells with no tap at x 195.5 um, which
+# LVS lists (runs/top_27).
+export BOX_CORNER_KEEPOUT = 0
 export PIN_SCRIPT = top_pins.tcl
 
 # PLACEMENT
@@ -221,12 +224,17 @@ export CTS_HOLD_REPAIR = 1
 export HOLD_ALLOW_SETUP_VIOLATIONS = 1
 
 # ROUTING
-# One round of repair on the global routes: slew and capacitance, and setup
-# (bounded as after the tree). The placement's estimates miss the
-# detours round the banks and the box cluster: on release run 25's global
-# routes, 1,555 pins broke the slew or capacitance limit (the worst at
-# 278 ps, 56 ps on the placement's estimate) and setup stood at -224.1 ps.
-export GRT_SETUP_REPAIR = 1
+# One round of repair on the global routes: slew and capacitance. The
+# placement's estimates miss the detours round the banks and the box
+# cluster: on release run 25's global routes, 1,555 pins broke the slew or
+# capacitance limit (the worst at 278 ps, 56 ps on the placement's
+# estimate) and setup stood at -224.1 ps. Setup is not repaired there. In
+# run 27 the round with a setup repair took the global routes from -259.9
+# to -224.1 ps on the repair's own estimates, and to -297.7 ps once the
+# changed cells were legalised and their nets routed again (553 cells
+# resized, 86 buffers); the slew repair alone lost 14.8 ps in the same steps
+# on run 25's routes (probe 27b, runs/top_27).
+export GRT_SETUP_REPAIR = 0
 export GRT_SETUP_ITERATIONS = 20
 # Hold waits for the routed database: in run 27's first pass the hold repair
 # on the global routes (918 endpoints, -56.0 ps at FF, on scan inputs) had
