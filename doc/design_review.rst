@@ -543,3 +543,18 @@ Run 27 (runs/top_27) adds to this:
 - The crossing's corners: hard keep-outs of 4 by 4 um there did not clear
   the markers (101 against 90), and 220 more stood at the middle of
   ``u_box0``'s east edge on the boxes' down data. Open.
+
+Run 28 (runs/top_28) adds to this:
+
+- The crossing's corners: without the keep-outs and without the setup
+  repair on the global routes, the markers at the middle of ``u_box0``'s
+  east edge are gone, and 233 of the 236 left stand at the crossing's west
+  corners, where run 25 left its 90. The boxes' pins face away from the
+  crossing, so these are through routes between the cluster's halves.
+  Open.
+- Setup: on run 28's worst path the same logic takes 874 ps after the
+  tree on the placement's estimate and 1,195 ps on the global routes; most
+  of the difference is on nets through the box cluster's channels, and
+  the launch clock comes 78 ps after the capture clock through a gate copy
+  and a balance buffer behind it (CR-1). The placement's timing does not
+  see those routes. Open.

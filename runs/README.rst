@@ -587,6 +587,17 @@ DRC are from global and detailed routing.
      - 373 after iteration 11: 220 at ``u_box0``'s east edge, 101 at the
        crossing's west corners
      - 54,737
+   * - :doc:`top_28`, run 28 (c87aa0b): no crossing keep-outs, slew-only
+       repair on the global routes
+     - signoff (top routed with 236 markers)
+     - -8.2 after repair, -85.3 after the tree's repairs, -258.5 on the
+       global routes before their repair and -283.8 after it, -303.1 routed
+       (the flow's final report)
+     - -345, -37,633, -256,889, -256,336
+     - -2.0, -15.1, -6.8
+     - 462 passed on
+     - 236 after iteration 11, 233 at the crossing's west corners
+     - 54,720
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only
      - ``signoff --only ir``
