@@ -95,8 +95,18 @@ Run 28
        528 ps at ``place29732/A``; design area 54,720 um\ :sup:`2` (54,737;
        54,480), 59% utilisation. The worst path is the one read below
    * - Top, ``signoff``
-     - started at 17:07 (``signoff run -j 14 --record``); not finished when
-       this record was written, so its figures are not read here
+     - started at 17:07 (``signoff run -j 14 --record``) and not finished
+       at 18:21, when this record was written; the checks read by then:
+       slack OPEN (setup -303.1 ps at SS aged over 2,149 endpoints, -235.4 ps
+       fresh; hold -7.8 ps at FF aged over 35 endpoints, at ``scan_in[26]``
+       to ``u_mesh0``'s ``mesh_out[190]`` SI, -1.1 ps fresh, -3.8 ps at SS
+       at a ``u_scheduler`` SI), electrical OPEN (356, 143 and 128 data pins
+       over at SS, TT and FF, worst 528 ps at ``place29732/A``), lvs OPEN
+       (20 shorts; no untapped n-well), drc OPEN (22 markers of M4, M5 and M6
+       spacing and V4 and V6 cut spacing, at ``u_box0``'s north-east corner
+       and ``u_box2``'s south-east corner); grid, placement, power,
+       parasitics, corners, crossings, gatesim, bench, mutants and the
+       function checks passed. Routing, clocks, ir and the rest were not read
    * - Own checks
      - not run when this record was written (``make own-checks`` follows
        the top's ``signoff`` run in ``make signoff``)
