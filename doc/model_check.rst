@@ -167,10 +167,10 @@ The stalls, priorities and bypasses are those of the plan and no others:
 The set hold at the router differs between the plan and the RTL, so the model
 is run with both. As the plan states, the router holds a request behind any
 operation of its set in the bank input, the SRAM read stage or a replay
-slot. The RTL holds a request behind an entry of its set that is ISSUED or
-FILL_ISSUED, which lasts until the entry's decode at edge 7, and leaves an
-older operation without an entry (PROBE, UPDATE to a valid state) to the
-bank input stall alone. ``make model`` runs the second as
+slot. The RTL holds a request behind an ISSUED entry of its set for a READ,
+a WRITE or an UPDATE to I, or a FILL_ISSUED entry, until that entry's decode
+at edge 7, and leaves an older PROBE or UPDATE to a valid state to the bank
+input stall alone. ``make model`` runs the second as
 ``bank_pipeline_rtl_hold`` (constant ``RTL_SET_HOLD``), where the model's
 UPDATE, an UPDATE to I, holds its set until its decode.
 
@@ -446,7 +446,11 @@ the choices.
   or passes it. They issue only while the queue and the credits leave one
   place free, which the hold register takes. The hold register takes a fill
   write only while the queue and the credits leave a place. PROBE takes no
-  credit, room or entry.
+  credit or room. In the model it takes no entry either; in the RTL every
+  request takes a miss-queue entry, and a PROBE's or an UPDATE's to a valid
+  state is freed at its decode. While it is outstanding, that entry counts
+  in the line check and in the free-entry count, but not in the set hold or
+  the set count.
 - The bank's reservation table changes with the bank result, while the miss
   queue changes at the decode two edges later. Same-set operations cannot
   read between the two, so the set count at the router, which uses the miss

@@ -301,9 +301,9 @@ mask"). They were chosen so that no hazard needs a bypass.
    older request with a miss-queue entry (READ, WRITE or UPDATE to I) that is
    in a router register or a bank, or a fill state write there, until that
    result has been decoded at edge 7, because the older request's victim is
-   not known before then. A PROBE or an UPDATE to a valid state takes no entry
-   and holds nothing, since the bank's own set stall orders its tag write.
-   READ and
+   not known before then. A PROBE or an UPDATE to a valid state also takes a
+   miss-queue entry, which is freed at its decode, but holds nothing at the
+   router, since the bank's own set stall orders its tag write. READ and
    WRITE issue only while the outstanding entries of their set are fewer than
    the enabled ways, so the bank always finds a victim.
 #. Victim room. READ and WRITE reserve four victim-buffer sectors at the

@@ -141,6 +141,10 @@ module miss_queue
   logic [ENTRIES-1:0]          line_tail;
   logic [ENTRIES-1:0]          victim_tail;
   logic [ENTRIES-1:0]          tail_choice;
+  // READ, WRITE or UPDATE to I, whose victim is known only at its decode. A
+  // PROBE or an UPDATE to a valid state holds nothing at the router: the
+  // bank's set stall orders its tag write.
+  logic [ENTRIES-1:0]          holds_set;
   logic [ENTRIES-1:0]          in_flight;
   logic [ENTRIES-1:0]          allocating;
   logic [ENTRIES-1:0]          allocating_any;
@@ -170,8 +174,9 @@ module miss_queue
   logic [ENTRIES-1:0]          result_select;
   logic                  result_is_fill;
   logic                  result_retire;
-  logic                  retire_valid;
-  logic [ENTRY_BITS-1:0] retire_entry;
+  logic [ENTRIES-1:0]          drain_select;
+  logic                  drain_valid;
+  logic [ENTRY_BITS-1:0] drain_entry;
   logic [2:0]            victim_total;
 
   function automatic logic [ENTRIES-1:0] lowest(logic [ENTRIES-1:0] request);
@@ -218,7 +223,9 @@ module miss_queue
       same_set[entry] = query_reissue ? reissue_same_set[entry] : port_same_set[entry];
       line_match[entry] = !query_reissue && port_line_match[entry];
       victim_match[entry] = query_reissue ? reissue_victim_match[entry] : port_victim_match[entry];
-      in_flight[entry] = same_set[entry] && (state[entry] == ISSUED || state[entry] == FILL_ISSUED);
+      holds_set[entry] = kind[entry] == BANK_READ || kind[entry] == BANK_WRITE
+                      || (kind[entry] == BANK_UPDATE && new_state[entry] == STATE_I);
+      in_flight[entry] = same_set[entry] && ((state[entry] == ISSUED && holds_set[entry]) || state[entry] == FILL_ISSUED);
       read_pending[entry] = line_match[entry] && query_read && state[entry] == ISSUED && kind[entry] == BANK_READ;
       allocating[entry] = same_set[entry] && (kind[entry] == BANK_READ || kind[entry] == BANK_WRITE);
       line_tail[entry] = line_match[entry] && !line_successor[entry];
@@ -265,8 +272,10 @@ module miss_queue
   end
 
   // RETIREMENT
-  // One entry retires per cycle. A result that finishes its entry goes first,
-  // an entry whose last victim sector has left waits for a free cycle.
+  // A result that finishes its entry retires it at the decode. In the same
+  // cycle the lowest entry whose last victim sector has left, and whose fill
+  // sector has been read, retires too, so a result in every cycle cannot keep
+  // a finished entry, and the line it holds, in the queue.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++)
       result_select[entry] = result_valid && result.entry == ENTRY_BITS'(entry);
@@ -284,9 +293,10 @@ module miss_queue
       draining_done[entry] = state[entry] == DRAINING && victim_count[entry] == '0 && !write_pending[entry];
   end
 
-  assign retire_select = result_retire ? result_select : lowest(draining_done);
-  assign retire_valid = |retire_select;
-  assign retire_entry = encode(retire_select);
+  assign drain_select = lowest(draining_done);
+  assign drain_valid = |drain_select;
+  assign drain_entry = encode(drain_select);
+  assign retire_select = (result_retire ? result_select : '0) | drain_select;
 
   always_comb begin
     victim_total = '0;
@@ -433,7 +443,8 @@ module miss_queue
 
         // A passing READ is woken while it is still in a bank, so that its
         // result shows whether every older entry of its line has retired.
-        if (state[entry] != FREE && retire_valid && predecessor[entry] == retire_entry
+        if (state[entry] != FREE && ((result_retire && predecessor[entry] == result.entry)
+                                     || (drain_valid && predecessor[entry] == drain_entry))
             && !(reissue_rechain && reissue_select[entry]))
           woken[entry] <= 1'b1;
 

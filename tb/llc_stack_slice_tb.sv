@@ -1696,6 +1696,7 @@ module llc_stack_slice_tb;
     directed_waiter_eviction();
     directed_scrub_fill();
     directed_victim_handshake();
+    directed_set_hold_kinds();
 
     // the 8-way cases of the protocol model need a fresh mask window
     pulse_core_reset();
@@ -2152,6 +2153,63 @@ module llc_stack_slice_tb;
       send(OP_READ, filled, 8'(110 + offset), 2'd0, 2'd0);
       drain();
     end
+  endtask
+
+  // SET HOLD BY KIND
+  // doc/plan.rst, ordering rule 2: only an older READ, WRITE or UPDATE to I (or a fill state
+  // write) holds a request to its set at the router. Lines A and B sit in one bank and set with
+  // four S sectors each. A PROBE of A, or an UPDATE of A to E, is followed in the next cycle by
+  // a PROBE, READ, WRITE or UPDATE to E of B. The older request is answered without contention;
+  // the younger one at most a cycle later behind the PROBE (the bank answers in order) and two
+  // cycles later behind the UPDATE, whose tag write stalls the bank input.
+  task automatic directed_set_hold_kinds();
+    string line = "";
+    for (int bank = 0; bank < 4; bank++)
+      for (int pair = 0; pair < 8; pair++) begin
+        logic [7:0] set = 8'(230 + pair);
+        logic [26:0] line_a = tag_of(41000 + 100 * bank + 2 * pair);
+        logic [26:0] line_b = tag_of(41001 + 100 * bank + 2 * pair);
+        bit older_update = pair >= 4;
+        logic [2:0] younger = (pair % 4 == 0) ? OP_PROBE : (pair % 4 == 1) ? OP_READ
+                            : (pair % 4 == 2) ? OP_WRITE : OP_UPDATE;
+        int allowed = older_update ? 2 : 1;
+
+        for (int s = 0; s < 4; s++) begin
+          planned_state[sector_address(line_a, set, 2'(bank), 2'(s))] = STATE_S;
+          planned_state[sector_address(line_b, set, 2'(bank), 2'(s))] = STATE_S;
+          send(OP_READ, line_a, set, 2'(bank), 2'(s));
+          send(OP_READ, line_b, set, 2'(bank), 2'(s));
+        end
+        settle();
+
+        log_accepts = 1;
+        accepted_log.delete();
+        if (older_update)
+          send(OP_UPDATE, line_a, set, 2'(bank), 2'd1, STATE_E);
+        else
+          send(OP_PROBE, line_a, set, 2'(bank), 2'd1);
+        send(younger, line_b, set, 2'(bank), 2'd2, STATE_E);
+        drain();
+        log_accepts = 0;
+
+        if (accepted_log.size() != 2 || !accepted_log[0].answered || !accepted_log[1].answered)
+          model.error($sformatf("set hold case bank %0d pair %0d: two requests not both accepted and answered",
+                                bank, pair));
+        else if (accepted_log[1].accept_cycle != accepted_log[0].accept_cycle + 1)
+          model.error($sformatf("set hold case bank %0d pair %0d: requests accepted %0d cycles apart, not 1",
+                                bank, pair, accepted_log[1].accept_cycle - accepted_log[0].accept_cycle));
+        else begin
+          longint older_latency = accepted_log[0].response_cycle - accepted_log[0].accept_cycle;
+          longint younger_latency = accepted_log[1].response_cycle - accepted_log[1].accept_cycle;
+          line = {line, $sformatf(" %0d/%0d", older_latency, younger_latency)};
+          if (younger_latency > older_latency + allowed)
+            model.error($sformatf("set hold case bank %0d: %s answered %0d cycles after it was accepted behind %s, which took %0d; at most %0d more allowed",
+                                  bank, accepted_log[1].describe(), younger_latency,
+                                  accepted_log[0].describe(), older_latency, allowed));
+        end
+      end
+    $display("set hold by kind, older/younger latency, banks 0 to 3, PROBE then UPDATE to E before PROBE, READ, WRITE, UPDATE:%s",
+             line);
   endtask
 
   // WRITE-BACKS AGAINST LATER REQUESTS
