@@ -598,6 +598,17 @@ DRC are from global and detailed routing.
      - 462 passed on
      - 236 after iteration 11, 233 at the crossing's west corners
      - 54,720
+   * - :doc:`top_29`, run 29 (046442f): the set-hold change, run 28's flow
+       at 14 threads
+     - signoff (top routed with 93 markers)
+     - -38.1 after repair, -103.6 after the tree's repairs, -373.1 on the
+       global routes before their repair and -386.0 after it, -375.3 routed
+       (the flow's final report)
+     - -5,402, -73,726, -194,959, -169,020
+     - +2.5, -11.0, -17.5
+     - 320 passed on
+     - 93 after iteration 11, 91 at the crossing's west corners
+     - 54,507
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only
      - ``signoff --only ir``
