@@ -219,8 +219,9 @@ Exceptions
 
 The crossing check in the functional modes takes both resets as
 synchronisers. In the shift modes every synchroniser flop takes its scan
-input, so the resets reach no register there and are listed with the scheme
-``other``.
+input, so the resets reach no register there. The sign-off configuration has
+no crossing entry for the shift modes, because signoff searches no crossing
+there.
 
 Bond box abstract
 -----------------

@@ -90,9 +90,10 @@ Findings
        so the LLC slice reads stale data. A WRITE of V can be filled into
        the way that Y then takes.
      - serious
-     - The router holds a request to a bank and set with an older request
-       that has not written its tag word, and the line check covers the
-       victim line until its last sector has left (rules 1 and 2).
+     - The router holds a request to a bank and set with an older READ,
+       WRITE or UPDATE to I, or a fill state write, until the older result
+       is decoded at edge 7, and the line check covers the victim line until
+       its last sector has left (rules 1 and 2).
      - ``+test=directed`` (READ and WRITE of V one and two cycles behind
        Y), ``+test=storm``, ``make model``
    * - DR-3

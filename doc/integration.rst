@@ -267,9 +267,13 @@ register stage.
      - a way-disable mask is accepted only between the end of the clear and
        the first READ or WRITE, so an SKU change needs a core reset
    * - ``fabric_rst_n`` low
-     - the mesh stage is cleared and ``mesh_out`` is 0 while the reset is
-       low and for two ``fabric_clk`` edges after its release; the first
-       ``mesh_in`` word passed on is the one sampled at the third edge
+     - the fall passes the two-flop synchroniser, so the ``mesh_in`` words
+       sampled at the first two ``fabric_clk`` edges after it are still
+       passed on; from the third ``fabric_clk`` edge after the fall (the
+       clock must run) until two edges after the release, ``mesh_out`` is 0;
+       the first ``mesh_in`` word passed on after the release is the one
+       sampled at the third edge; with ``fabric_clk`` stopped the stage keeps
+       its last word
 
 The LLC slice must treat every request unanswered at a core reset as lost,
 and the stacked data as gone. The mesh link's owners must reset their side

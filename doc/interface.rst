@@ -10,6 +10,7 @@ through it on its own clock.
 
 All core ports are sampled and driven on the rising edge of ``core_clk``. A
 transfer takes place in a cycle in which both ``valid`` and ``ready`` are high.
+Until it is taken, a request may be withdrawn or changed.
 Every output comes straight from a flop. Every input goes into a flop through
 no more than the handshake of its own port, except ``victim_ready``, which
 also decides in the cycle it arrives whether the victim output registers
@@ -32,7 +33,7 @@ Ports
    * - ``core_rst_n``
      - in
      - 1
-     - core reset, asynchronous assert, active low
+     - core reset, active low; may fall at any time; acts through a two-flop synchroniser (see Resets)
    * - ``fabric_clk``
      - in
      - 1
@@ -40,7 +41,7 @@ Ports
    * - ``fabric_rst_n``
      - in
      - 1
-     - fabric reset, asynchronous assert, active low
+     - fabric reset, active low; may fall at any time; acts through a two-flop synchroniser (see Resets)
    * - ``req_valid``
      - in
      - 1
@@ -176,7 +177,7 @@ Request word
      - 0 PROBE, 1 READ, 2 WRITE, 3 UPDATE, 4 CONFIG_WRITE, 5 CONFIG_READ, 6 and 7 reserved
    * - ``[10:3]``
      - id
-     - returned in the response and on the hit-data port
+     - returned in the response and on the hit-data port; the slice does not compare ids, so they need not be unique
    * - ``[12:11]``
      - sector
      - PA[7:6]
@@ -197,8 +198,9 @@ Request word
      - configuration payload for CONFIG_WRITE and CONFIG_READ
 
 Bits ``[49:11]`` together are the 39-bit sector address, in the same order as
-``victim_address``. A line is the 27-bit tag with the set and the bank. Sector
-states are coded I = 0, S = 1, E = 2, M = 3.
+``victim_address``. A line is the 27-bit tag with the set and the bank. A line
+is present where an enabled way of its set holds its tag with at least one
+valid sector. Sector states are coded I = 0, S = 1, E = 2, M = 3.
 
 Configuration payload (``req_data[79:52]``, bit 0 is ``req_data[52]``):
 
@@ -236,9 +238,11 @@ Configuration payload (``req_data[79:52]``, bit 0 is ``req_data[52]``):
      - ``[2]``
      - 0 corrected-error counter, 1 uncorrectable-error counter
 
-The injection is one-shot. It inverts the chosen bits in the data of the next
-tag write to that SRAM of that bank, whatever the write is (allocation, state
-update, fill state write or scrub), and is then cleared. The bits are inverted
+The injection is one-shot. Each bank holds one pending injection, and a later
+one to the same bank replaces it. It inverts the chosen bits in the data of
+the next tag write to that SRAM of that bank, whatever the write is
+(allocation, state update, fill state write or scrub; a READ or WRITE of a
+present line writes no tag word), and is then cleared. The bits are inverted
 in turn, so naming one bit twice with both enables set leaves it unchanged.
 The tag clear after reset does not take the injection.
 
@@ -313,8 +317,9 @@ The victim port sends each written-back sector as two beats with its sector
 address, ``victim_last`` high on the second. A beat, once offered, stays on
 the port with its fields unchanged until it is taken, and every beat is taken
 exactly once. The receiver may raise ``victim_ready`` before or after it sees
-``victim_valid``. Beats of one sector are consecutive only while
-``victim_ready`` stays high.
+``victim_valid``. While ``victim_ready`` stays high, the second beat of a
+sector follows the first in the next cycle. The written-back sectors of one
+line leave in any order.
 
 ``victim_ready`` acts in the cycle it is sampled. Registering it first would
 leave the output register a cycle behind the transfer, so a beat would either
@@ -355,8 +360,10 @@ Rates and latency
 
 ``req_ready`` is low while no miss-queue entry is free, while the bank tag
 clear after a core reset is running, and while the router holds a request
-for one of the reasons below. ``fill_ready`` is low while the fill buffer's
-port is taken by a read of the previous sector and during the tag clear.
+for one of the reasons below. A request taken at the edge at which the last
+free entry is claimed waits in the port register until an entry is free.
+``fill_ready`` is low while the fill buffer's port is taken by a read of the
+previous sector and during the tag clear.
 
 Ordering and conflicts
 ----------------------
@@ -371,9 +378,9 @@ The outcome of requests that meet on one resource is fixed as follows.
    * - one line, with an outstanding entry (READ or WRITE waiting for its fill, UPDATE to I waiting for its write-back)
      - the younger request takes an entry of its own and waits; it is reissued once no older entry holds its line and no entry of any age holds it as a victim line, in arrival order among the waiters of that line; requests to other lines go on
    * - a line that is the victim of an outstanding entry, until the cycle after its last M sector has left on the victim port
-     - as for one line
-   * - one bank and set, before the older request has written its tag word
-     - the younger request is held at the router for up to four cycles, so requests to one set reach the tag array in arrival order
+     - as for one line; a request that waits on the victim line is reissued when the entry that evicted the line retires
+   * - one bank and set, where the older request is a READ, WRITE or UPDATE to I in a router register or a bank, or a fill state write there
+     - the younger request is held at the router until the older result is decoded at edge 7, since the older request's victim is not known before then. A request sampled in the cycle after an older READ, WRITE or UPDATE to I of its set is answered five cycles later than without contention, and later still when the older request replays or waits at the bank input. PROBE and UPDATE to a valid state hold nothing at the router, and the bank input orders them
    * - one line, a READ whose only older requests in its set are READs of that line still in the bank
      - the READ is issued at once, without the set hold, and takes its own entry. It is answered only after every older entry of the line has retired. A READ that meets an older READ's miss, or finds no clean sector hit itself, waits as a line conflict and is reissued as for one line
    * - one set whose outstanding entries equal its enabled ways
@@ -419,7 +426,10 @@ correctable error in any entry of its set drops its result, writes the
 corrected words back, counts one corrected error and replays the request
 ahead of any younger request to that bank. An entry with an uncorrectable
 error is rewritten as invalid with a valid code and counts one uncorrectable
-error. The request that found it answers ERROR and is not replayed.
+error. The request that found it answers ERROR and is not replayed. A fill
+state write that finds an uncorrectable entry counts it and rewrites it as
+invalid, then completes. Where the entry was its own way's, only the filled
+sector is then valid.
 
 A replay goes ahead of every request waiting at that bank's input. An
 operation to another set that is already reading the tag SRAMs finishes
@@ -450,7 +460,7 @@ Resets
    * - ``core_rst_n`` released
      - after the synchroniser, each bank clears its 256 sets in 256 cycles; ``req_ready`` and ``fill_ready`` rise when all four are done
    * - ``fabric_rst_n`` low
-     - the mesh stage is cleared and ``mesh_out`` is 0 while the reset is low and for two ``fabric_clk`` edges after its release; the first ``mesh_in`` word passed on is the one sampled at the third edge
+     - the fall passes the two-flop synchroniser, so the ``mesh_in`` words sampled at the first two ``fabric_clk`` edges after it are still passed on; from the third ``fabric_clk`` edge after the fall (the clock must run) until two edges after the release, ``mesh_out`` is 0; the first ``mesh_in`` word passed on after the release is the one sampled at the third edge; with ``fabric_clk`` stopped the stage keeps its last word
    * - one reset alone
      - the other domain is not disturbed
 
