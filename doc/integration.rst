@@ -672,7 +672,8 @@ within 40 ps, but six of 859 fail in ``func_aged`` at SS:
 
 The four ``corrected_count[15]`` outputs are pessimistic on the aged view by
 46 to 51 ps, and two ``inject_bits`` inputs of ``u_bank2`` optimistic by
-about 41 ps. The cause is not yet found.
+about 41 ps. The inputs' cause is given below for run 29; the outputs'
+is not yet found.
 
 On release run 25, with its own bank views, the comparison fails in the
 same way:
@@ -705,6 +706,33 @@ Nine of the ten aged pins are ``corrected_count`` and
 ``uncorrectable_count`` outputs, pessimistic by 48.8 to 49.1 ps;
 ``u_bank3/inject_bits[11]`` is optimistic by 40.7 ps.
 
+On head run 29, with its own bank views, one pin fails: ``u_bank1/inject_bits[7]``
+in ``func_aged`` at SS, +41.2 ps (flat 584.3 ps, views 625.5 ps), with
++31.8 ps on the same pin in ``func_fresh`` at SS and +25.4 ps at FF
+(``u_bank2/op_ready``). The optimistic inputs have one cause, read in
+``report_checks`` through the pin in both sessions and on the bank alone
+(``make check-bank-abstract-alone`` in run 29's build, which passes, widest
++29.8 ps):
+
+- The view's setup and hold arcs are scalar: ``write_timing_model`` gives
+  each check one value, taken at the input slew of the bank's own
+  constraints (``BUFx4`` driving cell, 12.6 ps at ``inject_bits[7]``). At
+  the top, one ``INVx4`` in ``u_router`` drives ``inject_bits[7]`` of all
+  four banks, and the edge reaches ``u_bank1`` at 84.4 ps. The bank's first
+  cell on that pin, a hold buffer, then takes 49.4 ps in place of 28.8 ps,
+  which the scalar arc cannot follow.
+- The rest is the on-chip variation that the view does not carry (5% on
+  the 169 ps from the pin to ``inject_pattern[7]`` and on the 140 ps of the
+  bank's clock tree), and in ``func_aged`` the end-of-life factor that the
+  aged view also puts on the bank's capture clock (Known limitations).
+
+The same pin differs by +17.7 ps in ``func_aged`` and +9.5 ps in
+``func_fresh`` on the bank alone, where its slew is 12.6 ps, so the top's
+slew adds about 22 ps. The comparison stays failed; neither the views nor
+the top's drive of ``inject_bits`` was changed for it. The pessimistic
+``corrected_count`` and ``uncorrectable_count`` outputs of run 25 were not
+traced.
+
 Known limitations
 -----------------
 
@@ -725,6 +753,10 @@ Known limitations
   optimistic on ``op_valid`` against flat (run 15), beyond the 40 ps that
   the hand-off views meet. Only the flat timing check sees paths into the
   banks with their aging.
+- The views' setup and hold arcs are scalar, taken at the input slew of
+  the bank's own constraints (about 13 ps). An input that the parent drives
+  with a slower edge reaches the bank's first cell later than the view
+  says: 22 ps at ``u_bank1/inject_bits[7]`` in run 29, at 84 ps of slew.
 - The SS aged views age the whole bank, its clock tree included, where the
   constraints age only the late side. An input's setup arc is then
   optimistic by 6% of the early capture clock, 7 to 12 ps in a bank.

@@ -146,6 +146,36 @@ the retirement (the draining entries' pick) come from registers, and none
 of them is on those paths. Run 28's worst path class (``lookup_entry`` to
 the scheduler and the crossbars) is the worst after the tree here as well.
 
+The bank-view miss
+------------------
+
+Probe 29c, on 24 December after the run, read the one failing bank pin
+with ``report_checks`` in plain ``sta``, in copies of the comparison's flat
+and view sessions (``func_aged``, SS) on run 29's hand-off, and ran ``make
+check-bank-abstract-alone`` in the same build (all four cases pass, widest
++29.8 ps at ``op_valid``). Excerpt, ``u_router/inject_bits[7]`` to
+``u_bank1``:
+
+.. code-block:: text
+
+   flat:   u_router/_1779_/Y (INVx4)   slew 83.4  fanout 4
+           u_bank1/inject_bits[7]      slew 84.4        507.3
+           u_bank1/hold5833/Y (BUFx2)  delay 49.4
+           u_bank1/inject_pattern[7]/D                  676.0
+           u_bank1/inject_pattern[7]/CLK               1294.4
+           library setup time          -23.2            slack 584.3
+   views:  u_bank1/inject_bits[7]                       507.2
+           u_bank1/core_clk                            1154.4
+           library setup time          -10.7            slack 625.5
+   alone:  inject_bits[7] (in)         slew 12.6
+           u_bank0/hold5833/Y (BUFx2)  delay 28.8 (fresh)
+
+The view's setup arc is one scalar value, taken at the 12.6 ps slew of the
+bank's own constraints; at the top the router's inverter drives the pin in
+all four banks and its edge arrives at 84.4 ps. That, and the on-chip
+variation and aging that the view does not split, make the +41.2 ps
+(doc/integration.rst). Nothing was changed for it.
+
 What the run leaves
 -------------------
 
