@@ -719,8 +719,9 @@ in ``func_aged`` at SS, +41.2 ps (flat 584.3 ps, views 625.5 ps), with
   constraints (``BUFx4`` driving cell, 12.6 ps at ``inject_bits[7]``). At
   the top, one ``INVx4`` in ``u_router`` drives ``inject_bits[7]`` of all
   four banks, and the edge reaches ``u_bank1`` at 84.4 ps. The bank's first
-  cell on that pin, a hold buffer, then takes 49.4 ps in place of 28.8 ps,
-  which the scalar arc cannot follow.
+  cell on that pin, a hold buffer, takes 49.4 ps there (``func_aged``,
+  rising edge), against 28.8 ps on the bank alone (``func_fresh``, falling
+  edge), which the scalar arc cannot follow.
 - The rest is the on-chip variation that the view does not carry (5% on
   the 169 ps from the pin to ``inject_pattern[7]`` and on the 140 ps of the
   bank's clock tree), and in ``func_aged`` the end-of-life factor that the
