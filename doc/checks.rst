@@ -450,7 +450,7 @@ Coverage misses
 
    * - Not reached
      - Reason
-   * - ``miss_queue.sv:434``, the ``else`` of ``else if (!result_done)``
+   * - ``miss_queue.sv:466``, the ``else`` of ``else if (!result_done)``
      - A result that finishes its entry always retires it in the same
        cycle, and retirement is the first branch of the entry's update, so
        no input reaches this arm.

@@ -375,8 +375,8 @@ The outcome of requests that meet on one resource is fixed as follows.
 
    * - Requests meet on
      - Outcome
-   * - one line, with an outstanding entry (READ or WRITE waiting for its fill, UPDATE to I waiting for its write-back)
-     - the younger request takes an entry of its own and waits; it is reissued once no older entry holds its line and no entry of any age holds it as a victim line, in arrival order among the waiters of that line; requests to other lines go on
+   * - one line, with an outstanding entry (READ or WRITE waiting for its fill, UPDATE to I waiting for its write-back, each from its issue, or any request waiting in the line's chain)
+     - the younger request takes an entry of its own and waits; it is reissued once no older entry holds its line and no entry of any age holds it as a victim line, in arrival order among the waiters of that line; requests to other lines go on. An issued PROBE or UPDATE to a valid state holds nothing on its line, and the bank input orders them
    * - a line that is the victim of an outstanding entry, until the cycle after its last M sector has left on the victim port
      - as for one line; a request that waits on the victim line is reissued when the entry that evicted the line retires
    * - one bank and set, where the older request is a READ, WRITE or UPDATE to I in a router register or a bank, or a fill state write there

@@ -448,9 +448,9 @@ the choices.
   write only while the queue and the credits leave a place. PROBE takes no
   credit or room. In the model it takes no entry either; in the RTL every
   request takes a miss-queue entry, and a PROBE's or an UPDATE's to a valid
-  state is freed at its decode. While it is outstanding, that entry counts
-  in the line check and in the free-entry count, but not in the set hold or
-  the set count.
+  state is freed at its decode. While it waits in a line's chain, that entry
+  counts in the line check; once issued it counts only in the free-entry
+  count, and never in the set hold or the set count.
 - The bank's reservation table changes with the bank result, while the miss
   queue changes at the decode two edges later. Same-set operations cannot
   read between the two, so the set count at the router, which uses the miss

@@ -287,11 +287,16 @@ The rules below are how the slice arrives at the outcomes listed in
 :doc:`interface` (sections "Ordering and conflicts", "Tag errors" and "Way
 mask"). They were chosen so that no hazard needs a bypass.
 
-#. Line conflict. A request to a line that has an outstanding entry, or that
-   is the victim line of one until its last sector has left on the victim
-   port, takes an entry of its own and is chained behind the older entry. It
-   is reissued to its bank when that entry retires and no entry of any age
-   holds the line as its victim line. Requests to other lines go on, and the
+#. Line conflict. A request to a line that has an outstanding entry waiting
+   for its fill or its write-back, or that is the victim line of one until
+   its last sector has left on the victim port, takes an entry of its own and
+   is chained behind the older entry. A READ, WRITE or UPDATE to I counts
+   from its issue, since its outcome is known only at its decode, and any
+   request counts while it waits in a line's chain. A PROBE or an UPDATE to a
+   valid state in a router register or a bank chains nothing: the bank
+   answers in order, and its set stall orders the UPDATE's tag write (rule
+   4). A chained request is reissued to its bank when the entry ahead of it
+   retires and no entry of any age holds the line as its victim line. Requests to other lines go on, and the
    request port stalls only when no entry is free. Fills and victims use their
    own ports, so the stall cannot block the traffic that clears it. An
    UPDATE to I that writes back an M sector keeps its entry, with its own

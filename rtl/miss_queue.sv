@@ -14,7 +14,7 @@ module miss_queue
   input  logic [1:0]            query_bank,       // port request
   input  logic [7:0]            query_set,
   input  logic [TAG_BITS-1:0]   query_tag,
-  input  logic                  query_read,       // a READ from the port, which may pass older READs of its line
+  input  logic                  query_read,       // the port request is a READ, which may pass older READs of its line
   output logic                  set_hold,
   output logic                  conflict,
   output logic                  line_pending,     // older READs of the line are still in the banks
@@ -129,23 +129,31 @@ module miss_queue
 
   logic [ENTRIES-1:0]          is_free;
   logic [ENTRIES-1:0]          free_select;
-  logic [ENTRIES-1:0]          same_set;
-  logic [ENTRIES-1:0]          line_match;
-  logic [ENTRIES-1:0]          victim_match;
+  // Registered with the state, so that the line check meets one flag for
+  // each entry. A READ, WRITE or UPDATE to I learns its victim only at its
+  // decode, so it holds its line and its set while it is issued. A PROBE or
+  // an UPDATE to a valid state holds neither: the bank answers in order and
+  // its set stall orders the tag write.
+  logic [ENTRIES-1:0]          holds_line;          // chains a later request of its line
+  logic [ENTRIES-1:0]          holds_set;           // holds a later request of its set at the router
+  logic [ENTRIES-1:0]          issued_read;         // a READ in a router register or a bank
   logic [ENTRIES-1:0]          port_same_set;
   logic [ENTRIES-1:0]          port_line_match;
   logic [ENTRIES-1:0]          port_victim_match;
+  logic [ENTRIES-1:0]          port_read_pending;
+  logic [ENTRIES-1:0]          port_line_tail;
+  logic [ENTRIES-1:0]          port_victim_tail;
   logic [ENTRIES-1:0]          reissue_same_set;
   logic [ENTRIES-1:0]          reissue_victim_match;
-  logic [ENTRIES-1:0]          read_pending;
-  logic [ENTRIES-1:0]          line_tail;
-  logic [ENTRIES-1:0]          victim_tail;
+  logic [ENTRIES-1:0]          reissue_victim_tail;
+  logic [ENTRIES-1:0]          port_tail_choice;
+  logic [ENTRIES-1:0]          reissue_tail_choice;
   logic [ENTRIES-1:0]          tail_choice;
-  // READ, WRITE or UPDATE to I, whose victim is known only at its decode. A
-  // PROBE or an UPDATE to a valid state holds nothing at the router: the
-  // bank's set stall orders its tag write.
-  logic [ENTRIES-1:0]          holds_set;
-  logic [ENTRIES-1:0]          in_flight;
+  logic                  port_tail_victim;
+  logic                  port_set_hold;
+  logic                  reissue_set_hold;
+  logic                  port_conflict;
+  logic                  reissue_conflict;
   logic [ENTRIES-1:0]          allocating;
   logic [ENTRIES-1:0]          allocating_any;
   logic [COUNT_BITS-1:0] set_count;
@@ -190,6 +198,10 @@ module miss_queue
     return grant;
   endfunction
 
+  function automatic logic holding(logic [2:0] entry_kind, logic [1:0] entry_state);
+    return entry_kind == BANK_READ || entry_kind == BANK_WRITE || (entry_kind == BANK_UPDATE && entry_state == STATE_I);
+  endfunction
+
   function automatic logic [ENTRY_BITS-1:0] encode(logic [ENTRIES-1:0] onehot);
     logic [ENTRY_BITS-1:0] number;
     number = '0;
@@ -212,40 +224,46 @@ module miss_queue
   assign free_two = |(is_free & ~free_select);
 
   // LINE CHECK
+  // The port request and the woken request are checked side by side, and the
+  // router's choice picks the result last, so it steers a few wires rather
+  // than every entry's compare.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       port_same_set[entry] = !is_free[entry] && bank[entry] == query_bank && set[entry] == query_set;
-      port_line_match[entry] = port_same_set[entry] && tag[entry] == query_tag;
+      port_line_match[entry] = port_same_set[entry] && tag[entry] == query_tag && holds_line[entry];
       port_victim_match[entry] = port_same_set[entry] && victim_count[entry] != '0 && victim_tag[entry] == query_tag;
+      port_read_pending[entry] = port_line_match[entry] && issued_read[entry];
+      port_line_tail[entry] = port_line_match[entry] && !line_successor[entry];
+      port_victim_tail[entry] = port_victim_match[entry] && !victim_successor[entry];
       reissue_same_set[entry] = !is_free[entry] && bank[entry] == reissue_bank && set[entry] == reissue_op.set;
       reissue_victim_match[entry] = reissue_same_set[entry] && victim_count[entry] != '0
                                  && victim_tag[entry] == reissue_op.tag;
-      same_set[entry] = query_reissue ? reissue_same_set[entry] : port_same_set[entry];
-      line_match[entry] = !query_reissue && port_line_match[entry];
-      victim_match[entry] = query_reissue ? reissue_victim_match[entry] : port_victim_match[entry];
-      holds_set[entry] = kind[entry] == BANK_READ || kind[entry] == BANK_WRITE
-                      || (kind[entry] == BANK_UPDATE && new_state[entry] == STATE_I);
-      in_flight[entry] = same_set[entry] && ((state[entry] == ISSUED && holds_set[entry]) || state[entry] == FILL_ISSUED);
-      read_pending[entry] = line_match[entry] && query_read && state[entry] == ISSUED && kind[entry] == BANK_READ;
-      allocating[entry] = same_set[entry] && (kind[entry] == BANK_READ || kind[entry] == BANK_WRITE);
-      line_tail[entry] = line_match[entry] && !line_successor[entry];
-      victim_tail[entry] = victim_match[entry] && !victim_successor[entry];
+      reissue_victim_tail[entry] = reissue_victim_match[entry] && !victim_successor[entry];
+      allocating[entry] = (query_reissue ? reissue_same_set[entry] : port_same_set[entry])
+                       && (kind[entry] == BANK_READ || kind[entry] == BANK_WRITE);
     end
   end
 
-  // One chain per line: a waiting request of the line is preferred over the
-  // entry that evicts it.
-  assign tail_victim = !(|line_tail);
-  assign tail_choice = lowest(tail_victim ? victim_tail : line_tail);
-  assign chain_number = encode(tail_choice);
-  assign tail_valid = |tail_choice;
-
   // A READ is neither held nor chained by older READs of its own line that
   // are still in the banks. It issues at once and joins the chain behind
-  // them.
-  assign set_hold = |(in_flight & ~read_pending);
-  assign conflict = |(line_match & ~read_pending) || |victim_match;
-  assign line_pending = |read_pending;
+  // them. A woken request is checked against victim lines only.
+  assign line_pending = !query_reissue && query_read && |port_read_pending;
+  assign port_set_hold = |(port_same_set & holds_set & ~(query_read ? port_read_pending : '0));
+  assign port_conflict = |(port_line_match & ~(query_read ? port_read_pending : '0)) || |port_victim_match;
+  assign reissue_set_hold = |(reissue_same_set & holds_set);
+  assign reissue_conflict = |reissue_victim_match;
+  assign set_hold = query_reissue ? reissue_set_hold : port_set_hold;
+  assign conflict = query_reissue ? reissue_conflict : port_conflict;
+
+  // One chain per line: a waiting request of the line is preferred over the
+  // entry that evicts it.
+  assign port_tail_victim = !(|port_line_tail);
+  assign port_tail_choice = lowest(port_tail_victim ? port_victim_tail : port_line_tail);
+  assign reissue_tail_choice = lowest(reissue_victim_tail);
+  assign tail_choice = query_reissue ? reissue_tail_choice : port_tail_choice;
+  assign tail_victim = query_reissue || port_tail_victim;
+  assign chain_number = encode(tail_choice);
+  assign tail_valid = query_reissue ? |reissue_tail_choice : |port_tail_choice;
 
   // SET COUNT
   // The count is registered, so the router judges a set only for a request
@@ -406,16 +424,27 @@ module miss_queue
         victim_successor[entry] <= 1'b0;
         victim_count[entry] <= '0;
         write_pending[entry] <= 1'b0;
+        holds_line[entry] <= 1'b0;
+        holds_set[entry] <= 1'b0;
+        issued_read[entry] <= 1'b0;
       end else begin
         if (fill_write_accept && write_select[entry])
           write_pending[entry] <= 1'b1;
         else if (slot_read && slot_read_entry == 5'(entry))
           write_pending[entry] <= 1'b0;
 
+        // The flags follow the state: free, issued, or any other state, in
+        // which only holds_line is set (and holds_set for a fill state write).
         if (retire_select[entry]) begin
           state[entry] <= FREE;
+          holds_line[entry] <= 1'b0;
+          holds_set[entry] <= 1'b0;
+          issued_read[entry] <= 1'b0;
         end else if (allocate_here) begin
           state[entry] <= allocate_waiting ? WAITING : ISSUED;
+          holds_line[entry] <= allocate_waiting || holding(allocate_kind, allocate_state);
+          holds_set[entry] <= !allocate_waiting && holding(allocate_kind, allocate_state);
+          issued_read[entry] <= !allocate_waiting && allocate_kind == BANK_READ;
           predecessor[entry] <= chain_number;
           woken[entry] <= !(allocate_waiting || allocate_pass) || |(retire_select & tail_choice);
           line_successor[entry] <= 1'b0;
@@ -423,6 +452,9 @@ module miss_queue
           victim_count[entry] <= '0;
         end else if (reissue_issue && reissue_select[entry]) begin
           state[entry] <= ISSUED;
+          holds_line[entry] <= holding(kind[entry], new_state[entry]);
+          holds_set[entry] <= holding(kind[entry], new_state[entry]);
+          issued_read[entry] <= kind[entry] == BANK_READ;
         end else if (reissue_rechain && reissue_select[entry]) begin
           predecessor[entry] <= chain_number;
           woken[entry] <= |(retire_select & tail_choice);
@@ -433,12 +465,16 @@ module miss_queue
             state[entry] <= FILL_WAIT;
           else if (!result_done)
             state[entry] <= DRAINING;
+          holds_line[entry] <= 1'b1;
+          holds_set[entry] <= 1'b0;
+          issued_read[entry] <= 1'b0;
         end else if (last_beat && beat_entry == 5'(entry) && state[entry] == FILL_WAIT) begin
           state[entry] <= FILLED;
         end else if (fill_write_accept && write_select[entry]) begin
           state[entry] <= FILL_QUEUED;
         end else if (fill_op_issue && fill_select[entry]) begin
           state[entry] <= FILL_ISSUED;
+          holds_set[entry] <= 1'b1;
         end
 
         // A passing READ is woken while it is still in a bank, so that its

@@ -89,6 +89,10 @@ module request_router
   logic                  port_valid_next;
   logic                  skid_valid_next;
   logic                  port_load;
+  logic                  load_source;
+  logic                  port_issue_ready;
+  logic                  port_chain_ready;
+  logic                  port_other_go;
   logic                  skid_load;
 
   logic [2:0]            port_opcode;
@@ -155,7 +159,12 @@ module request_router
       req_ready <= &clear_done && (free_two || (free_valid && !port_valid)) && !(port_valid_next && skid_valid_next);
   end
 
-  assign port_load = port_advance && (skid_valid || accept);
+  // The line check's answer (set_hold, conflict, tail_valid) comes late, from
+  // the miss queue, so it enters the load enable through the last gates only.
+  assign load_source = skid_valid || accept;
+  assign port_load = (load_source && (!port_valid || port_other_go))
+                  || (!set_hold && (conflict ? load_source && port_chain_ready && tail_valid
+                                             : load_source && port_issue_ready));
   assign skid_load = port_advance ? skid_valid && accept : accept;
 
   // The port and skid registers lie along their input pins, over about
@@ -207,7 +216,7 @@ module request_router
   assign candidate_request = candidate_allocates || candidate_invalidates;
 
   assign query_reissue = reissue_try;
-  assign query_read = !reissue_try && port_opcode == OP_READ;
+  assign query_read = port_opcode == OP_READ;
   assign query_bank = port_data[14:13];
   assign query_set = port_data[22:15];
   assign query_tag = port_data[49:23];
@@ -256,7 +265,13 @@ module request_router
   assign config_read_go = port_config_read && !reissue_try && !router_valid;
   assign reserved_go = port_reserved && !reissue_try && !router_valid;
 
-  assign port_taken = (issue_ok && !reissue_try) || chain_ok || config_write_go || config_read_go || reserved_go;
+  // The port request is taken when it issues or chains, or as a configuration
+  // access; the same terms as issue_ok and chain_ok with the line check last.
+  assign port_issue_ready = port_lookup && !reissue_try && bank_free_candidate && credit_ok && victim_room_ok
+                         && channel_room_ok && set_room_ok && !fill_go && free_valid;
+  assign port_chain_ready = port_lookup && !reissue_try && free_valid && set_room_ok;
+  assign port_other_go = config_write_go || config_read_go || reserved_go;
+  assign port_taken = port_other_go || (!set_hold && (conflict ? port_chain_ready && tail_valid : port_issue_ready));
 
   // MISS QUEUE UPDATE
   assign allocate = (issue_ok && !reissue_try) || chain_ok;

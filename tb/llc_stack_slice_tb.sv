@@ -2156,21 +2156,26 @@ module llc_stack_slice_tb;
   endtask
 
   // SET HOLD BY KIND
-  // doc/plan.rst, ordering rule 2: only an older READ, WRITE or UPDATE to I (or a fill state
-  // write) holds a request to its set at the router. Lines A and B sit in one bank and set with
-  // four S sectors each. A PROBE of A, or an UPDATE of A to E, is followed in the next cycle by
-  // a PROBE, READ, WRITE or UPDATE to E of B. The older request is answered without contention;
-  // the younger one at most a cycle later behind the PROBE (the bank answers in order) and two
-  // cycles later behind the UPDATE, whose tag write stalls the bank input.
+  // doc/plan.rst, ordering rules 1 and 2: only an older READ, WRITE or UPDATE to I (or a fill state
+  // write) holds a request to its set at the router, and only an entry that waits for its fill or
+  // write-back, or holds its victim line, chains a request to its line. Lines A and B sit in one
+  // bank and set with four S sectors each. A PROBE of A, sector 1, or an UPDATE of A, sector 1, to
+  // E is followed in the next cycle by a request to sector 2: of line B a PROBE, READ, WRITE or
+  // UPDATE to E (cases 0 to 7), of line A itself a PROBE, READ or UPDATE to E (cases 8 to 13). The
+  // older request is answered without contention; the younger one at most a cycle later behind
+  // the PROBE (the bank answers in order) and two cycles later behind the UPDATE, whose tag write
+  // stalls the bank input.
   task automatic directed_set_hold_kinds();
     string line = "";
     for (int bank = 0; bank < 4; bank++)
-      for (int pair = 0; pair < 8; pair++) begin
+      for (int pair = 0; pair < 14; pair++) begin
         logic [7:0] set = 8'(230 + pair);
         logic [26:0] line_a = tag_of(41000 + 100 * bank + 2 * pair);
         logic [26:0] line_b = tag_of(41001 + 100 * bank + 2 * pair);
-        bit older_update = pair >= 4;
-        logic [2:0] younger = (pair % 4 == 0) ? OP_PROBE : (pair % 4 == 1) ? OP_READ
+        bit same_line = pair >= 8;
+        bit older_update = same_line ? pair >= 11 : pair >= 4;
+        logic [2:0] younger = same_line ? ((pair - 8) % 3 == 0 ? OP_PROBE : (pair - 8) % 3 == 1 ? OP_READ : OP_UPDATE)
+                            : (pair % 4 == 0) ? OP_PROBE : (pair % 4 == 1) ? OP_READ
                             : (pair % 4 == 2) ? OP_WRITE : OP_UPDATE;
         int allowed = older_update ? 2 : 1;
 
@@ -2188,7 +2193,7 @@ module llc_stack_slice_tb;
           send(OP_UPDATE, line_a, set, 2'(bank), 2'd1, STATE_E);
         else
           send(OP_PROBE, line_a, set, 2'(bank), 2'd1);
-        send(younger, line_b, set, 2'(bank), 2'd2, STATE_E);
+        send(younger, same_line ? line_a : line_b, set, 2'(bank), 2'd2, STATE_E);
         drain();
         log_accepts = 0;
 
@@ -2203,12 +2208,12 @@ module llc_stack_slice_tb;
           longint younger_latency = accepted_log[1].response_cycle - accepted_log[1].accept_cycle;
           line = {line, $sformatf(" %0d/%0d", older_latency, younger_latency)};
           if (younger_latency > older_latency + allowed)
-            model.error($sformatf("set hold case bank %0d: %s answered %0d cycles after it was accepted behind %s, which took %0d; at most %0d more allowed",
-                                  bank, accepted_log[1].describe(), younger_latency,
+            model.error($sformatf("set hold case bank %0d pair %0d: %s answered %0d cycles after it was accepted behind %s, which took %0d; at most %0d more allowed",
+                                  bank, pair, accepted_log[1].describe(), younger_latency,
                                   accepted_log[0].describe(), older_latency, allowed));
         end
       end
-    $display("set hold by kind, older/younger latency, banks 0 to 3, PROBE then UPDATE to E before PROBE, READ, WRITE, UPDATE:%s",
+    $display("set hold by kind, older/younger latency, banks 0 to 3, cases 0 to 13 (line B: PROBE then UPDATE to E before PROBE, READ, WRITE, UPDATE; line A: PROBE then UPDATE to E before PROBE, READ, UPDATE):%s",
              line);
   endtask
 
