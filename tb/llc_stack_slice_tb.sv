@@ -1683,6 +1683,8 @@ module llc_stack_slice_tb;
 
   // DIRECTED CASES
   task automatic test_directed();
+    if (cycle_limit < 60000)
+      cycle_limit = 60000;
     case_replay_two_slots();
     case_update_writeback();
     directed_line_waiters();
@@ -1693,7 +1695,8 @@ module llc_stack_slice_tb;
     directed_line_burst();
     directed_late_mask();
     directed_update_victim_line();
-    directed_waiter_eviction();
+    directed_waiter_eviction(2'd2, 0);
+    directed_waiter_eviction(2'd1, 1);
     directed_scrub_fill();
     directed_victim_handshake();
     directed_set_hold_kinds();
@@ -2267,10 +2270,13 @@ module llc_stack_slice_tb;
   // A full set: WRITE X holds its way and a PROBE or READ of X waits behind it. X's fill writes M
   // and frees the way. READ Y of the same set is either held at the port for set room, or waits
   // behind the write-back of its own line, which leaves after a swept delay, so that its reissue can
-  // come before X's waiter and evict dirty X. The waiter then answers only after X has left on the
-  // victim port.
-  task automatic directed_waiter_eviction();
-    logic [1:0] bank = 2'd2;
+  // come before X's waiter and evict dirty X. The waiter is then chained behind Y's entry and
+  // answers only after that entry retires (doc/interface.rst, "Ordering and conflicts"): after X
+  // has left on the victim port and after Y's fill, which is held until the victim port has been
+  // open for 40 cycles. With busy_port, one reserving READ fewer leaves an entry for PROBEs of
+  // absent lines in bank 3, offered from X's fill on, so that the port holds a request while the
+  // waiter is chained again.
+  task automatic directed_waiter_eviction(logic [1:0] bank, bit busy_port);
     int variants = 0;
     int evicted = 0;
     for (int kind = 0; kind < 4; kind++)
@@ -2288,7 +2294,7 @@ module llc_stack_slice_tb;
         // lands on X only some of the time.
         int wanted = 11 - (kind % 2) - (from_port ? 0 : 1);
         int room = MISS_ENTRIES - (from_port ? 2 : 4);
-        int reserving = wanted < room ? wanted : room;
+        int reserving = (wanted < room ? wanted : room) - (busy_port ? 1 : 0);
         int total = reserving + 4 - (from_port ? 1 : 0);
         request_record grant;
         request_record waiter;
@@ -2331,19 +2337,30 @@ module llc_stack_slice_tb;
             fill_jobs[i].held = 0;
             fill_jobs[i].ready_cycle = cycle + (from_port ? delay : 0);
           end
+        if (busy_port)
+          for (int k = 0; k < 24; k++)
+            send(OP_PROBE, tag_of(48000 + k), set, 2'd3, 2'(k % 4));
         start = cycle;
         while (cycle - start < 60) begin
           if (!from_port)
             victim_ready_percent = (cycle - start >= delay && !victim_done_count.exists(other_address)) ? 100 : 0;
           @(posedge core_clk);
         end
+        victim_ready_percent = 100;
+        cycles(40);
         log_accepts = 0;
         variants++;
 
-        if (accepted_log.size() != total) begin
-          model.error($sformatf("waiter eviction case: %0d of %0d requests accepted", accepted_log.size(), total));
-          drain();
-          continue;
+        begin
+          int in_bank = 0;
+          foreach (accepted_log[i])
+            if (accepted_log[i].bank == bank)
+              in_bank++;
+          if (in_bank != total) begin
+            model.error($sformatf("waiter eviction case: %0d of %0d requests accepted", in_bank, total));
+            drain();
+            continue;
+          end
         end
         grant = accepted_log[from_port ? 0 : 2];
         waiter = accepted_log[from_port ? 1 : 3];
@@ -2352,8 +2369,8 @@ module llc_stack_slice_tb;
             && (!waiter.answered || waiter.response_cycle > younger.response_cycle)) begin
           evicted++;
           if (waiter.answered)
-            model.error($sformatf("%s answered while X, evicted by %s, waited for the victim port",
-                                  waiter.describe(), younger.describe()));
+            model.error($sformatf("%s answered while X, evicted by %s, waited for the victim port or %s's fill was held",
+                                  waiter.describe(), younger.describe(), younger.describe()));
         end
 
         drain();
@@ -2368,7 +2385,8 @@ module llc_stack_slice_tb;
                    victim_done_count.exists(address) ? victim_done_cycle[address] : -1,
                    status_name(waiter.status), waiter.response_cycle);
       end
-    $display("waiter eviction: Y evicted dirty X ahead of its waiter in %0d of %0d variants", evicted, variants);
+    $display("waiter eviction, bank %0d%s: Y evicted dirty X ahead of its waiter in %0d of %0d variants", bank,
+             busy_port ? ", busy port" : "", evicted, variants);
     if (evicted == 0)
       model.error("waiter eviction case never reached: Y did not evict X in any variant");
   endtask
