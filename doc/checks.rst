@@ -381,6 +381,11 @@ survived it.
      - ``sku8``, in ``sku8_full_set_waiter`` (commit 93dd5b0)
      - READ allocated way 0 reserved by entry 1, and was answered while
        every enabled way of its set was reserved
+   * - ``chain_ok`` without ``!reissue_try`` (``request_router.sv:258``)
+     - ``directed``, in the busy-port pass of ``directed_waiter_eviction``
+       (commit 35294cb)
+     - a response for an id with no request outstanding: the reissued
+       waiter was chained twice and answered twice
 
 The write crossbar keeps its launch pipeline through a core reset when its
 reset stage is stuck, so a fill write launched in the last cycles before the
@@ -406,6 +411,16 @@ that pair, but its ten rounds drew no such start. It now runs twenty
 rounds of every pair, which fails the mutant and takes the ``arrays`` run
 from 33,024 to 47,156 cycles, so that run has a 60,000-cycle watchdog.
 
+A woken request that meets its line as another entry's victim line is
+chained again behind that entry. The router chains a port request only when
+no woken request is tried in the same cycle; without that term a port
+request in the port register lets the reissued request take a second entry,
+which is answered a second time. The case needs a waiter of a line that a
+younger READ evicts, a free entry and a request in the port, all in the
+cycle of the reissue, which no run reached until the busy-port pass of
+``directed_waiter_eviction`` (bank 1, PROBEs of absent lines in bank 3
+offered from the fill of the waiter's line on).
+
 The router judges a set's count only for a request that waited in the port
 in the last cycle, because the miss queue registers the count of the set it
 was asked about, and during a reissue it is asked about the waiter's set.
@@ -417,7 +432,9 @@ the 8-way SKU. The ``sku8`` run now reserves all eight ways of bank 2 set
 40, reissues a waiter in bank 3 while a READ to the full set waits in the
 port, and fails if that READ is answered before a way is released.
 
-One mutant survives, and we know of no test that can kill it:
+Three mutants survive the draw at 35294cb. For the first and the third we
+know of no test that can kill them; the second needs a case that the
+testbench does not yet build:
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -437,6 +454,24 @@ One mutant survives, and we know of no test that can kill it:
        queue hands a new command on directly. In zero-delay simulation no
        register samples the entry in that half cycle, and every output comes
        from a register, so every run passes.
+   * - The reissue's victim tail of entry 7 with ``!victim_successor``
+       inverted (``miss_queue.sv:241``, ``reissue_victim_tail``)
+     - A reissued waiter that meets its line as entry 7's victim line then
+       finds no tail, is not chained again, and is retried until the line
+       has left, so it is answered before the evicting entry retires. The
+       waiter-eviction case checks exactly that, but there READ Y, the
+       evicting entry, takes entry 0 or 1. A copy of the RTL with the term
+       inverted in every entry fails ``directed`` (five errors in bank 2,
+       one in bank 1). A case that puts Y in each entry in turn is not
+       written.
+   * - ``reissue_rechain && reissue_select[entry]`` stuck at 1 in the
+       logic of ``holds_line`` (``miss_queue.sv:458``)
+     - ``holds_line`` then keeps its value where a result, a fill write or
+       a fill state write would set it. Only a READ, WRITE or UPDATE to I
+       reaches those branches without retiring, and its ``holds_line`` is
+       already set from its issue, so no reachable state changes. The
+       proof that ``signoff`` tries from a start of zeros did not decide it
+       in its time.
 
 On silicon the half cycle would show as a timing fault on the entry
 register, which is for timing sign-off to find.

@@ -609,6 +609,17 @@ DRC are from global and detailed routing.
      - 320 passed on
      - 93 after iteration 11, 91 at the crossing's west corners
      - 54,507
+   * - :doc:`top_30`, run 30 (35294cb): the line chain and the line
+       check's flags, run 28's flow at 14 threads
+     - signoff (top routed with 307 markers)
+     - +26.8 after repair, -39.8 after the tree's repairs, -281.4 on the
+       global routes before their repair and -348.9 after it, -308.6 routed
+       (the flow's final report and ``signoff``)
+     - 0, -9,749, -150,487, -147,191
+     - +2.6, -21.8, -3.2
+     - 568 passed on
+     - 307 after iteration 11, 306 at ``u_box0``'s south-east corner
+     - 54,741
    * - :doc:`top_13_ir_grid`, probe: M8/M9 mesh at 6.4 um on run 13's routed
        database, IR check only
      - ``signoff --only ir``

@@ -143,7 +143,11 @@ The paths read at the three stages pass through the line check's tag or
 victim-tag compare and the lookup of the result's entry; the terms that
 046442f adds to the set hold (an entry's kind and its UPDATE state) and to
 the retirement (the draining entries' pick) come from registers, and none
-of them is on those paths. Run 28's worst path class (``lookup_entry`` to
+of them is named on those paths. That does not clear them: synthesised
+with ideal wires, 046442f's netlist is 81 ps slower than 6464a56's into
+``u_miss_queue/state`` and its port loop 44 ps slower, because the two
+changes together are mapped into a deeper line check (the synthesis
+comparison in :doc:`top_30`). Run 28's worst path class (``lookup_entry`` to
 the scheduler and the crossbars) is the worst after the tree here as well.
 
 The bank-view miss
