@@ -144,6 +144,16 @@ Run 30
    * - Bank, ``signoff``
      - SIGNOFF PASS, 27 passed (``signoff run -j 4 --record``, beside the
        top's stages)
+   * - Own checks
+     - ``make own-checks`` fails on the clock-layer report (bank 6 faults,
+       top 402; run 29: 215) and on flat timing (setup -291.5 ps at SS aged
+       over 1,744 endpoints, hold -3.8 ps at FF aged over 15, 374 slew
+       pins at SS, and ``core_clk`` skew 107.4 ps flat at SS aged, 104.4 ps
+       fresh, over 100 ps: ``u_fill_buffer/beat_data[51]`` at 337.5 ps
+       against ``u_bank0``'s registers at 444.9 ps; run 29: 95.7 ps);
+       ``fabric_clk`` skew 45.5 ps, insertion 302.5 ps; scan shift (4 and
+       28 chains), reset X and the Vt mix (top SLVT 13.3% of 59,513 cells)
+       pass. ``make signoff`` ended at 20:28 (exit 2, for the open items)
    * - Picture
      - runs/top_30_routed.png, the routed GDS of run 30, drawn by
        ``scripts/layout_picture.py``
@@ -187,7 +197,8 @@ What the run leaves
 - Setup is 66.7 ps better than run 29's and 5.5 ps short of run 28's
   -303.1 ps, which the issue that asked for this change set as the mark;
   the mark is not met. Hold and data slew are better than both; routing
-  is worse (307 markers against 93 and 236), at a new place, by the fill
+  and the flat ``core_clk`` skew (107.4 ps against 95.7 ps) are worse
+  (307 markers against 93 and 236), at a new place, by the fill
   SRAM, on more global-route overflows (568 against 320 and 462).
 - The worst path class moved from the request port's loop to the banks'
   ``op_ready`` into the router: a path from a bank's output across the die
