@@ -19,7 +19,8 @@ KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 SIM_MODELS := $(CHECKS)/models/asap7_cells.v $(CHECKS)/models/fakeram_256x128.v
 
 .PHONY: own-checks own-checks-faults check-scan check-scan-faults check-reset check-reset-faults \
-  check-vt check-vt-faults check-clock-layers check-clock-layers-faults check-flat-timing check-flat-timing-faults
+  check-vt check-vt-faults check-clock-layers check-clock-layers-faults check-spacing check-spacing-faults \
+  check-flat-timing check-flat-timing-faults
 
 # SIMULATION MODELS
 # Generated from the kit's Verilog at build time, never committed.
@@ -182,6 +183,33 @@ $(foreach level,$(LEVELS),$(eval $(call clock_layer_checks,$(level))))
 check-clock-layers: tag_bank-check-clock-layers llc_stack_slice-check-clock-layers
 check-clock-layers-faults: tag_bank-check-clock-layers-faults llc_stack_slice-check-clock-layers-faults
 
+# METAL SPACING
+# The whole die's GDS, flat, against the kit's smallest spacing of each
+# routed metal. The sign-off deck samples windows of a large die and skips a gap
+# whose edges are short on one side and long on the other.
+SPACING_METAL_tag_bank := M6
+SPACING_METAL_llc_stack_slice := M7
+define spacing_checks
+.PHONY: $(1)-check-spacing
+$(1)-check-spacing:
+	@mkdir -p $(CHECKS)/spacing
+	$(PYTHON_EXE) scripts/check_spacing.py $(B)/$(1)/final.gds $(1) $(SPACING_METAL_$(1)) $(CHECK_THREADS) > $(CHECKS)/spacing/$(1).log 2>&1; \
+	  status=$$$$?; cat $(CHECKS)/spacing/$(1).log; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call spacing_checks,$(level))))
+
+check-spacing: tag_bank-check-spacing llc_stack_slice-check-spacing
+
+# Bad input: wires end to end 10 nm apart on M2 and M3.
+check-spacing-faults:
+	@mkdir -p $(CHECKS)/faults
+	$(PYTHON_EXE) tests/cases/spacing_faults.py $(CHECKS)/faults/spacing.gds
+	! $(PYTHON_EXE) scripts/check_spacing.py $(CHECKS)/faults/spacing.gds spacing_faults M7 1 \
+	  > $(CHECKS)/faults/spacing.log 2>&1
+	cat $(CHECKS)/faults/spacing.log
+	grep -q "^FAIL M2: 1 gaps under 18 nm, at (2.505, 0.009) um" $(CHECKS)/faults/spacing.log || { echo "missed: M2 ends"; exit 1; }
+	grep -q "^FAIL M3: 1 gaps under 18 nm, at (3.505, 0.009) um" $(CHECKS)/faults/spacing.log || { echo "missed: M3 ends"; exit 1; }
+
 # FLAT TIMING
 # One OpenSTA session for each mode and corner: setup at slow, hold at
 # fast. Each level's parasitics come from its CHECK_STAGE_CORNER.spef.
@@ -211,7 +239,8 @@ check-flat-timing: llc_stack_slice-scan-netlist
 	exit $$status
 
 # Bad inputs: the top's parasitics missing, and a copy of the top with 40
-# delay cells in front of u_bank3's clock pin, timed as an estimate.
+# delay cells in front of u_bank3's clock pin, the last one loaded by six
+# clock buffers, timed as an estimate.
 check-flat-timing-faults: llc_stack_slice-scan-netlist
 	@mkdir -p $(C)/faults
 	! $(call flat_timing,func_aged,slow,0,$(C)/llc_stack_slice/netlist.v,$(C)/faults/missing.spef,$(C)/faults/flat_no_spef)
@@ -225,6 +254,8 @@ check-flat-timing-faults: llc_stack_slice-scan-netlist
 	  || { echo "missed: insertion through u_bank3"; exit 1; }
 	grep -q "^FAIL ESTIMATE func_aged slow: core_clk skew .* to u_bank3/.* is above" $(C)/faults/flat_late_bank.log \
 	  || { echo "missed: skew through u_bank3"; exit 1; }
+	grep -q "^FAIL ESTIMATE func_aged slow: clock slew .* at bank3_clock_load_[0-5]/A is above 60.0 ps" $(C)/faults/flat_late_bank.log \
+	  || { echo "missed: clock slew on the loaded delay cell"; exit 1; }
 
 # BOND-BOX ABSTRACT
 # The committed views against the stub, the tracks and the timing sheet, and
@@ -253,7 +284,7 @@ check-box-views-faults:
 # ALL OWN CHECKS
 # Every check runs, whatever an earlier one gave, and the summary names the
 # ones that failed.
-OWN_CHECKS := check-scan check-reset check-vt check-clock-layers check-flat-timing
+OWN_CHECKS := check-scan check-reset check-vt check-clock-layers check-spacing check-flat-timing
 run_all = failed=""; \
   for target in $(1); do $(MAKE) -k --no-print-directory $$target || failed="$$failed $$target"; done; \
   if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all $(words $(1)) pass"

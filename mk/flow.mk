@@ -220,7 +220,7 @@ $(B)/%/.grt.inputs: FORCE
 $(B)/%/.route.inputs: FORCE
 	$(call hash_settings,flow/scripts/detail_route.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,DETAILED_ROUTE)
 $(B)/%/.eco.inputs: FORCE
-	$(call hash_settings,flow/scripts/eco.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,ECO)
+	$(call hash_settings,flow/scripts/eco.tcl flow/scripts/eco_markers.tcl flow/scripts/clock_trunk_nets.tcl flow/scripts/check_clock_layers.tcl,$*,ECO)
 $(B)/%/.finish.inputs: FORCE
 	$(call hash_settings,flow/scripts/finish.tcl,$*,FINISH)
 

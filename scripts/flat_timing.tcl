@@ -178,6 +178,37 @@ if { $capacitances } {
 }
 report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report
 
+# CLOCK NET SLEW
+# The timer's count above leaves out pins inside the clock trees. Every
+# input pin that a clock reaches as a clock, in buffers, inverters, clock
+# gates, registers and macros, is held to the 60 ps clock limit here.
+set clock_slew_limit 60.0
+set clock_pins {}
+foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+  if { ![get_property $pin is_hierarchical] && [llength [get_property $pin clocks]] } {
+    lappend clock_pins $pin
+  }
+}
+set over {}
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if { $slew > $clock_slew_limit } {
+    lappend over [list $slew [get_full_name $pin]]
+  }
+}
+set over [lsort -real -decreasing -index 0 $over]
+puts "$label: [llength $over] of [llength $clock_pins] clock network pins over $clock_slew_limit ps"
+if { ![llength $clock_pins] } {
+  fault "no clock network pin found"
+}
+foreach entry [lrange $over 0 9] {
+  lassign $entry slew name
+  fault [format "clock slew %.1f ps at %s is above %.1f ps" $slew $name $clock_slew_limit]
+}
+if { [llength $over] > 10 } {
+  fault "[llength $over] clock network pins over $clock_slew_limit ps"
+}
+
 # CLOCK INSERTION AND SKEW
 # Each flop's clock pin is taken at the latest arrival of its rising edge,
 # with this mode's derates, from the clock port through the top's tree and

@@ -288,6 +288,14 @@ export ROUTE_CLOCK_LAYERS_FATAL = 0
 
 # ECO
 export ECO_REPAIR = 0
+# The routed top's markers gather in one corner (306 of run 30's 307 at
+# u_box0's south-east corner). Their nets, and every net whose guides pass
+# within ECO_MARKER_HALO of one, are routed again with that window's
+# capacity cut (flow/scripts/eco_markers.tcl).
+export ECO_REROUTE_MARKERS = 1
+export ECO_MARKER_HALO = 1.0
+export ECO_MARKER_ADJUSTMENT = 0.6
+export ECO_MARKER_LAYERS = M2 M3 M4 M5 M6 M7
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_SETUP_PASSES = 4

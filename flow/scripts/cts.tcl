@@ -293,6 +293,118 @@ foreach tap $taps {
   buffer_macro_pin {*}$tap
 }
 
+# CLOCK NET SLEW
+# The tree builder neither buffers long upper nets nor judges their slew. In
+# the bank it leaves the upper buffers in the middle column and their loads
+# across an SRAM pair, and one such net read 88 ps at SS on the placement's
+# estimate and 91.8 ps routed, against the 60 ps clock limit. Loads over
+# CLOCK_SLEW_TARGET get a repeater, at the centre of each group of them
+# (CLOCK_SLEW_GROUP across) or halfway to the driver for a lone load. A net
+# whose driver's input is over the target waits for the round after its
+# upstream net is mended. Each round is legalised and estimated again.
+proc over_slew_groups { block target span } {
+  set groups {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { [$net getSigType] != "CLOCK" || $driver == "NULL" } {
+      continue
+    }
+    set upstream 0
+    foreach iterm [[$driver getInst] getITerms] {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { [$iterm isInputSignal] && [llength $pin] == 1 && [get_property $pin slew_max] > $target } {
+        set upstream 1
+      }
+    }
+    if { $upstream } {
+      continue
+    }
+    set over {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { [llength $pin] == 1 && [get_property $pin slew_max] > $target } {
+        set box [$iterm getBBox]
+        set from [$driver getBBox]
+        set distance [expr {abs([$box xCenter] - [$from xCenter]) + abs([$box yCenter] - [$from yCenter])}]
+        lappend over [list $distance $iterm [$box xCenter] [$box yCenter] [get_property $pin slew_max]]
+      }
+    }
+    set over [lsort -real -decreasing -index 0 $over]
+    while { [llength $over] } {
+      lassign [lindex $over 0] distance seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach load $over {
+        lassign $load distance iterm x y slew
+        if { abs($x - $seed_x) + abs($y - $seed_y) <= $span } {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      lappend groups [list $net $driver $group]
+      set over $rest
+    }
+  }
+  return $groups
+}
+
+if { [info exists ::env(CLOCK_SLEW_TARGET)] } {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  set span [ord::microns_to_dbu $::env(CLOCK_SLEW_GROUP)]
+  set count 0
+  for {set round 0} {$round < $::env(CLOCK_SLEW_ROUNDS)} {incr round} {
+    # Without a network update the timer kept the old slews of the loads
+    # moved behind a repeater, and each round repeated the last one.
+    sta::network_changed_non_sdc
+    estimate_parasitics -placement
+    set groups [over_slew_groups $block $::env(CLOCK_SLEW_TARGET) $span]
+    if { ![llength $groups] } {
+      break
+    }
+    foreach entry $groups {
+      lassign $entry net driver group
+      set x 0
+      set y 0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 2]}]
+        set y [expr {$y + [lindex $load 3]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if { [llength $group] == 1 } {
+        set from [$driver getBBox]
+        set x [expr {($x + [$from xCenter]) / 2}]
+        set y [expr {($y + [$from yCenter]) / 2}]
+      }
+      set loads [lmap load $group {
+        set iterm [lindex $load 1]
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [$net getName] -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_slew_$count -net_name clknet_slew_$count
+      set branch [[lindex $group 0 1] getNet]
+      $branch setSigType CLOCK
+      set repeater [[$branch getFirstOutput] getInst]
+      set worst [tcl::mathfunc::max {*}[lmap load $group {lindex $load 4}]]
+      puts [format "clock slew: %s repeats %d loads of %s, up to %.1f ps, at (%.1f, %.1f) um" [$repeater getName] \
+        [llength $group] [$net getName] $worst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr count
+    }
+    global_connect
+    detailed_placement -max_displacement {1000 200}
+  }
+  estimate_parasitics -placement
+  set left [over_slew_groups $block $::env(CLOCK_SLEW_TARGET) $span]
+  puts "clock slew: $count repeaters, [llength $left] groups of loads still over $::env(CLOCK_SLEW_TARGET) ps"
+}
+
 if { $::env(CLOCK_BALANCE) } {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)

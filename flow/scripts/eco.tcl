@@ -12,7 +12,8 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set start [clock seconds]
 
-if { !$::env(ECO_REPAIR) } {
+set reroute [expr {[info exists ::env(ECO_REROUTE_MARKERS)] && $::env(ECO_REROUTE_MARKERS)}]
+if { !$::env(ECO_REPAIR) && !$reroute } {
   puts "eco: no repair at this level"
   write_db $::env(RESULTS_DIR)/5_eco.odb
   exit
@@ -73,6 +74,10 @@ proc net_pins { block } {
 # The stage starts from a complete route. Every net that it does not touch
 # keeps its wires.
 check_routed 5_route.odb
+if { $reroute } {
+  source $::env(FLOW_SCRIPTS)/eco_markers.tcl
+  exit
+}
 
 # PARASITICS OF THE ROUTED LAYOUT
 # Extraction rewrites every wire in the database into ordered paths, and

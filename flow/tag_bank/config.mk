@@ -66,6 +66,12 @@ export CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_L
 export CLOCK_MACRO_LEVELS = 2
 export CLOCK_DETACHED_MASTERS = fakeram_256x128
 export CLOCK_BALANCE = 0
+# The upper nets that cross an SRAM pair reached 91.8 ps at SS routed
+# (clock limit 60 ps). Loads over 50 ps on the placement's estimate get a
+# repeater (flow/scripts/cts.tcl); the routed figure was 4 ps above it.
+export CLOCK_SLEW_TARGET = 50
+export CLOCK_SLEW_GROUP = 40
+export CLOCK_SLEW_ROUNDS = 4
 export HOLD_MARGIN = 15
 export CTS_SETUP_REPAIR = 1
 export CTS_HOLD_REPAIR = 1
