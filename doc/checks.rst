@@ -1,11 +1,12 @@
 Own checks
 ==========
 
-``signoff`` judges the slice level by level. Five targets lie outside what
+``signoff`` judges the slice level by level. Six targets lie outside what
 it measures: every scan chain must shift, no control output may be unknown
 after reset, SLVT must stay at or below 25% of the cells of each level, the
-clock trunks must stay on their layers, and clock insertion, skew and timing
-must hold across the hierarchy. We cover each with a short script of our own
+clock trunks must stay on their layers, every metal gap must meet the kit's
+spacing over the whole die, and clock insertion, skew, clock-network slew
+and timing must hold across the hierarchy. We cover each with a short script of our own
 under ``scripts/``. Every script prints a ``FAIL`` line for each fault, a
 summary line and exits non-zero on any fault. A missing file, tool or report
 section, a line it cannot read and a crash are failures too, never a pass.
@@ -25,12 +26,12 @@ at a time.
    * - Target
      - What it runs
    * - ``make own-checks``
-     - the five checks below on both levels, each whatever the others gave,
+     - the six checks below on both levels, each whatever the others gave,
        with a closing line that names the failed ones
    * - ``make own-checks-faults``
-     - the five fault targets
+     - the six fault targets
    * - ``make check-scan``, ``check-reset``, ``check-vt``,
-       ``check-clock-layers``, ``check-flat-timing``
+       ``check-clock-layers``, ``check-spacing``, ``check-flat-timing``
      - one check, at both levels where it applies
    * - ``make check-NAME-faults``
      - the check on its bad input from ``tests/cases/``. The target passes
@@ -278,6 +279,11 @@ It fails on any of these:
   fast one
 - any pin over its slew or capacitance limit (100 ps on data and 60 ps on
   clock nets)
+- any input pin of the clock network above 60 ps: every pin that a clock
+  reaches as a clock, in buffers, inverters, clock gates, flops and
+  macros, at both levels. OpenSTA's own count of slew violations leaves the
+  pins inside the trees out, although the SDC sets the clock limit, so the
+  session takes the slew of each such pin itself
 - ``core_clk`` or ``fabric_clk`` insertion above 595 ps, or skew above
   100 ps
 
@@ -299,6 +305,22 @@ It shows only that the script runs. No extracted SPEF exists yet, so the
 reading of parasitics has been run only on SPEF that ``estimate_parasitics``
 wrote from the repaired placement of each level. A session takes about two
 and a half minutes with parasitics.
+
+Metal spacing
+-------------
+
+``scripts/check_spacing.py`` reads a level's ``final.gds`` with KLayout,
+flattens each metal from M1 up to the level's highest routing layer (M6 in
+the bank, M7 at the top) and measures every gap between two edges
+(Euclidean), whatever their lengths. It fails on any gap below the kit's
+smallest spacing of that metal (18 nm on M1 to M3, 24 nm on M4 and M5,
+32 nm on M6 and M7), and on a missing file, cell or layer. The sign-off deck
+reads sampled windows of a large die, and its M2.S.1 to M2.S.4-5 (and
+M3's) sort gaps by the lengths of the edges on each side. A wire with long
+sides and a short end falls into none of them, so two wires end to end
+10 nm apart pass it. ``make check-spacing-faults`` writes that case on M2
+and M3, beside clean pairs on every metal, and the check must report both
+gaps. CI runs the fault case. The bank takes about 30 s.
 
 Bond-box abstract
 -----------------

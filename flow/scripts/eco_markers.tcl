@@ -95,39 +95,55 @@ foreach name [dict keys $chosen] {
 puts "eco: [llength $nets] signal nets in [llength $windows] marker windows lose their wires"
 
 # GLOBAL ROUTE
-# The windows lose ECO_MARKER_ADJUSTMENT of their capacity on every routing
-# layer. A net becomes dirty for the incremental route when one of its pins
-# is connected again.
+# The stage's layers, adjustment and congestion allowance, with the windows'
+# capacity cut by ECO_MARKER_ADJUSTMENT on every routing layer. A net becomes
+# dirty for the incremental route when one of its pins is connected again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_TRUNK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
 foreach window $windows {
   set box [lmap value $window {ord::dbu_to_microns $value}]
   foreach layer $::env(ECO_MARKER_LAYERS) {
     set_global_routing_region_adjustment $box -layer $layer -adjustment $::env(ECO_MARKER_ADJUSTMENT)
   }
 }
-global_route -start_incremental
-foreach net $nets {
-  set iterm [lindex [$net getITerms] 0]
-  if { $iterm != "" } {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  odb::dbWire_destroy [$net getWire]
+set congestion {}
+if { [info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) } {
+  set congestion [list -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)]
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# DETAILED ROUTE
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CLOCK_TRUNK_LAYERS)
+# A failure past this point leaves the wires half destroyed, so the routed
+# database goes on unchanged instead.
 set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
 file delete $drc_report
-if { [catch { detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 } message] } {
+set status [catch {
+  global_route -start_incremental
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    if { $iterm != "" } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  # DETAILED ROUTE
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+} message]
+if { $status } {
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
   puts "eco: the reroute stopped ($message), so 5_route.odb goes on unchanged"
   return
 }
 set after [count_markers $drc_report]
 puts "eco: $after routing markers after the reroute (before: $before)"
-check_routed "the eco's route"
+if { ![design_is_routed -verbose] } {
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
+  puts "eco: the reroute left nets open, so 5_route.odb goes on unchanged"
+  return
+}
 if { [info exists ::env(ROUTE_CLOCK_LAYERS_FATAL)] && !$::env(ROUTE_CLOCK_LAYERS_FATAL) } {
   if { [catch { source $::env(FLOW_SCRIPTS)/check_clock_layers.tcl } message] } {
     puts "WARNING clock layers: $message (listed, not fatal at this level)"
