@@ -320,7 +320,10 @@ M3's) sort gaps by the lengths of the edges on each side. A wire with long
 sides and a short end falls into none of them, so two wires end to end
 10 nm apart pass it. ``make check-spacing-faults`` writes that case on M2
 and M3, beside clean pairs on every metal, and the check must report both
-gaps. CI runs the fault case. The bank takes about 30 s.
+gaps. CI runs the fault case. The bank takes about 30 s and the top about
+7 minutes at four threads. On run 31 the bank has no gap, and the top has
+eight at ``u_box0``'s south-east corner and 864 at the banks' pin edges
+(runs/top_31).
 
 Bond-box abstract
 -----------------

@@ -609,6 +609,18 @@ DRC are from global and detailed routing.
      - 320 passed on
      - 93 after iteration 11, 91 at the crossing's west corners
      - 54,507
+   * - :doc:`top_31`, run 31 (b81a77a and f55c4e7): bank clock
+       repeaters, the marker reroute at the top
+     - final report (top routed with 250 markers; the reroute left 261 and
+       was not kept); bank ``signoff``
+     - +22.0 after repair, -42.5 after the tree's repairs, -183.9 on the
+       global routes before their repair and -246.3 after it, -266.7 routed
+       (the flow's final report)
+     - 0, -15,308, -72,850, -93,234
+     - +3.1, -30.0, -5.5
+     - 514 passed on
+     - 250 after iteration 11, 245 at ``u_box0``'s south-east corner
+     - 54,744
    * - :doc:`top_30`, run 30 (35294cb): the line chain and the line
        check's flags, run 28's flow at 14 threads
      - signoff (top routed with 307 markers)

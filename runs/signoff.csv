@@ -19,15 +19,15 @@ llc_stack_slice,wire_length_um,853700
 tag_bank,bench_cycles,2936
 tag_bank,bench_hit_sector_rate_pct,100
 tag_bank,bench_lookup_rate_pct,100
-tag_bank,cell_area_um2,2131.57
+tag_bank,cell_area_um2,2134.31
 tag_bank,core_area_um2,9275.33
 tag_bank,die_area_um2,9699.78
 tag_bank,excepted_endpoints,0
 tag_bank,exceptions,1
-tag_bank,hold_slack_ns,0.012631
+tag_bank,hold_slack_ns,0.010337
 tag_bank,period_ns,1
-tag_bank,power_mw,25.2913
-tag_bank,setup_slack_ns,0.010549
+tag_bank,power_mw,25.378
+tag_bank,setup_slack_ns,0.009252
 tag_bank,synth_cells,13059
 tag_bank,timed_endpoints,13252
-tag_bank,wire_length_um,124297
+tag_bank,wire_length_um,124860
