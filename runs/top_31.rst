@@ -181,6 +181,10 @@ on the final databases while the top's ``signoff`` run went on.
        at ``u_box0``'s south-east corner (run 30: 9), on ``box_down_data``
        and miss-queue nets among the router's markers. The other items had
        not ended, so neither the verdict nor the top's record was read
+   * - Fault cases
+     - ``make check-flat-timing-faults`` passes on run 31's top: the bad
+       copy's six clock buffers on the delayed bank clock read 345.6 ps and
+       are named. ``make check-spacing-faults`` passes in CI
    * - Not run
      - ``make own-checks`` as a whole (scan, reset, Vt mix and the clock
        layers at the top), ``make handoff``
