@@ -142,7 +142,9 @@ bank's drawn wire starts at 276.888 um. The kit's deck flags these as
 M4.S.2 (42 markers in a window of 3 by 5 um at ``u_bank3``'s edge, run on
 a clip of run 31's GDS). ``signoff``'s LVS, which traces metal and vias to
 the cells' pins, reports no open at the bank pins. The banks of every earlier run draw their pins
-the same way. The mend is to draw each pin's shape on the drawing layer in
+the same way, and so does the top: ``req_valid``'s drawn M5 starts 16 nm
+inside the top's die edge, and its pin shape on datatype 251 reaches the
+edge. The mend is to draw each pin's shape on the drawing layer in
 the bank's GDS, or to carry the top's wire to the bank's edge; neither is
 in this run.
 
