@@ -179,10 +179,13 @@ on the final databases while the top's ``signoff`` run went on.
        (45.5 ps)
    * - Top ``signoff``, read at landing
      - rebuilt, size, design, equiv, structure, bench (16 of 16), coverage,
-       gatesim (24 of 24), rtl and mutants passed; lvs OPEN with 19 shorts
-       at ``u_box0``'s south-east corner (run 30: 9), on ``box_down_data``
-       and miss-queue nets among the router's markers. The other items had
-       not ended, so neither the verdict nor the top's record was read
+       gatesim (24 of 24), rtl, mutants and placement passed; lvs OPEN
+       with 19 shorts at ``u_box0``'s south-east corner (run 30: 9), on
+       ``box_down_data`` and miss-queue nets among the router's markers;
+       drc OPEN with 19 markers in 8 rules there (M4.S.2 six, M5.S.2,
+       M6.S.2, M7.S.2, M7.AUX.3, V4 and V5 spacing two each, V6 one), in
+       the 200 of 1,000 windows that it sampled. The other items had not
+       ended, so neither the verdict nor the top's record was read
    * - Fault cases
      - ``make check-flat-timing-faults`` passes on run 31's top: the bad
        copy's six clock buffers on the delayed bank clock read 345.6 ps and
