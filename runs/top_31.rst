@@ -179,7 +179,8 @@ on the final databases while the top's ``signoff`` run went on.
        (45.5 ps)
    * - Top ``signoff``, read at landing
      - rebuilt, size, design, equiv, structure, bench (16 of 16), coverage,
-       gatesim (24 of 24), rtl, mutants and placement passed; lvs OPEN
+       gatesim (24 of 24), rtl, mutants, placement, grid, power and crossings
+       passed; lvs OPEN
        with 19 shorts at ``u_box0``'s south-east corner (run 30: 9), on
        ``box_down_data`` and miss-queue nets among the router's markers;
        drc OPEN with 19 markers in 8 rules there (M4.S.2 six, M5.S.2,
